@@ -28,6 +28,7 @@ module yt_rangemax
   logic [BANKS-1:0][BANKS-1:0] beaten;
   logic [BANKS-1:0]            lead;
   logic [RANGES-1:0][11:0]     candidate;
+  logic [RANGES-1:0]           candidate_v;
   logic [RANGES-1:0][11:0]     level;
 
   assign reset_all = !rst_n || rm_clear;
@@ -71,17 +72,21 @@ module yt_rangemax
 
   for (genvar r = 0; r < RANGES; r++) begin : g_candidate
     logic [11:0] pick;
+    logic        found;
 
     always_comb begin
-      pick = '0;
+      pick  = '0;
+      found = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         if (lead[b] && pending_range[b] == 4'(r)) begin
-          pick = pick | pending_level[b];
+          pick  = pick | pending_level[b];
+          found = 1'b1;
         end
       end
     end
 
-    assign candidate[r] = pick;
+    assign candidate[r]   = pick;
+    assign candidate_v[r] = found;
   end
 
   // range maxima
@@ -89,15 +94,17 @@ module yt_rangemax
     logic        level_clk;
     logic [11:0] value;
 
+    // The gate opens on any candidate for the range and the compare stays in
+    // the data path, since the gate's clock pin is early by its own branch.
     yt_clock_gate u_level_gate (
       .clk     (clk),
-      .en      (reset_all || candidate[r] > value),
+      .en      (reset_all || candidate_v[r]),
       .test_en (scan_en),
       .gclk    (level_clk)
     );
 
     always_ff @(posedge level_clk) begin
-      value <= reset_all ? '0 : candidate[r];
+      value <= reset_all ? '0 : larger(candidate[r], value);
     end
 
     assign level[r] = value;

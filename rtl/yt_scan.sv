@@ -171,9 +171,11 @@ module yt_scan
   logic                   pending_parity;
   logic                   pending_clk;
 
+  // The entry is written on every write-back and used only when
+  // pending_valid is set, so the gate waits on no compare.
   yt_clock_gate u_pending_gate (
     .clk     (clk),
-    .en      (|qualify),
+    .en      (|wb_valid),
     .test_en (test_en),
     .gclk    (pending_clk)
   );
@@ -300,9 +302,11 @@ module yt_scan
     logic [6:0]                    word;
     logic [SWEPT-1:0][SCORE_W-1:0] score;
 
+    // Every returned word is written into the free buffer at load_ptr, and
+    // only a qualifying one marks it busy, so the gate waits on no compare.
     yt_clock_gate u_gate (
       .clk     (clk),
-      .en      (load && load_ptr == 2'(k)),
+      .en      (sw_rvalid && load_ptr == 2'(k)),
       .test_en (test_en),
       .gclk    (buffer_clk)
     );
