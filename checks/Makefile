@@ -25,3 +25,7 @@ bad-xcheck:
 	sed "s/ready_q <= 1'b0;//" $(PROJECT_ROOT)/rtl/yt_query.sv > $(WORK)/bad_rtl/yt_query.sv
 	$(PROJECT_ROOT)/checks/xcheck/run.sh $(WORK)/bad_rtl | tee $(WORK)/bad_xcheck.log
 	grep -q '^FAIL xcheck: [0-9]* unknown' $(WORK)/bad_xcheck.log
+
+include $(PROJECT_ROOT)/checks/scan/scan.mk
+include $(PROJECT_ROOT)/checks/timing/timing.mk
+include $(PROJECT_ROOT)/checks/targets/targets.mk

@@ -1,0 +1,56 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TIMING_WORK ?= $(PROJECT_ROOT)/build/timing
+OPENROAD ?= openroad -exit -no_splash
+
+# sign-off outputs of both levels
+ENGINE_OUT ?= $(PROJECT_ROOT)/build/signoff/yt_engine
+SLICE_OUT ?= $(PROJECT_ROOT)/build/signoff/yt_slice
+ENGINE_NETLIST ?= $(ENGINE_OUT)/layout/final.v
+SLICE_NETLIST ?= $(SLICE_OUT)/layout/final.v
+ENGINE_PARASITICS ?= $(ENGINE_OUT)/parasitics
+SLICE_PARASITICS ?= $(SLICE_OUT)/parasitics
+
+# placed databases, until the levels are routed
+PLACED_SLICE_ODB ?= $(PROJECT_ROOT)/build/yt_slice/results/asap7/yt_slice/base/3_3_place_gp.odb
+PLACED_ENGINE_ODB ?= $(PROJECT_ROOT)/build/yt_engine/results/asap7/yt_engine/base/3_5_place_dp.odb
+PLACED := $(TIMING_WORK)/placed
+
+.PHONY: flat-timing flat-timing-placed flat-timing-estimate bad-flat-timing placed-netlists
+
+flat-timing:
+	cd $(PROJECT_ROOT) && ENGINE_NETLIST=$(ENGINE_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
+	    ENGINE_PARASITICS=$(ENGINE_PARASITICS) SLICE_PARASITICS=$(SLICE_PARASITICS) \
+	    REPORT_DIR=$(TIMING_WORK)/flat checks/timing/run.sh
+
+# Netlists and placement parasitics written from the placed databases. The
+# platform's wire RC is the same at both corners, so one file serves both.
+placed-netlists:
+	mkdir -p $(PLACED)/slice $(PLACED)/engine
+	cd $(PROJECT_ROOT) && ODB=$(PLACED_SLICE_ODB) NETLIST=$(PLACED)/yt_slice.v SPEF=$(PLACED)/slice/SS.spef \
+	    $(OPENROAD) -threads 2 $(PROJECT_ROOT)/checks/timing/placed.tcl
+	cd $(PROJECT_ROOT) && ODB=$(PLACED_ENGINE_ODB) NETLIST=$(PLACED)/yt_engine.v SPEF=$(PLACED)/engine/SS.spef \
+	    $(OPENROAD) -threads 2 $(PROJECT_ROOT)/checks/timing/placed.tcl
+	cp $(PLACED)/slice/SS.spef $(PLACED)/slice/FF.spef
+	cp $(PLACED)/engine/SS.spef $(PLACED)/engine/FF.spef
+
+# ideal clocks and no parasitics
+flat-timing-placed: placed-netlists
+	cd $(PROJECT_ROOT) && ENGINE_NETLIST=$(PLACED)/yt_engine.v SLICE_NETLIST=$(PLACED)/yt_slice.v \
+	    CLOCK_TREE_BUILT=0 REPORT_DIR=$(TIMING_WORK)/flat_placed checks/timing/run.sh
+
+# ideal clocks and placement parasitics
+flat-timing-estimate: placed-netlists
+	cd $(PROJECT_ROOT) && ENGINE_NETLIST=$(PLACED)/yt_engine.v SLICE_NETLIST=$(PLACED)/yt_slice.v \
+	    ENGINE_PARASITICS=$(PLACED)/engine SLICE_PARASITICS=$(PLACED)/slice \
+	    CLOCK_TREE_BUILT=0 REPORT_DIR=$(TIMING_WORK)/flat_estimate checks/timing/run.sh
+
+# The first flop of each slice loses its clock in a copy of the placed
+# slice netlist. The target passes only when the functional setup session
+# then fails on unconstrained endpoints.
+bad-flat-timing: placed-netlists
+	sed '0,/\.CLK([^)]*)/s//.CLK()/' $(PLACED)/yt_slice.v > $(PLACED)/bad_yt_slice.v
+	cd $(PROJECT_ROOT) && ENGINE_NETLIST=$(PLACED)/yt_engine.v SLICE_NETLIST=$(PLACED)/bad_yt_slice.v \
+	    CLOCK_TREE_BUILT=0 SESSIONS=func:slow REPORT_DIR=$(TIMING_WORK)/flat_bad checks/timing/run.sh \
+	    | tee $(TIMING_WORK)/bad_flat_timing.log
+	grep -q '^fail flat func slow setup: .* [1-9][0-9]* unconstrained endpoints' $(TIMING_WORK)/bad_flat_timing.log
+	grep -q '^FAIL flat-timing' $(TIMING_WORK)/bad_flat_timing.log
