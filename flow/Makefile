@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(PROJECT_ROOT)/build
 
 # A fixed thread count keeps placement and repair repeatable from run to run.
-NUM_CORES := 4
+NUM_CORES := 8
 
 LEVELS := yt_slice yt_engine
 SLICE_VIEWS ?= $(BUILD)/yt_slice/views
@@ -30,17 +30,32 @@ $(foreach level,$(LEVELS),$(level)-place):
 	$(call orfs,$(@:-place=)) $(PLACE_STAGE_$(@:-place=))
 	cp $(BUILD)/$(@:-place=)/results/asap7/$(@:-place=)/base/$(PLACE_STAGE_$(@:-place=)).odb $(BUILD)/$(@:-place=)/placed.odb
 
+# clock tree, global route and the finished layout with its GDS
+$(foreach level,$(LEVELS),$(level)-cts):
+	$(call orfs,$(@:-cts=)) cts
+
+$(foreach level,$(LEVELS),$(level)-grt):
+	$(call orfs,$(@:-grt=)) grt
+
+$(foreach level,$(LEVELS),$(level)-final):
+	$(call orfs,$(@:-final=)) finish
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-grt $(level)-final)
+
 $(foreach level,$(LEVELS),$(level)-clean):
 	rm -rf $(BUILD)/$(@:-clean=)
 
-# Slice views for the engine, written from the slice's placed database
-# until it is routed. Each corner is written in a session of its own.
+# Timing and abstract views: the slice's for the engine, from the placed
+# database in CI and from the finished one for sign-off, and both levels'
+# for hand-off. Each corner is written in a session of its own.
 VIEW_SOURCE ?= 3_3_place_gp
-.PHONY: yt_slice-views
-yt_slice-views:
+VIEW_DIR_yt_slice = $(SLICE_VIEWS)
+VIEW_DIR_yt_engine = $(BUILD)/yt_engine/views
+.PHONY: $(foreach level,$(LEVELS),$(level)-views)
+$(foreach level,$(LEVELS),$(level)-views):
 	for corner in slow fast typ; do \
-	    $(call orfs,yt_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/yt_slice/views.tcl \
-	        CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEWS) || exit 1; \
+	    $(call orfs,$(@:-views=)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl \
+	        CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(VIEW_DIR_$(@:-views=)) || exit 1; \
 	done
 
 # placed timing at the slow corner and hold at the fast one

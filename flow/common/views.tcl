@@ -1,4 +1,4 @@
-# slice views for the engine, one corner a session
+# timing and abstract views, one corner a session
 # With several corners loaded, every timing view would get the slow
 # clock-to-output and hide hold misses at the top.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -24,17 +24,49 @@ close $source
 close $constraints
 load_design $::env(VIEW_SOURCE).odb views.sdc
 
-estimate_parasitics -placement
+# A source from the clock-tree stage on carries the tree, so the arcs hold
+# its insertion delay. A finished one also brings extracted parasitics.
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+set tree [expr {[scan $::env(VIEW_SOURCE) %d] >= 4}]
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name yt_slice_$corner $views/yt_slice_$corner.lib
-write_abstract_lef -bloat_occupied_layers $views/yt_slice.lef
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 
 # The abstract names no symmetry, and the engine mirrors its north slices
 # about the x axis.
-set lef [open $views/yt_slice.lef]
+set lef [open $views/$::env(DESIGN_NAME).lef]
 set text [read $lef]
 close $lef
-set lef [open $views/yt_slice.lef w]
+set lef [open $views/$::env(DESIGN_NAME).lef w]
 puts -nonewline $lef [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X ;"]
 close $lef
-puts "views: $views/yt_slice_$corner.lib and yt_slice.lef from $::env(VIEW_SOURCE)"
+
+# mean register clock arrival, for the engine's tree
+# Only a source with a tree states one.
+if {$tree} {
+    source [file join [file dirname [info script]] clock_taps.tcl]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        lappend arrivals [clock_arrival $pin]
+    }
+    set insertion [format %.1f [expr {[mean $arrivals] * 1e12}]]
+    foreach name [expr {$corner eq "slow" ? {insertion_slow insertion} : "insertion_$corner"}] {
+        set file [open $views/$name.txt w]
+        puts $file $insertion
+        close $file
+    }
+    puts "views: mean register clock arrival $insertion ps at $corner"
+} else {
+    file delete -force $views/insertion_$corner.txt $views/insertion.txt
+}
+
+puts "views: $views/$::env(DESIGN_NAME)_$corner.lib and $::env(DESIGN_NAME).lef from $::env(VIEW_SOURCE)"

@@ -55,3 +55,20 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# The macro clock pins are hung on the register tree by the hooks, and the
+# timing repair runs after the constraints are read again on the built tree.
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export YT_SDC = $(SDC_FILE)
+export LEVEL_DIR
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# routing
+# The repair after global routing ran for 30 minutes without moving the worst
+# setup slack (-26 ps, clock-gate enables in the candidate list), since the
+# repair after the tree had already done what sizing can. Routing goes on
+# from the tree's repair.
+export SKIP_INCREMENTAL_REPAIR = 1
