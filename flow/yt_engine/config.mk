@@ -18,7 +18,12 @@ export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB) \
 ifeq ($(SLICE_SLOW_LIB),)
 export SYNTH_BLACKBOXES = yt_slice
 endif
-export GDS_ALLOW_EMPTY = yt_slice
+
+# The routed slice's GDS is merged into the engine's. Until it exists the
+# slice stays an empty cell, and the SRAM macros inside it have none.
+SLICE_GDS := $(wildcard $(PROJECT_ROOT)/build/yt_slice/results/asap7/yt_slice/base/6_final.gds)
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(SLICE_GDS),fake.*,yt_slice|fake.*)
 
 # synthesis
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_ROOT)/designs/yt_engine.json))
@@ -64,3 +69,21 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# The slice clock pins are hung on a trunk of their own after the register
+# tree is built, each ahead of the registers' mean arrival by the slice's
+# insertion delay. The routed slice states that delay with its views. The
+# placed slice's views are written with ideal clocks, so their arcs hold no
+# insertion and the slice pins then stand at the mean.
+SLICE_INSERTION_FILE := $(wildcard $(SLICE_VIEWS)/insertion.txt)
+export SLICE_INSERTION ?= $(if $(SLICE_INSERTION_FILE),$(strip $(shell cat $(SLICE_INSERTION_FILE))),0)
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ENGINE_SDC = $(SDC_FILE)
+export LEVEL_DIR
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl

@@ -106,6 +106,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_input_delay {*}$core -max 0 [get_ports scan_en]
 }
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+# Scan enable changes only in shift, whose 10 ns cycle sign-off times in its
+# own mode. On the built tree the flow would time it from the registers'
+# mean arrival into clock gates and AHB-Lite flops clocked far earlier, so
+# its setup is left out there. Its hold stays, for the shift paths.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # asynchronous core reset
 # rst_core_n clears the reset synchronizer at once, and through it the four

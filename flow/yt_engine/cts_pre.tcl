@@ -1,0 +1,25 @@
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M5 at about 19.
+set_wire_rc -clock -layer M5
+
+# slice clock pins
+# The tree builder would put the slices on a macro tree of their own. They
+# leave its sinks here and are hung on the spine trunk after the register
+# tree is built.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+    }
+}
+set ::slice_clock_pins {}
+foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        lappend ::slice_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $::slice_clock_pins] slice clock pins taken off the tree"
