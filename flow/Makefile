@@ -37,7 +37,13 @@ $(foreach level,$(LEVELS),$(level)-cts):
 $(foreach level,$(LEVELS),$(level)-grt):
 	$(call orfs,$(@:-grt=)) grt
 
+# The slice's scan inputs that still miss hold get their own buffers by an
+# ECO on the routed database, before fill and the GDS.
+ECO_yt_slice = $(call orfs,yt_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/yt_slice/eco_hold.tcl
+ECO_yt_engine = true
 $(foreach level,$(LEVELS),$(level)-final):
+	$(call orfs,$(@:-final=)) route
+	$(ECO_$(@:-final=))
 	$(call orfs,$(@:-final=)) finish
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-grt $(level)-final)
@@ -69,3 +75,9 @@ $(foreach level,$(LEVELS),$(level)-picture):
 	PICTURE_ODB=$(BUILD)/$(@:-picture=)/placed.odb PICTURE_BOXES=$(BUILD)/$(@:-picture=)/placed.boxes \
 	    openroad -exit -no_splash $(PROJECT_ROOT)/flow/picture.tcl
 	klayout -zz -r $(PROJECT_ROOT)/flow/picture.py -rd boxes=$(BUILD)/$(@:-picture=)/placed.boxes -rd png=$(BUILD)/$(@:-picture=)/placed.png
+
+# picture of the finished layout, from its GDS
+.PHONY: $(foreach level,$(LEVELS),$(level)-layout)
+$(foreach level,$(LEVELS),$(level)-layout):
+	klayout -zz -r $(PROJECT_ROOT)/flow/layout.py -rd gds=$(BUILD)/$(@:-layout=)/results/asap7/$(@:-layout=)/base/6_final.gds \
+	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(BUILD)/$(@:-layout=)/layout.png
