@@ -103,8 +103,9 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
      - high
      - Macro clock pins hang 40 to 50 ps ahead of the flops that launch into
        them.  The flop-to-macro paths are checked for setup (Clock tree).
-     - Slice clock tree stage, whose run record gives the hold buffer count
-       and the macro clock arrival
+     - Slice clock tree stage (runs, slice routing record): banks 1 to 7 at
+       45 to 55 ps ahead, bank 0 and one posting buffer still outside the
+       window
    * - R9
      - The threshold round trip had no cycle for arbitration.  At query start
        all eight slices offer at once, and the last waits 7 cycles, 15 in all.
@@ -164,6 +165,8 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
      - Port registers sit on an early, short branch with an insertion delay
        of at most 280 ps at the slow corner, at or just ahead of the mean
        arrival, so that input hold at the fast corner needs no delay cells
-       (Clock tree).  Open until the top's clock tree is built.
+       (Clock tree).  Still open: the top's first tree put its 660 port
+       registers at 576 to 658 ps (runs, engine routing record), so an own
+       trunk along the spine is the next step.
      - Top clock tree stage, then sign-off timing of the port budgets and the
        port register skew

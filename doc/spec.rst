@@ -590,9 +590,11 @@ more than the lane it removes.  Six lanes are excluded by review finding R4
 
 The engine holds about 386,000 cells (8 x 44,452 + 30,342) before clock tree
 and repair, against 226,000 planned.  Both levels stay under the cell ceilings
-of the sign-off limits, 52,000 cells a slice and 36,000 at the top.  No
-function was removed to meet the plan and no logic was added to reach a
-size.
+of the sign-off limits, 52,000 cells a slice and 36,000 at the top, which
+are read on the synthesized netlists.  The engine's first clock tree and its
+hold repair brought the top to 38,918 cells without taps, 5,523 of them hold
+cells, most of which follow from the depth of that tree.  No function was
+removed to meet the plan and no logic was added to reach a size.
 
 Memories
 --------
@@ -952,6 +954,19 @@ register tree 40 to 50 ps ahead of the flops that launch into them, so that
 the 50 ps macro hold is met by skew and not by delay cells.  The paths from
 flops into macro address and control pins lose that time and are checked for
 setup, and the paths out of the macros gain it.
+
+The macro pins are taken off the tree builder's sinks, since it would give
+them a tree of their own.  After the register tree is built each macro gets
+a buffer beside its clock pins, whose input hangs on the tree net that brings
+it nearest 45 ps ahead of the mean arrival of its launching registers.  The
+buffer keeps the macro's pin load off the register tree.  Without it, two
+macros on one upper tree net delayed that net's registers by about 140 ps.
+
+A clock gate is clocked early by the depth of the branch below it, and its
+enable path loses that time.  Clock gates with more than 24 registers are
+therefore split by location into copies of at most 24 registers before the
+tree is built (246 copies in the slice), and no gate enable waits on a score
+compare.  Clock wires are estimated on M5, where the tree is routed.
 
 At the top, the clock runs from its south pin up a channel to the middle of
 the spine, then along the spine as a balanced trunk to the eight slice clock

@@ -81,3 +81,75 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - not run
      - 195,899 with slices (65%)
      - engine_place.rst
+   * - yt_slice
+     - clock tree, first (own macro taps on tree nets)
+     - -292.1
+     - not kept
+     - not kept
+     - not routed
+     - not run
+     - not kept
+     - slice_route.rst
+   * - yt_slice
+     - clock tree, second (commit d7d3e20 RTL)
+     - -81.0
+     - -12,673
+     - -137.0
+     - not routed
+     - not run
+     - +4.0% over placement
+     - slice_route.rst
+   * - yt_slice
+     - clock tree, third (commit 311775a)
+     - -24.3
+     - -440
+     - -51.9
+     - not routed
+     - not run
+     - 11,301 with macros (49%)
+     - slice_route.rst
+   * - yt_slice
+     - global route, third tree
+     - -57.8
+     - -6,850
+     - not kept
+     - 0
+     - not run
+     - 11,301 with macros (49%)
+     - slice_route.rst
+   * - yt_engine
+     - clock tree, stock register tree and slice trunk (commit 1e71119)
+     - -145.6
+     - -560
+     - +10.0
+     - not routed
+     - not run
+     - 38,918 cells without taps
+     - engine_route.rst
+   * - yt_engine
+     - global route, no repair
+     - -276.0
+     - -97,325
+     - -44.5
+     - 0
+     - not run
+     - 38,918 cells without taps
+     - engine_route.rst
+   * - yt_slice
+     - detailed route, third pass, third tree (unfinished)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 2,538
+     - 11,301 with macros (49%)
+     - slice_route.rst
+   * - yt_engine
+     - detailed route, first pass (unfinished)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 19,630 at 90% of the first pass
+     - 38,918 cells without taps
+     - engine_route.rst

@@ -10,56 +10,82 @@ port, around eight copies of the hardened scoring slice `yt_slice` (eleven
 SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![yt_slice after global placement, one color per unit](runs/yt_slice_placed.png)
+![yt_slice after the clock tree, one color per unit, SRAMs in grey](runs/yt_slice_cts.png)
 
-The design is **not signed off**.  The RTL, testbench, reference model and
-the flow through global placement exist; clock trees, routing, GDS and the
-whole sign-off run are the next stage.
+The design is **not signed off**.  Both levels have been taken through
+their first clock trees and global routing.  Detailed routing of both has
+been started but has not finished, so there is no GDS and no whole sign-off
+run yet.  The misses are listed below and in `signoff/pending`, and the runs
+are recorded in `runs/`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, cycles per block fetched | at most 5.0 | 4.78 (14,685 / 3,072) | bench `+test=workload`, commit ee92ecb |
-| Conflict-free block in one slice | 16 cycles | 16.0 | bench `+case=conflictfree`, commit ee92ecb |
+| Sustained workload, cycles per block fetched | at most 5.0 | 4.78 (14,685 / 3,072) | bench `+test=workload`, commit d7d3e20 |
+| Conflict-free block in one slice | 16 cycles | 16.0 | bench `+case=conflictfree`, commit d7d3e20 |
 | Crossbar updates per cycle, random documents (R4) | at least 5.5 | 6.06 (model), 6.05 (RTL unit run) | `model/yt_model.py crossbar` |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff run --only lock,design,bench`, both levels, commit e54da25 |
-| Line and branch coverage | 90% | passed | `signoff run signoff/yt_engine.toml --only coverage`, commit 5b3a8bc RTL |
-| Mutants caught at the engine, all / control | 85% / 70% | 97% / 90% (29 / 18) | `--only mutants`, engine, after the skip-count tests |
-| Mutants caught at the slice, all / control | 85% / 70% | 87% / 75% (26 / 15) | `--only mutants`, slice, commit 8f80674 |
-| Slice setup at 888.8 ps, slow corner, placed | WNS at least -44 ps | +8.0 ps, TNS 0 | `make -f flow/Makefile yt_slice-place yt_slice-report`, commit ee92ecb |
-| Slice hold, fast corner, placed (ideal clocks) | 0 | -7.6 ps | same run; repaired after the clock tree |
-| Engine setup at 888.8 ps, placed with scan | WNS at least -44 ps | -29.9 ps, TNS -62.8 ps | `make -f flow/Makefile yt_engine-place yt_engine-report`, commit c90ee3f |
-| Engine hold, fast corner, placed (ideal clocks) | 0 | +2.4 ps | same run |
+| Bench runs on RTL | all pass | 12 of 12 | `signoff run --only lock,design,bench`, both levels, commit d7d3e20 |
+| Line and branch coverage, slice | 90% | 100% lines, 99.6% branches | `signoff run signoff/yt_slice.toml --only coverage`, commit d7d3e20 |
+| Mutants caught at the engine, all / control | 85% / 70% | 97% / 90% (29 / 18) | `--only mutants`, engine, commit 8f80674 |
+| Mutants caught at the slice, all / control | 85% / 70% | 86.7% / 75% | `--only mutants`, slice, commit d7d3e20 |
+| Slice setup at 888.8 ps, slow corner | WNS 0 | -24.3 ps after the tree, -57.8 ps at global route | `runs/slice_route.rst`, commit 311775a |
+| Slice hold, fast corner | 0 | -51.9 ps after the tree-stage repair, on scan inputs | same run |
+| Slice router violations, DRC, LVS | 0 | 2,538 router violations after the third pass; no GDS yet | same run |
+| Engine setup at 888.8 ps, after the clock tree | WNS 0 | -145.6 ps (-276 ps at global route) | `runs/engine_route.rst`, commit 1e71119 |
+| Engine hold, after the tree-stage repair | 0 | +10.0 ps (-44.5 ps at global route) | same run |
+| Engine register insertion, port registers | port registers at most 280 ps | 560 to 699 ps | same run |
 | Slice utilization | 46% | 46.5% | `make -C checks floorplan`, commit ee92ecb |
 | Channels between slices | at most 12 um | 11.99 um | engine floorplan, first placement |
-| SLVT share of cells | at most 25% | 19.0% (slice) | slice placement, commit ee92ecb |
+| SLVT share of cells | at most 25% | 18.8% slice, 13.8% engine (placed) | `make -C checks targets` on the placed databases |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| Top cells | plan 18,000, ceiling 36,000 | 30,342 | first synthesis |
-| Static IR drop, DRC, LVS, power, setup and hold after routing | specification | not run yet | |
+| Top cells, synthesized | plan 18,000, ceiling 36,000 | 30,342 (38,918 after the first clock tree and hold repair) | first synthesis; `runs/engine_route.rst` |
+| Static IR drop, power, DRC and LVS of the engine | specification | not run: no routed layout yet | |
+
+## RTL freeze
+
+The RTL is frozen at commit d7d3e20, whose clock-gate enables were the last
+change that the first clock tree called for (`runs/slice_route.rst`).  A
+later RTL change needs a reason from a report, a review or a failing test,
+and is listed here with it.
 
 ## Open items
 
-- Clock trees, routing, GDS, views from the routed slice and the whole
-  sign-off run at both levels are not done.  Hold is negative by 5 to 8 ps
-  with ideal clocks and is repaired after the clock tree.
-- The port registers' early clock branch (Yellowtail-SDE design review, second
-  review case 4) is a rule in the specification and is built and checked at
-  the clock-tree stage.
-- Scan chains are stitched at both levels (4,605 flops a slice chain, 3,926
-  and 101 in the top's own), but no shift simulation runs through them yet.
-- The engine's placed setup misses by 29.9 ps on `qry_valid` into the query
-  port's term count; repair runs after the clock tree.
-- The sizes exceed the plan: 44,452 cells a slice and 30,342 at the top,
-  about 386,000 in the engine against 226,000 (`runs/sizing.rst`).  The
-  locked ceilings hold.
+Each miss also stands in `signoff/pending` with its figure.
+
+- The engine's stock register tree is 560 to 699 ps deep (mean 624 ps, skew
+  139 ps).  Its 660 port registers sit at 576 to 658 ps against the
+  specification's 280 ps, setup misses by 145.6 ps after the tree and 276 ps
+  at global route, and the hold repair added 5,523 hold cells.  The next step
+  is an own trunk along the spine, shared by the gates and registers, with
+  the port registers on an early branch (`runs/engine_route.rst`).
+- The engine's first detailed routing had not finished when this was
+  written, so the engine has no GDS or whole sign-off run yet.  It read the
+  slice through its placed views, not the routed ones.
+- The slice's setup misses by 24 to 58 ps before routing, on clock-gate
+  enables in the candidate list and the candidate entry of `yt_scan`.  Its
+  hold misses by 52 ps at the fast corner on scan inputs, whose repair is the
+  scripted ECO `flow/yt_slice/eco_hold.tcl` (not yet run on the routed
+  slice).  At the fast corner the split gates' branches run about 70 ps ahead
+  of the register tree.
+- Bank 0 and the two posting buffers of the slice miss the 40 to 50 ps macro
+  clock window (-17, 106 and 0 ps), because the first macro of a run takes
+  the buffer delay from an estimate.
+- The slice's whole sign-off run, the own checks on routed netlists (scan
+  shift, flat timing, targets) and the hand-off views wait for the routed
+  layouts.  `make signoff` builds and runs them.
+- The clock-gate split adds copies of the kit's ICG to the final netlist;
+  whether sign-off's equivalence check accepts them is not known yet.
 - With a controller that reorders returns across IDs, the workload measured
   6.31 cycles a block: a beat for a slice whose landing buffer is full holds
   RREADY for every slice.  The sustained workload is defined with returns in
   request order, up to one block per ID back to back.
 - The merger and query logic are placed at the west end of the spine rather
   than its middle.
+- Neither SDC sets `set_max_transition -clock_path`, so the own clock slew
+  measurement does not apply; sign-off's 60 ps clock-pin slew at the typical
+  corner still does.
 
 ## Building and testing
 
@@ -74,11 +100,14 @@ Other targets:
 
 | Command | Result |
 |---|---|
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the project's own checks and the hand-off views in `build/handoff/`; it takes hours and runs outside CI, and ends with the list of what failed |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
-| `make -f flow/Makefile yt_slice-place` | slice through global placement in `build/yt_slice/` |
-| `make -f flow/Makefile yt_slice-views` | the slice's LEF and Liberty for the engine |
-| `make -f flow/Makefile yt_engine-place` | engine through global placement in `build/yt_engine/` |
-| `make -f flow/Makefile LEVEL-report` | placed timing |
+| `make -f flow/Makefile LEVEL-place` | a level through placement in `build/LEVEL/` |
+| `make -f flow/Makefile LEVEL-cts`, `-grt`, `-final` | clock tree, global route, and routing to GDS |
+| `make -f flow/Makefile LEVEL-views` | timing and abstract views (`VIEW_SOURCE` names the stage) |
+| `make -f flow/Makefile LEVEL-report`, `-picture`, `-layout` | placed timing, placement picture, layout picture |
+| `make -C checks scan-shift`, `flat-timing`, `targets` | the project's own checks on the finished layouts (`checks/README.rst`) |
 
 The project needs the installed sign-off command `signoff`, OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
