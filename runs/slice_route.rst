@@ -74,6 +74,13 @@ the ICG's delay shrinks more than the buffers' from the slow corner.  The
 scripted ECO ``flow/yt_slice/eco_hold.tcl`` gives each such SI pin a buffer
 chain of its own on the routed database.
 
+Tried on the tree stage's database with placement parasitics, three rounds
+of the ECO added 3,258 buffers and left 120 SI pins below 10 ps.  The worst
+hold miss then moved to the input port registers (``thr_score_q``,
+``term_max_q``, ``term_suffix_q``) at -31 ps.  They are clocked after the
+mean arrival that the port budgets count from, so they belong on an early
+branch, as the engine's port registers do.
+
 The repair after global routing ran for 30 minutes without moving the worst
 setup slack (-26 ps), so it is skipped for the slice
 (``SKIP_INCREMENTAL_REPAIR``).

@@ -68,7 +68,10 @@ Each miss also stands in `signoff/pending` with its figure.
   hold misses by 52 ps at the fast corner on scan inputs, whose repair is the
   scripted ECO `flow/yt_slice/eco_hold.tcl` (not yet run on the routed
   slice).  At the fast corner the split gates' branches run about 70 ps ahead
-  of the register tree.
+  of the register tree.  Once the scan inputs are mended, the slice's input
+  port registers (`thr_score_q`, `term_max_q`, `term_suffix_q`) still miss
+  hold by about 31 ps at the fast corner, since they are clocked after the
+  mean arrival that the port budgets count from.
 - Bank 0 and the two posting buffers of the slice miss the 40 to 50 ps macro
   clock window (-17, 106 and 0 ps), because the first macro of a run takes
   the buffer delay from an estimate.
