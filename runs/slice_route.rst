@@ -75,7 +75,8 @@ scripted ECO ``flow/yt_slice/eco_hold.tcl`` gives each such SI pin a buffer
 chain of its own on the routed database.
 
 Tried on the tree stage's database with placement parasitics, three rounds
-of the ECO added 3,258 buffers and left 120 SI pins below 10 ps.  The worst
+of the ECO added 3,258 buffers and left 120 SI pins below 10 ps.  That trial
+counted 9 ps a buffer; the script now counts 5 ps and allows four rounds.  The worst
 hold miss then moved to the input port registers (``thr_score_q``,
 ``term_max_q``, ``term_suffix_q``) at -31 ps.  They are clocked after the
 mean arrival that the port budgets count from, so they belong on an early
