@@ -136,12 +136,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 38,918 cells without taps
      - engine_route.rst
    * - yt_slice
-     - detailed route, third pass, third tree (unfinished)
+     - detailed route, sixth pass, third tree (unfinished)
      - not measured
      - not measured
      - not measured
      - 0
-     - 2,538
+     - 21
      - 11,301 with macros (49%)
      - slice_route.rst
    * - yt_engine

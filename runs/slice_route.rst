@@ -104,11 +104,12 @@ first three passes took 27, 37 and 31 minutes and left these violations::
     Short                0    105     85      1      6      0      0      0
     eolKeepOut           0    948    166      0     64      0      9      0
 
-The router was still working when this record was written, so the slice has
-no final database, GDS, views from the routed layout or whole sign-off run
-yet.  Most of what is left is end-of-line keep-out on M2 and spacing on M3,
-where global routing had put 33% and 40% of the tracks to use; M4 to M6 stay
-below 18%.  The 5,460 hold buffers of the tree stage (3.5% of the area) sit
+The fourth pass brought the count to 99 and the fifth and sixth to 21, at
+about 15 minutes a pass.  The router was still working when this record was
+written, so the slice has no final database, GDS, views from the routed
+layout or whole sign-off run yet.  The first passes spent most of their work
+on end-of-line keep-out on M2 and spacing on M3, where global routing had put
+33% and 40% of the tracks to use; M4 to M6 stay below 18%.  The 5,460 hold buffers of the tree stage (3.5% of the area) sit
 among the scan flops and add to the M2 pin access.
 
 Next: move global routing off M2 and M3 (layer adjustments read by the

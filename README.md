@@ -31,7 +31,7 @@ are recorded in `runs/`.
 | Mutants caught at the slice, all / control | 85% / 70% | 86.7% / 75% | `--only mutants`, slice, commit d7d3e20 |
 | Slice setup at 888.8 ps, slow corner | WNS 0 | -24.3 ps after the tree, -57.8 ps at global route | `runs/slice_route.rst`, commit 311775a |
 | Slice hold, fast corner | 0 | -51.9 ps after the tree-stage repair, on scan inputs | same run |
-| Slice router violations, DRC, LVS | 0 | 2,538 router violations after the third pass; no GDS yet | same run |
+| Slice router violations, DRC, LVS | 0 | 21 router violations after the sixth pass; no GDS yet | same run |
 | Engine setup at 888.8 ps, after the clock tree | WNS 0 | -145.6 ps (-276 ps at global route) | `runs/engine_route.rst`, commit 1e71119 |
 | Engine hold, after the tree-stage repair | 0 | +10.0 ps (-44.5 ps at global route) | same run |
 | Engine register insertion, port registers | port registers at most 280 ps | 560 to 699 ps | same run |
