@@ -136,12 +136,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 38,918 cells without taps
      - engine_route.rst
    * - yt_slice
-     - detailed route, sixth pass, third tree (unfinished)
-     - not measured
-     - not measured
-     - not measured
+     - routed and GDS, third tree (flow final report, slow corner)
+     - -45.6
+     - -2,634
+     - -38.8 (slow corner)
      - 0
-     - 21
+     - 0
      - 11,301 with macros (49%)
      - slice_route.rst
    * - yt_engine
@@ -150,6 +150,6 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - not measured
      - not measured
      - 0
-     - 19,630 at 90% of the first pass
+     - 26,313 after the first pass
      - 38,918 cells without taps
      - engine_route.rst

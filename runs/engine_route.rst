@@ -195,8 +195,8 @@ Failed and not checked
 
 Detailed routing was started again from the same global route (``make
 do-5_2_route``, six threads), to see how far the first pass gets.  Its first
-iteration ended near 20,000 violations (19,630 at 90%), and it was still
-running when this record was written.
+iteration ended at 26,313 violations, the second stood at 15,967 halfway
+through, and it was still running when this record was written.
 
 The next step is a tree built by hand along the spine, so that the gates and
 registers share a trunk and the insertion falls to about 300 ps.  That

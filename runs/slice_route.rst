@@ -104,13 +104,37 @@ first three passes took 27, 37 and 31 minutes and left these violations::
     Short                0    105     85      1      6      0      0      0
     eolKeepOut           0    948    166      0     64      0      9      0
 
-The fourth pass brought the count to 99 and the fifth and sixth to 21, at
-about 15 minutes a pass.  The router was still working when this record was
-written, so the slice has no final database, GDS, views from the routed
-layout or whole sign-off run yet.  The first passes spent most of their work
+The fourth pass brought the count to 99, the fifth and sixth to 21, and the
+seventh to none, at about 15 minutes a pass.  Fill, extraction and the GDS
+followed (``6_final.gds``, 16:26).  The first passes spent most of their work
 on end-of-line keep-out on M2 and spacing on M3, where global routing had put
-33% and 40% of the tracks to use; M4 to M6 stay below 18%.  The 5,460 hold buffers of the tree stage (3.5% of the area) sit
-among the scan flops and add to the M2 pin access.
+33% and 40% of the tracks to use; M4 to M6 stay below 18%.  The 5,460 hold
+buffers of the tree stage (3.5% of the area) sit among the scan flops and
+add to the M2 pin access.
+
+The flow's final report, with extracted parasitics read once at the slow
+corner::
+
+    worst slack max -45.59
+    tns max -2634.14
+    setup violation count 203
+    hold violation count 1045
+    max slew violation count 391
+    max cap violation count 4
+    u_land/g_entry[1].u_gate/u_icg_split9/ENA  320.00  812.75 -492.75 (VIOLATED)
+
+The hold misses are the scan inputs that the ECO is for (worst -38.8 ps,
+``u_accum/g_bank[3].u_bank/wb_score[22]`` SI).  The slew misses are the
+enables of the split clock gates: each enable now drives up to 25 gate
+copies, and no repair of slew and load ran after the split, since the repair
+after global routing is skipped.  The split needs its own buffering of the
+enable, or a slew repair after it.
+
+Views written from the finished slice, one corner a session, give the
+registers' mean clock arrival without a driving cell on the clock port:
+292.5 ps slow, 223.3 ps typical, 183.7 ps fast.  The tree stage's estimate
+had been 204 ps slow, so the engine's trunk must be balanced again with the
+routed figure.
 
 Next: move global routing off M2 and M3 (layer adjustments read by the
 router, not by the placer), and take the hold buffers out of the layout by

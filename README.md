@@ -10,13 +10,14 @@ port, around eight copies of the hardened scoring slice `yt_slice` (eleven
 SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![yt_slice after the clock tree, one color per unit, SRAMs in grey](runs/yt_slice_cts.png)
+![yt_slice routed, one color per unit, SRAMs dark grey, fill light grey](runs/yt_slice_routed.png)
 
-The design is **not signed off**.  Both levels have been taken through
-their first clock trees and global routing.  Detailed routing of both has
-been started but has not finished, so there is no GDS and no whole sign-off
-run yet.  The misses are listed below and in `signoff/pending`, and the runs
-are recorded in `runs/`.
+The design is **not signed off**.  The slice has been routed to GDS with
+setup, hold and slew misses.  The engine has been taken through its first
+clock tree and global routing, and its detailed routing had not finished
+when this was written, so it has no GDS yet.  Neither level has a whole
+sign-off run yet.  The misses are listed below and in `signoff/pending`, and
+the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -29,9 +30,10 @@ are recorded in `runs/`.
 | Line and branch coverage, slice | 90% | 100% lines, 99.6% branches | `signoff run signoff/yt_slice.toml --only coverage`, commit d7d3e20 |
 | Mutants caught at the engine, all / control | 85% / 70% | 97% / 90% (29 / 18) | `--only mutants`, engine, commit 8f80674 |
 | Mutants caught at the slice, all / control | 85% / 70% | 86.7% / 75% | `--only mutants`, slice, commit d7d3e20 |
-| Slice setup at 888.8 ps, slow corner | WNS 0 | -24.3 ps after the tree, -57.8 ps at global route | `runs/slice_route.rst`, commit 311775a |
-| Slice hold, fast corner | 0 | -51.9 ps after the tree-stage repair, on scan inputs | same run |
-| Slice router violations, DRC, LVS | 0 | 21 router violations after the sixth pass; no GDS yet | same run |
+| Slice setup at 888.8 ps, slow corner | WNS 0 | -45.6 ps routed (TNS -2,634 ps, 203 endpoints); -24.3 ps after the tree | flow final report, `runs/slice_route.rst`, commit 311775a |
+| Slice hold | 0 | -38.8 ps routed at the slow corner (1,045 endpoints, scan inputs); -51.9 ps fast after the tree | same run |
+| Slice router violations | 0 | 0 after seven passes; GDS written | same run |
+| Slice slew and capacitance | 0 | 391 slew and 4 capacitance misses (split clock-gate enables) | same run |
 | Engine setup at 888.8 ps, after the clock tree | WNS 0 | -145.6 ps (-276 ps at global route) | `runs/engine_route.rst`, commit 1e71119 |
 | Engine hold, after the tree-stage repair | 0 | +10.0 ps (-44.5 ps at global route) | same run |
 | Engine register insertion, port registers | port registers at most 280 ps | 560 to 699 ps | same run |
@@ -75,9 +77,13 @@ Each miss also stands in `signoff/pending` with its figure.
 - Bank 0 and the two posting buffers of the slice miss the 40 to 50 ps macro
   clock window (-17, 106 and 0 ps), because the first macro of a run takes
   the buffer delay from an estimate.
+- The slice's 391 slew misses are the enables of the split clock gates,
+  which fan out to up to 25 copies with no repair after the split.
 - The slice's whole sign-off run, the own checks on routed netlists (scan
   shift, flat timing, targets) and the hand-off views wait for the routed
-  layouts.  `make signoff` builds and runs them.
+  layouts of both levels.  `make signoff` builds and runs them.  The slice's
+  routed views give a mean register clock arrival of 292.5 ps at the slow
+  corner, against the 204 ps estimated at its tree stage.
 - The clock-gate split adds copies of the kit's ICG to the final netlist;
   whether sign-off's equivalence check accepts them is not known yet.
 - With a controller that reorders returns across IDs, the workload measured
