@@ -140,3 +140,32 @@ Next: move global routing off M2 and M3 (layer adjustments read by the
 router, not by the placer), and take the hold buffers out of the layout by
 fixing the fast-corner skew between the split gates and the register tree
 rather than by repair.  The ECO on the scan inputs then takes what is left.
+
+Sign-off on the routed slice
+----------------------------
+
+``signoff run signoff/yt_slice.toml --only layout,timing,decks`` (own
+``--out``) was started on the finished slice.  The lines that had come back
+when this record was written::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    FAIL  lvs          7 of 8 items passed
+    FAIL  electrical   1 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    OPEN  slack        29 of 36 items passed
+      fail setup/func/SS: -0.045592 ns, u_scan/pending_score[20] to u_scan/g_list[2].u_gate/u_icg_split1/ENA; 203 of 19895 endpoints miss
+      fail hold/func/FF: -0.039542 ns, u_scan/buffer_score[107] QN to u_accum/g_bank[3].u_bank/wb_score[22] SI; 1020 of 19895 endpoints miss
+      fail slew/func/SS: 390 pins over; worst u_land/g_entry[1].u_gate/u_icg_split9/ENA 0.8128 ns (at most 0.32)
+      fail capacitance/func/SS: 4 pins over; worst u_land/_9729_/Y 51.54 fF (at most 46.08)
+
+The LVS item that failed was the pending list's own row for LVS, under which
+nothing failed, so the row was removed: the GDS's wiring traced to the
+database's nets (ASAP7 has no device-level deck, and the SRAMs are black
+boxes).  Sign-off's slack equals the flow's final report (-45.6 ps setup)
+and shows the hold misses at every corner.  The scan shift check on the
+routed netlist (``make -C checks scan-shift LEVEL=yt_slice``) passed: two
+chains of 4,605 flops, 9,274 shift cycles.  Routing, power, IR, DRC, clocks
+and the constraint checks had not reported yet.
