@@ -33,7 +33,10 @@ the runs are recorded in `runs/`.
 | Slice setup at 888.8 ps, slow corner | WNS 0 | -45.6 ps routed (TNS -2,634 ps, 203 endpoints); -24.3 ps after the tree | flow final report, `runs/slice_route.rst`, commit 311775a |
 | Slice hold | 0 | -38.8 ps routed at the slow corner (1,045 endpoints, scan inputs); -51.9 ps fast after the tree | same run |
 | Slice router violations | 0 | 0 after seven passes; GDS written | same run |
-| Slice slew and capacitance | 0 | 391 slew and 4 capacitance misses (split clock-gate enables) | same run |
+| Slice slew and capacitance | 0 | 390 slew and 4 capacitance misses at the slow corner (split clock-gate enables) | `signoff run signoff/yt_slice.toml --only layout,timing,decks`, commit dde1d60 |
+| Slice LVS (GDS wiring traced to the database) | clean | passes | same run |
+| Slice placement, grid, macros, parasitics, corners | sign-off | pass | same run |
+| Scan shift through every chain | all chains | slice routed: 2 x 4,605 pass; engine placed: 19 chains pass | `make -C checks scan-shift` |
 | Engine setup at 888.8 ps, after the clock tree | WNS 0 | -145.6 ps (-276 ps at global route) | `runs/engine_route.rst`, commit 1e71119 |
 | Engine hold, after the tree-stage repair | 0 | +10.0 ps (-44.5 ps at global route) | same run |
 | Engine register insertion, port registers | port registers at most 280 ps | 560 to 699 ps | same run |
