@@ -145,8 +145,7 @@ Sign-off on the routed slice
 ----------------------------
 
 ``signoff run signoff/yt_slice.toml --only layout,timing,decks`` (own
-``--out``) was started on the finished slice.  The lines that had come back
-when this record was written::
+``--out``, 17 minutes) on the finished slice::
 
     PASS  placement    4 of 4 items passed
     PASS  grid         7 of 7 items passed
@@ -161,11 +160,25 @@ when this record was written::
       fail slew/func/SS: 390 pins over; worst u_land/g_entry[1].u_gate/u_icg_split9/ENA 0.8128 ns (at most 0.32)
       fail capacitance/func/SS: 4 pins over; worst u_land/_9729_/Y 51.54 fF (at most 46.08)
 
-The LVS item that failed was the pending list's own row for LVS, under which
-nothing failed, so the row was removed: the GDS's wiring traced to the
-database's nets (ASAP7 has no device-level deck, and the SRAMs are black
-boxes).  Sign-off's slack equals the flow's final report (-45.6 ps setup)
-and shows the hold misses at every corner.  The scan shift check on the
-routed netlist (``make -C checks scan-shift LEVEL=yt_slice``) passed: two
-chains of 4,605 flops, 9,274 shift cycles.  Routing, power, IR, DRC, clocks
-and the constraint checks had not reported yet.
+The rest of the run::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    OPEN  ir           0 of 2 items passed
+      fail drop/VDD: 1.1366 % (at most 1), 7.96 mV at u_accum/g_bank[4].u_bank/u_sram/u_macro
+      fail drop/VSS: 1.1151 % (at most 1), 7.81 mV at u_accum/g_bank[7].u_bank/u_sram/u_macro
+    figures: ... power_mw=118.87 period_ns=0.8888 setup_slack_ns=-0.045592 hold_slack_ns=-0.040285
+
+Routing, DRC, LVS and power failed only on rows of the pending list under
+which nothing failed, so those rows were removed: the router's checker found
+no marker, the deck (on 50 of 247 windows) found nothing beyond the rules that
+stock blocks break, and the GDS's wiring traced to the database's nets (ASAP7
+has no device-level deck, and the SRAMs are black boxes).  The static drop is
+1.14% against the slice's 1% share, at the bank macros on the south edge.
+Sign-off's slack equals the flow's final report (-45.6 ps setup) and shows
+the hold misses at every corner.  The scan shift check on the routed netlist
+(``make -C checks scan-shift LEVEL=yt_slice``) passed: two chains of 4,605
+flops, 9,274 shift cycles.  The function and logic groups (gate-level
+simulation, equivalence, structure, crossings) were not run.

@@ -35,7 +35,8 @@ the runs are recorded in `runs/`.
 | Slice router violations | 0 | 0 after seven passes; GDS written | same run |
 | Slice slew and capacitance | 0 | 390 slew and 4 capacitance misses at the slow corner (split clock-gate enables) | `signoff run signoff/yt_slice.toml --only layout,timing,decks`, commit dde1d60 |
 | Slice LVS (GDS wiring traced to the database) | clean | passes | same run |
-| Slice placement, grid, macros, parasitics, corners | sign-off | pass | same run |
+| Slice placement, grid, macros, routing, DRC, parasitics, corners, clocks, sdc, constraints, exceptions | sign-off | pass | same run |
+| Slice static IR drop | 1% (slice share) | 1.14% VDD, 1.12% VSS at 118.9 mW | same run |
 | Scan shift through every chain | all chains | slice routed: 2 x 4,605 pass; engine placed: 19 chains pass | `make -C checks scan-shift` |
 | Engine setup at 888.8 ps, after the clock tree | WNS 0 | -145.6 ps (-276 ps at global route) | `runs/engine_route.rst`, commit 1e71119 |
 | Engine hold, after the tree-stage repair | 0 | +10.0 ps (-44.5 ps at global route) | same run |
@@ -46,7 +47,7 @@ the runs are recorded in `runs/`.
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
 | Top cells, synthesized | plan 18,000, ceiling 36,000 | 30,342 (38,918 after the first clock tree and hold repair) | first synthesis; `runs/engine_route.rst` |
-| Static IR drop, power, DRC and LVS of the engine | specification | not run: no routed layout yet | |
+| Engine IR drop, power, DRC and LVS | specification | not run: no routed layout yet | |
 
 ## RTL freeze
 
@@ -80,8 +81,9 @@ Each miss also stands in `signoff/pending` with its figure.
 - Bank 0 and the two posting buffers of the slice miss the 40 to 50 ps macro
   clock window (-17, 106 and 0 ps), because the first macro of a run takes
   the buffer delay from an estimate.
-- The slice's 391 slew misses are the enables of the split clock gates,
-  which fan out to up to 25 copies with no repair after the split.
+- The slice's 390 slew misses are the enables of the split clock gates,
+  which fan out to up to 25 copies with no repair after the split.  Its
+  static drop is 1.14% against its 1% share, at the bank macros.
 - The slice's whole sign-off run, the own checks on routed netlists (scan
   shift, flat timing, targets) and the hand-off views wait for the routed
   layouts of both levels.  `make signoff` builds and runs them.  The slice's
