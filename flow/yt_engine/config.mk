@@ -65,7 +65,10 @@ export MAX_ROUTING_LAYER = M7
 # The placer's routing estimate read 40% of the tiles as overflowed and kept
 # inflating cells for over 20 minutes, while the global router found no
 # overflow once the cells were legal. Routability is judged by the router.
-export PLACE_DENSITY = 0.60
+# At a density of 0.60 the merger packed into one block of the spine, and
+# detailed routing there ended its first pass at 26,313 violations after
+# 54 minutes. The spine's east half stood empty, so the logic is spread.
+export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -150,6 +150,38 @@ while {$latest < $target - $stage / 2} {
 }
 puts [format "cts: trunk delay line of %d stages, latest slice pin %.1f ps" $stages $latest]
 
+# register tree delay
+# A register tree shallower than the trunk plus the slice's insertion would
+# clock the slices late, and every path into them would then need hold
+# buffers. The register tree's root is delayed instead until the slice pins
+# stand ahead of its mean by the slice's insertion.
+proc register_roots {net} {
+    set roots {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst getName] ne "clktrunk_root"} {
+            lappend roots [sta_pin $inst [[$iterm getMTerm] getName]]
+        }
+    }
+    return $roots
+}
+set port_net [$port getNet]
+set stages 0
+set stage 0.0
+while {[latest_tap] > [register_mean] - $::env(SLICE_INSERTION) + $stage / 2} {
+    if {$stages >= 40} {
+        error "cts: register tree delay line did not converge"
+    }
+    set before [register_mean]
+    insert_buffer -buffer_cell $delay_master -load_pins [register_roots $port_net] \
+        -location [list $port_x [expr {$port_y + 6}]] -buffer_name clkreg_delay -net_name clkreg_delay
+    estimate_parasitics -placement
+    set stage [expr {[register_mean] - $before}]
+    incr stages
+}
+puts [format "cts: register tree delay line of %d stages, register mean %.1f ps, latest slice pin %.1f ps" \
+    $stages [register_mean] [latest_tap]]
+
 # timing repair
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again before the repair.

@@ -23,3 +23,9 @@ foreach net $clock_nets {
     }
 }
 puts "cts: [llength $::slice_clock_pins] slice clock pins taken off the tree"
+
+# The first tree put the gates of the wide registers (R data, skid buffer,
+# spine beats) 230 to 270 ps ahead of their registers, and their enable
+# paths missed by that much. Each gate now drives one leaf net.
+source $::env(LEVEL_DIR)/../common/gate_split.tcl
+split_clock_gates 24 ICGx3_ASAP7_75t_R
