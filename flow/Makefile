@@ -37,9 +37,21 @@ $(foreach level,$(LEVELS),$(level)-cts):
 $(foreach level,$(LEVELS),$(level)-grt):
 	$(call orfs,$(@:-grt=)) grt
 
-# The slice's scan inputs that still miss hold get their own buffers by an
-# ECO on the routed database, before fill and the GDS.
-ECO_yt_slice = $(call orfs,yt_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/yt_slice/eco_hold.tcl
+# The slice's ECO runs on the routed database between the route and finish
+# stages. It times with extracted parasitics, so the finish stage runs once
+# ahead of it: sign-off's extraction from that run is read when it is newer,
+# the finish stage's own otherwise. The ECO rewrites 5_route.odb, and the
+# finish stage after it then builds the final views again. A second run
+# should find nothing to do, which has not been tried. Its last trial
+# stopped in detailed routing (DRT-1231 on two pins of cells that it had not
+# changed), so it runs only when SLICE_ECO is 1, and the signed layout is
+# the one without it.
+SLICE_ECO ?= 0
+ECO_PARASITICS ?= $(BUILD)/signoff/yt_slice/parasitics
+ECO_yt_slice_1 = $(call orfs,yt_slice) finish && $(call orfs,yt_slice) run \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/yt_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS)
+ECO_yt_slice_0 = true
+ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
 ECO_yt_engine = true
 $(foreach level,$(LEVELS),$(level)-final):
 	$(call orfs,$(@:-final=)) route

@@ -28,6 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the two chains stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "the slice's write data is the engine's 32-bit register bus, and its only writable fields (error clear, skip disable) take bit 0"
+
 # slice ports: every input is captured and every output launched by a flop at
 # the slice's edge, so the top's spine route takes 560 ps of the period
 [[timing.port]]

@@ -1,0 +1,250 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# routed parasitics
+# Sign-off's extraction of the finished layout is read where there is one,
+# else the finish stage's own. Both must come from this 5_route.odb.
+set final $::env(RESULTS_DIR)/6_final.odb
+if {![file exists $final] || [file mtime $final] < [file mtime $::env(RESULTS_DIR)/5_route.odb]} {
+    error "eco: 6_final.odb is older than 5_route.odb, run the finish stage first"
+}
+foreach {corner name} {slow SS fast FF} {
+    set spef $::env(ECO_PARASITICS)/$name.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $final]} {
+        set spef $::env(RESULTS_DIR)/6_final.spef
+    }
+    puts "eco: $corner corner parasitics from $spef"
+    read_spef -corner $corner $spef
+}
+
+proc report_state {label} {
+    puts "eco: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+report_state "before"
+
+# Every cell that stays as it is keeps its place and its wires. Vt flavors
+# share one footprint, so a swap between them counts as unchanged.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# slew and capacitance
+# The gate split left each enable net driving up to 25 gate copies.
+repair_design
+
+# setup
+# Every R and L cell on a failing path goes to its SLVT twin, which has the
+# same footprint and pins, so neither placement nor routing changes. Clock
+# cells and registers keep their flavor. The swaps stop at 22% SLVT, below the
+# specification's 25%.
+set setup_margin 5.0
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        incr cells
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+            incr slvt
+        }
+    }
+}
+set slvt_limit [expr {int(0.22 * $cells)}]
+set swaps 0
+for {set round 0} {$round < 3} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $setup_margin]
+    set count 0
+    foreach end $ends {
+        set start [get_property $end startpoint]
+        foreach pin [[$end path] pins] {
+            if {$pin eq $start} break
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [[$inst getMaster] getName]
+            if {![regsub {_(R|L)$} $master {_SL} twin]} continue
+            if {[string match ICG* $master] || $slvt >= $slvt_limit} continue
+            $inst swapMaster [$db findMaster $twin]
+            incr slvt
+            incr count
+        }
+    }
+    puts "eco: setup round $round, [llength $ends] endpoints below $setup_margin ps, $count cells to SLVT"
+    incr swaps $count
+    if {$count == 0} break
+}
+
+# hold
+# The repair after the tree cannot delay an SI pin alone, since the QN that
+# drives it also feeds functional paths with no setup slack to spare. The
+# input port registers sit on the register tree, after the mean arrival that
+# the port budgets count from. Each such pin that misses hold gets delay cells
+# of its own beside it.
+set hold_trigger 5.0
+set hold_target 10.0
+set port_registers {}
+foreach port [all_inputs -no_clocks] {
+    set net [$block findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    set nets [list $net]
+    while {$nets ne {}} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                dict set port_registers [$inst getName] 1
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+}
+set hold_pins [get_pins -hierarchical */SI]
+foreach pin [get_pins -hierarchical */D] {
+    if {[dict exists $port_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+        lappend hold_pins $pin
+    }
+}
+puts "eco: [llength $hold_pins] scan inputs and input port register D pins"
+
+# Fast-corner delays at light load. A setup path through the pin must keep
+# room for about 2.5 times that at the slow corner.
+set delay_cells {HB1xp67_ASAP7_75t_R 13 HB2xp67_ASAP7_75t_R 20 HB3xp67_ASAP7_75t_R 27 HB4xp67_ASAP7_75t_R 35}
+set inserted 0
+set late {}
+foreach pin $hold_pins {
+    if {[get_property $pin slack_min] < $hold_trigger} {
+        lappend late $pin
+    }
+}
+for {set round 0} {$round < 4 && $late ne {}} {incr round} {
+    set count 0
+    foreach pin $late {
+        set need [expr {$hold_target - [get_property $pin slack_min]}]
+        set room [expr {([get_property $pin slack_max] - $setup_margin) / 2.5}]
+        set chosen ""
+        foreach {cell delay} $delay_cells {
+            if {$delay > $room} break
+            set chosen $cell
+            if {$delay >= $need} break
+        }
+        if {$chosen eq ""} continue
+        insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+        incr count
+    }
+    puts "eco: hold round $round, [llength $late] pins below the target, $count delay cells"
+    incr inserted $count
+    if {$count == 0} break
+    set late [lmap pin $late {
+        if {[get_property $pin slack_min] >= $hold_target} continue
+        set pin
+    }]
+}
+puts "eco: [llength $late] pins still below $hold_target ps of hold slack"
+
+# nothing to do
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [lindex [dict get $before $name] 0] ne [footprint [[$inst getMaster] getName]]} {
+        dict set changed $name 1
+    }
+}
+puts "eco: [dict size $changed] cells added or resized, $swaps swapped to SLVT, $inserted hold cells"
+report_state "after the edits, on the parasitics read"
+if {[dict size $changed] == 0 && $swaps == 0} {
+    puts "eco: nothing to do, 5_route.odb is left as it is"
+    exit
+}
+
+# Swaps alone keep every wire, so only cells that were added or resized
+# send the layout through placement and routing again.
+if {[dict size $changed] > 0} {
+    # legalization
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets of cells that were added, resized or moved lose their wires.
+    set dirty {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $changed $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $dirty {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $dirty] nets to route again"
+
+    global_route -end_incremental
+
+    # The router can stop on a pin with no access point (DRT-1231), on a net
+    # that was not changed. Those nets lose their wires too, and routing starts
+    # again. The router's messages are copied to a file to find the pins.
+    set messages $::env(REPORTS_DIR)/5_eco_route.log
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeFileBegin $messages
+        set failed [catch {
+            detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+        } message]
+        utl::teeFileEnd
+        if {!$failed} break
+        set file [open $messages]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {$attempt >= 2 || $pins eq {}} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+            puts "eco: DRT-1231 on $pin, net [$net getName] is routed again"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    if {![design_is_routed]} {
+        error "eco: nets left unrouted"
+    }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
