@@ -90,3 +90,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
+
+# detailed route
+# Five passes left 38 violations on the second pass's layout, and the rest
+# is left to the sign-off's routing and DRC checks, so that the run ends in
+# about two hours.
+export DETAILED_ROUTE_END_ITERATION = 5
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
