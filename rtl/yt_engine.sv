@@ -824,8 +824,10 @@ module yt_engine
     thr_history <= {thr_history[0], thr_key};
   end
 
+  // The history registers and the reset synchronizer start unknown in a
+  // gate-level run, so the checks also wait for the reset port.
   always @(posedge clk_core) begin
-    if (rst_n && reset_history == '1) begin
+    if (rst_core_n && rst_n && reset_history == '1) begin
       // with all slices offering, one candidate reaches the list update in cycle t+3
       if (all_offer_history[2] && parity_history[2] == parity_history[1] && accepting_history) begin
         assert (update_valid);
