@@ -65,6 +65,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the top's three chains stitched after placement"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr", "res_data"]
+reason = "posting blocks are 64-byte aligned, so araddr[5:0] are zero, and bits 39:38 and 63:56 of the result word are reserved and zero (Yellowtail-SDE interface, Result stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans", "qry_data"]
+reason = "a transfer is taken on htrans[1] alone, since NONSEQ and SEQ are treated alike, and bits 63:49 of the query word are reserved (Yellowtail-SDE interface, Query stream)"
+
+# clock-domain crossings of the register port (AHB-Lite on clk_ahb, the
+# register file on clk_core)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req", "u_regs.ack"]
+reason = "four-phase request and acknowledge between the AHB-Lite port and the register file, each through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.rst_n"]
+reason = "the core's synchronized reset, read in the AHB domain as a level so that the port answers with an error while the core is held in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_ctrl.u_reset_sync.meta_q", "u_ctrl.u_reset_sync.rst_sync_n"]
+reason = "the core reset port is asserted at once and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.req_write", "u_regport.req_wdata", "u_regport.req_addr"]
+reason = "held by the AHB side from the request until the acknowledge returns, and taken in the core domain on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata"]
+reason = "held by the core side from the acknowledge until the next request, and taken in the AHB domain on the synchronized acknowledge"
+
 # scan ports in functional mode: held off by scan_en, timed against the
 # core clock at the shift mode's share
 [[timing.port]]
