@@ -153,3 +153,30 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 26,313 after the first pass
      - 38,918 cells without taps
      - engine_route.rst
+   * - yt_slice
+     - whole sign-off run on the routed slice (``--record``)
+     - -45.6
+     - -2,634
+     - -39.5
+     - 0
+     - 0 (sign-off DRC passes)
+     - 8,083 cells
+     - slice_eco.rst
+   * - yt_engine
+     - clock tree, second pass (split gates, register tree delay line, commit 3e5b98c)
+     - -184.3
+     - -8,010
+     - +10.0
+     - not routed
+     - not run
+     - not kept
+     - engine_route.rst
+   * - yt_engine
+     - routed and GDS, second pass (whole sign-off run, slow and fast corner)
+     - -404.9
+     - -244,806
+     - -92.3
+     - 0
+     - 38 after five passes
+     - 198,669 with slices (66%)
+     - engine_route.rst

@@ -202,3 +202,193 @@ The next step is a tree built by hand along the spine, so that the gates and
 registers share a trunk and the insertion falls to about 300 ps.  That
 removes most of the hold cells and the enable misses, and is the condition
 for routing.
+
+Second pass
+-----------
+
+Run: ORFS with eight threads from synthesis to GDS with the flow of commit
+275289a (the tree and placement changes of commit 3e5b98c, the routing cap
+and the finish hook of 275289a), reading copies of the routed slice's views
+(``build/yt_slice/views`` as written from the slice's ``6_final``), then
+``signoff run signoff/yt_engine.toml --record``.
+
+The routed slice is 128.628 x 186.03 um, against 127.98 x 185.22 um in the
+placed views that the first pass used, so the first pass's floorplan and
+placement no longer fit and the engine was built again from synthesis.  Three
+changes went in:
+
+- Placement density 0.45 in place of 0.60.  The merger had packed into one
+  block at the west end of the spine, and the first detailed route's first
+  pass ended at 26,313 violations there.
+- Clock gates above 24 registers are split by location before the tree, as
+  in the slice (219 copies; ``u_port_gate`` and the two skid gates into 25
+  copies each, the spine's beat gate into 24).
+- A delay line at the register tree's root.  The trunk reaches the slice
+  pins at 412 to 437 ps, and the routed slice's registers sit 292.5 ps
+  behind its pin.  With the register tree at its own 642 ps the slices would
+  have been clocked about 130 ps late, and every one of the 5,168 slice input
+  pins would have needed hold cells.  Five stages move the register mean so
+  that the slice pins stand ahead of it by the slice's insertion::
+
+      cts: register mean 642.0 ps, slice insertion 292.5 ps, slice pin target 349.5 ps
+      cts: 27 trim buffers, slice pins from 455.8 to 481.8 ps
+      cts: register tree delay line of 5 stages, register mean 732.4 ps, latest slice pin 436.6 ps
+      cts: clk_core registers 7942, slow arrival 611.3 to 789.1 ps, mean 684.9 ps, skew 177.8 ps
+      cts: u_slice1/clk_core  411.8 ps, 273.1 ps ahead of the register mean
+      cts: u_slice0/clk_core  437.4 ps, 247.5 ps ahead of the register mean
+      cts: 5656 cells added by the repair, 4983 hold buffers, 4969 of them delay cells
+      cts: 657 port registers, slow arrival 638.9 to 732.7 ps, 203 more than 30 ps from the mean
+
+The split did not make the stock tree shallower: its mean stayed at 642 ps
+(634 ps in the first pass), since the builder still puts the gate copies on
+a macro tree of their own and balances the two.
+
+Setup after the tree-stage repair is -184.3 ps at 270 endpoints, led by the
+enables of the beat gate's copies, whose enable net now reaches 24 copies
+along the spine unbuffered.  A first run of this pass called
+``repair_design`` after the tree for those nets and reached -111.5 ps at 68
+endpoints.  It was taken out when its global route overflowed, but the same
+five nets across the slices overflowed without it too and cleared after 15
+extra iterations, so the overflow came from the M2 and M3 capacity cut that
+was tried with it (below).  The call goes back in the next pass.
+
+Global routing
+~~~~~~~~~~~~~~
+
+A capacity cut on M2 (0.45) and M3 (0.35) in ``grt_pre.tcl``, meant to push
+long nets higher, left overflow after 28 extra iterations in the merger's
+block and on nets that cross slices, and was dropped.  With the platform's
+0.25 on every layer the route cleared after 19 extra iterations::
+
+    M2             2549824        471981           18.51%             0 /  0 /  0
+    M3             3181791        473422           14.88%             0 /  0 /  0
+    Total         13485020       1905077           14.13%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1197112 um
+
+The nets that overflowed longest connect cells that the placer spread into
+the channels between slices and into the open area east of the north slices.
+Over a slice only M7 runs, and it runs north, so such a net must go round
+through the spine.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing ran five passes (``DETAILED_ROUTE_END_ITERATION = 5``), to
+end in time for the sign-off run, and took 2 hours 9 minutes at 17 GB.  Its
+first pass took 26 minutes, against 54 in the engine's first pass::
+
+    [INFO DRT-0199]   Number of violations = 24102.
+    [INFO DRT-0199]   Number of violations = 5146.
+    [INFO DRT-0199]   Number of violations = 4116.
+    [INFO DRT-0199]   Number of violations = 334.
+    [INFO DRT-0199]   Number of violations = 70.
+    [INFO DRT-0199]   Number of violations = 38.
+
+The 38 that remain are left to sign-off's routing and DRC checks.
+
+Finish
+~~~~~~
+
+The final report stopped on ``ODB-1111``: the notch makes the die
+rectilinear, the database keeps a system obstruction for it, and the report
+deletes every routing obstruction before it writes the DEF.  The hook
+``final_pre.tcl`` skips the system ones.  The same hook renames clock tree
+nets that ``insert_buffer`` had named like a buffer (24 nets, from the trims
+and the delay lines, whose buffers and nets are numbered from one counter),
+since sign-off's netlist reader stopped on them.  On this run the renaming
+was applied to ``6_final.odb`` by the same code in a session of its own,
+after the report had run.
+
+The flow's final report (slow corner, extracted parasitics)::
+
+    wns max -404.88
+    tns max -244806.16
+    max slew violation count 785
+    max cap violation count 1
+    setup violation count 1764
+    hold violation count 779
+
+The worst path ends on the enable of a merger list gate
+(``u_merger/g_list[26].u_gate/u_icg/ENA``): its net reaches the gate's
+copies with a 350 ps slew, which is the missing ``repair_design`` above.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/yt_engine.toml --record -j 10`` on the routed engine
+(53 minutes, most of it the deck on 625 of the die's 3,124 windows)::
+
+    FAIL  structure    4 of 6 items passed, 52 s
+    FAIL  crossings    1 of 2 items passed, 152 s
+    FAIL  electrical   7 of 13 items passed, 196 s
+    FAIL  slack        26 of 36 items passed, 197 s
+    OPEN  clocks       11 of 16 items passed, 532 s
+    FAIL  ir           0 of 2 items passed, 815 s
+    OPEN  lvs          6 of 7 items passed, 888 s
+    OPEN  routing      4 of 9 items passed, 1286 s
+    OPEN  drc          3 of 5 items passed, 3188 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    figures: synth_cells=31386 die_area_um2=3.0549e+05 wire_length_um=1.0911e+06 power_mw=978.13 period_ns=0.8888 setup_slack_ns=-0.40488 hold_slack_ns=-0.094951 timed_endpoints=42842 exceptions=7 excepted_endpoints=320
+    SIGNOFF FAIL yt_engine (not signed off): 19 passed; failed: structure, crossings, ir, slack, electrical; open: routing, drc, lvs, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Equivalence passes with the split gates.  Structure and crossings failed for
+want of entries: the register port's crossings, the aligned address bits and
+the reserved bits of the result and query words are now listed in
+``signoff/yt_engine.toml``, and ``--only crossings`` and ``--only structure``
+pass.  The other misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Where
+   * - Setup, slow corner
+     - -404.9 ps, 1,764 of 21,276 endpoints
+     - merger list-gate enables, unbuffered to the gate copies
+   * - Hold, fast corner
+     - -92.3 ps, 624 endpoints
+     - merger scan inputs
+   * - Slew, slow corner
+     - 785 pins, worst 1.65 ns
+     - scan enables and enables of the split gates
+   * - Port register skew, slow corner
+     - 88.7 ps, 422 of 761 over 44.4 ps
+     - ``u_fetch/port_data``
+   * - Clock-pin slew, typical corner
+     - 113.8 ps, 51 of 8,045 pins over 60 ps
+     - ``u_merger/rank_select``
+   * - Static drop
+     - 16.9% VDD and VSS
+     - inside slice 0
+   * - Router and deck
+     - 38 and 10, one short (LVS)
+     - ``m_axi_rdata`` pins against the M7 straps at the notch's south edge
+
+Own checks on the finished layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan shift on the routed engine with the routed slices passes (19 chains,
+81,720 scan flops, 9,274 shift cycles).  Flat timing
+(``checks/timing/run.sh`` on sign-off's engine netlist and parasitics and the
+slice's ``6_final.v`` and ``6_final.spef``, one RC corner in the kit) fails::
+
+    fail flat func slow setup: worst slack -404.9 ps, across slice edges -327.5 ps, TNS -311061.6 ps, 3704 violating, 0 unconstrained endpoints, 0 loaded nets without parasitics
+    fail flat func fast hold: worst slack -92.3 ps, across slice edges -58.8 ps, TNS -45774.8 ps, 3924 violating, 0 unconstrained endpoints, 0 loaded nets without parasitics
+    ok flat shift slow setup: worst slack 343.8 ps, across slice edges 5410.4 ps, TNS 0.0 ps, 0 violating, 0 unconstrained endpoints, 0 loaded nets without parasitics
+    fail flat shift fast hold: worst slack -92.3 ps, across slice edges -58.8 ps, TNS -45769.6 ps, 3924 violating, 0 unconstrained endpoints, 0 loaded nets without parasitics
+
+The worst path across a slice edge is the spine's threshold broadcast
+(``u_spine/slice_thr_score[7]`` into ``u_slice4/thr_score_q[7]``): its
+register is clocked at 867 ps, late in a tree with 178 ps of skew, and the
+route to the far slice takes 892 ps.  The targets check passes the Vt mix
+(SLVT 18.7% slice, 15.4% engine) and fails the IR split (18.0% on VDD against
+3%).
+
+Next
+~~~~
+
+``repair_design`` back into the tree stage, and the spine's broadcast
+registers placed or duplicated per slice group; pins of ``m_axi_rdata`` off
+the M7 straps; the grid over the slices looked at for the 16.9% drop; then a
+route that is not capped.

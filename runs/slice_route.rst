@@ -71,7 +71,7 @@ feed functional paths with no setup slack to spare, so the repair cannot
 delay the SI pin alone, and it stopped with ``RSZ-0064``.  At the fast corner
 the split gates' branches run about 70 ps ahead of the register tree, since
 the ICG's delay shrinks more than the buffers' from the slow corner.  The
-scripted ECO ``flow/yt_slice/eco_hold.tcl`` gives each such SI pin a buffer
+scripted ECO ``flow/yt_slice/eco_hold.tcl`` (since replaced by ``eco.tcl``) gives each such SI pin a buffer
 chain of its own on the routed database.
 
 Tried on the tree stage's database with placement parasitics, three rounds

@@ -12,12 +12,14 @@ SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 
 ![yt_slice routed, one color per unit, SRAMs dark grey, fill light grey](runs/yt_slice_routed.png)
 
-The design is **not signed off**.  The slice has been routed to GDS with
-setup, hold and slew misses.  The engine has been taken through its first
-clock tree and global routing, and its detailed routing had not finished
-when this was written, so it has no GDS yet.  Neither level has a whole
-sign-off run yet.  The misses are listed below and in `signoff/pending`, and
-the runs are recorded in `runs/`.
+![yt_engine GDS with its eight slices and their SRAMs, notch at the north-east](runs/yt_engine_layout.png)
+
+The design is **not signed off**.  Both levels are routed to GDS and have had
+a whole `signoff run`, and both fail it.  The slice misses setup, hold, slew
+and its share of the static drop.  The engine misses setup and hold by much
+more, and also fails on slew, port register skew, clock-pin slew, static drop,
+38 router violations and the slice's own failed run.  The misses are listed
+below and in `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -30,24 +32,30 @@ the runs are recorded in `runs/`.
 | Line and branch coverage, slice | 90% | 100% lines, 99.6% branches | `signoff run signoff/yt_slice.toml --only coverage`, commit d7d3e20 |
 | Mutants caught at the engine, all / control | 85% / 70% | 97% / 90% (29 / 18) | `--only mutants`, engine, commit 8f80674 |
 | Mutants caught at the slice, all / control | 85% / 70% | 86.7% / 75% | `--only mutants`, slice, commit d7d3e20 |
-| Slice setup at 888.8 ps, slow corner | WNS 0 | -45.6 ps routed (TNS -2,634 ps, 203 endpoints); -24.3 ps after the tree | flow final report, `runs/slice_route.rst`, commit 311775a |
-| Slice hold | 0 | -38.8 ps routed at the slow corner (1,045 endpoints, scan inputs); -51.9 ps fast after the tree | same run |
-| Slice router violations | 0 | 0 after seven passes; GDS written | same run |
-| Slice slew and capacitance | 0 | 390 slew and 4 capacitance misses at the slow corner (split clock-gate enables) | `signoff run signoff/yt_slice.toml --only layout,timing,decks`, commit dde1d60 |
-| Slice LVS (GDS wiring traced to the database) | clean | passes | same run |
-| Slice placement, grid, macros, routing, DRC, parasitics, corners, clocks, sdc, constraints, exceptions | sign-off | pass | same run |
+| Slice setup at 888.8 ps, slow corner | WNS 0 | -45.6 ps (TNS -2,634 ps, 203 endpoints) | `signoff run signoff/yt_slice.toml --record` on the routed slice of commit 311775a (`runs/slice_eco.rst`) |
+| Slice hold | 0 | -39.5 ps fast, -40.3 ps typical (1,020 endpoints at the fast corner: scan inputs and input port registers) | same run |
+| Slice slew and capacitance | 0 | 390 slew and 4 capacitance misses at the slow corner (split clock-gate enables) | same run |
 | Slice static IR drop | 1% (slice share) | 1.14% VDD, 1.12% VSS at 118.9 mW | same run |
-| Scan shift through every chain | all chains | slice routed: 2 x 4,605 pass; engine placed: 19 chains pass | `make -C checks scan-shift` |
-| Engine setup at 888.8 ps, after the clock tree | WNS 0 | -145.6 ps (-276 ps at global route) | `runs/engine_route.rst`, commit 1e71119 |
-| Engine hold, after the tree-stage repair | 0 | +10.0 ps (-44.5 ps at global route) | same run |
-| Engine register insertion, port registers | port registers at most 280 ps | 560 to 699 ps | same run |
+| Slice routing, DRC, LVS, equivalence, RTL match, crossings, bench, coverage, mutants, power | sign-off | pass | same run |
+| Slice gate-level runs and netlist structure | sign-off | pass, 24 of 24 runs (`--only gatesim,structure`, commit f13ae06) | failed in the whole run, mended by commits d9b4052 and f13ae06 |
+| Engine setup at 888.8 ps, slow corner | WNS 0 | -404.9 ps (1,764 of 21,276 endpoints); -184.3 ps after the tree | `signoff run signoff/yt_engine.toml --record`, engine of commit 275289a (`runs/engine_route.rst`) |
+| Engine hold | 0 | -92.8 ps slow, -92.3 ps fast (624 endpoints at the fast corner) | same run |
+| Engine slew | 0 | 785 pins at the slow corner, worst 1.65 ns on the split gates' scan enables | same run |
+| Engine register insertion, port registers | at most 280 ps (specification) | 638.9 to 732.7 ps after the tree | same run, tree stage |
+| Engine port register skew | 44.4 ps of the mean | 88.7 ps slow, 422 of 761 over | same run |
+| Engine clock-pin slew, typical corner | 60 ps | 113.8 ps, 51 of 8,045 pins | same run |
+| Engine static IR drop | 2% (top share) | 16.9% VDD and VSS, at slice 0 | same run |
+| Engine routing, DRC and LVS | clean | 38 router violations on M3 and M7; 10 M7 spacing misses in the deck's 625 windows; one VSS short to `m_axi_rdata[294]`, all at the notch's south edge but one | same run |
+| Engine equivalence, RTL match, gate-level runs, bench, coverage, mutants, power (978 mW), sdc, constraints, exceptions | sign-off | pass | same run |
+| Engine crossings and netlist structure | sign-off | pass (`--only crossings`, `--only structure`, commit 979175b) | failed in the whole run for want of entries, listed since |
+| Flat timing across both levels, routed | WNS 0 | setup -404.9 ps (-327.5 ps across slice edges), hold -92.3 ps fast; shift setup passes | `checks/timing/run.sh` on both levels' final netlists and SPEF |
+| IR split, slice plus top | 3% per rail | 18.0% VDD, 17.97% VSS | `make -C checks targets` on both whole runs |
+| Scan shift through every chain | all chains | slice routed: 2 x 4,605 pass; engine routed: 19 chains, 81,720 flops pass | `make -C checks scan-shift` |
 | Slice utilization | 46% | 46.5% | `make -C checks floorplan`, commit ee92ecb |
 | Channels between slices | at most 12 um | 11.99 um | engine floorplan, first placement |
-| SLVT share of cells | at most 25% | 18.8% slice, 13.8% engine (placed) | `make -C checks targets` on the placed databases |
+| SLVT share of cells | at most 25% | 18.7% slice, 15.4% engine (routed) | `make -C checks targets` on the final databases |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| Top cells, synthesized | plan 18,000, ceiling 36,000 | 30,342 (38,918 after the first clock tree and hold repair) | first synthesis; `runs/engine_route.rst` |
-| Engine IR drop, power, DRC and LVS | specification | not run: no routed layout yet | |
 
 ## RTL freeze
 
@@ -56,41 +64,43 @@ change that the first clock tree called for (`runs/slice_route.rst`).  A
 later RTL change needs a reason from a report, a review or a failing test,
 and is listed here with it.
 
+| Commit | Change | Reason |
+|---|---|---|
+| f13ae06 | The engine's bench assertions (between `translate_off` and `translate_on`) also wait for the reset port | sign-off's gate-level runs of the slice stopped at 1 ns on them from an all-ones start; no netlist changes |
+
 ## Open items
 
 Each miss also stands in `signoff/pending` with its figure.
 
-- The engine's stock register tree is 560 to 699 ps deep (mean 624 ps, skew
-  139 ps).  Its 660 port registers sit at 576 to 658 ps against the
-  specification's 280 ps, setup misses by 145.6 ps after the tree and 276 ps
-  at global route, and the hold repair added 5,523 hold cells.  The next step
-  is an own trunk along the spine, shared by the gates and registers, with
-  the port registers on an early branch (`runs/engine_route.rst`).
-- The engine's first detailed routing had not finished when this was
-  written, so the engine has no GDS or whole sign-off run yet.  It read the
-  slice through its placed views, not the routed ones.
-- The slice's setup misses by 24 to 58 ps before routing, on clock-gate
-  enables in the candidate list and the candidate entry of `yt_scan`.  Its
-  hold misses by 52 ps at the fast corner on scan inputs, whose repair is the
-  scripted ECO `flow/yt_slice/eco_hold.tcl` (not yet run on the routed
-  slice).  At the fast corner the split gates' branches run about 70 ps ahead
-  of the register tree.  Once the scan inputs are mended, the slice's input
-  port registers (`thr_score_q`, `term_max_q`, `term_suffix_q`) still miss
-  hold by about 31 ps at the fast corner, since they are clocked after the
-  mean arrival that the port budgets count from.
+- The slice's whole run (`runs/slice_eco.rst`) fails setup by 45.6 ps on the
+  candidate-list gate enables, range maxima and the bank read path, hold by
+  40 ps on scan inputs and 596 input port registers, slew on the split gates'
+  enables, and its 1% drop share at the bank macros.  The scripted ECO
+  `flow/yt_slice/eco.tcl` brings setup to -36.6 ps and hold to -0.9 ps before
+  routing, but its detailed routing stopped on `DRT-1231` at two pins it had
+  not changed, so it is off by default (`SLICE_ECO=1`).
+- The engine's second pass (`runs/engine_route.rst`) is routed to GDS with
+  the routed slice's views.  Its tree-stage repair left out `repair_design`,
+  on a wrong reading of a global-route overflow, so the split gates'
+  enable and scan-enable nets reach up to 25 copies unbuffered: setup
+  -404.9 ps, 785 slew misses.  Hold misses by 93 ps on merger scan inputs.
+  The call goes back in the next pass.
+- The specification's 280 ps for the port registers cannot hold with the
+  slices clocked early by their 292.5 ps insertion: the trunk reaches the
+  slice pins at 412 to 437 ps, so the register mean is at least about 700 ps.
+  Either the slice's tree or the port budgets must change.  Sign-off's own
+  port window (44.4 ps of the mean) misses by up to 88.7 ps.
+- The engine's static drop is 16.9% against its 2% share, worst inside
+  slice 0, and its detailed routing stopped after the capped five passes with
+  38 violations, most of them between `m_axi_rdata` pins and the M7 supply
+  straps at the notch's south edge, including one short.
+- `make signoff` has not been run from a clean checkout in its present
+  form.  The layouts of both levels came from the stage targets of
+  `flow/Makefile`, run one after another, and the engine's finish stage was
+  run again with the hook that the first attempt called for.
 - Bank 0 and the two posting buffers of the slice miss the 40 to 50 ps macro
   clock window (-17, 106 and 0 ps), because the first macro of a run takes
   the buffer delay from an estimate.
-- The slice's 390 slew misses are the enables of the split clock gates,
-  which fan out to up to 25 copies with no repair after the split.  Its
-  static drop is 1.14% against its 1% share, at the bank macros.
-- The slice's whole sign-off run, the own checks on routed netlists (scan
-  shift, flat timing, targets) and the hand-off views wait for the routed
-  layouts of both levels.  `make signoff` builds and runs them.  The slice's
-  routed views give a mean register clock arrival of 292.5 ps at the slow
-  corner, against the 204 ps estimated at its tree stage.
-- The clock-gate split adds copies of the kit's ICG to the final netlist;
-  whether sign-off's equivalence check accepts them is not known yet.
 - With a controller that reorders returns across IDs, the workload measured
   6.31 cycles a block: a beat for a slice whose landing buffer is full holds
   RREADY for every slice.  The sustained workload is defined with returns in
