@@ -165,8 +165,11 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
      - Port registers sit on an early, short branch with an insertion delay
        of at most 280 ps at the slow corner, at or just ahead of the mean
        arrival, so that input hold at the fast corner needs no delay cells
-       (Clock tree).  Still open: the top's first tree put its 660 port
-       registers at 576 to 658 ps (runs, engine routing record), so an own
-       trunk along the spine is the next step.
+       (Clock tree).  Still open: the top's second tree put its port
+       registers at 639 to 733 ps (runs, engine routing record).  With the
+       slices clocked early by their 292.5 ps insertion and the trunk
+       reaching their pins at 412 to 437 ps, the register mean cannot fall
+       to 280 ps, so either the slice's tree or the port budgets must
+       change.
      - Top clock tree stage, then sign-off timing of the port budgets and the
        port register skew
