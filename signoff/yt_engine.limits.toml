@@ -90,3 +90,10 @@ load_ff = 4
 figure = "block_interval_cycles"   # sustained workload: clock cycles per posting block fetched
 value = "bench_workload_cycles / bench_workload_blocks"
 max = 5.0
+
+# outline fixed at RTL freeze: five slices at 46% utilization with four 12 um
+# channels set the width (about 703.2 um), the 1.6:1 ratio sets the height
+# (about 439.6 um), with two rows of rounding; the figure is the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 309500

@@ -25,3 +25,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0              # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: the slice core sized for 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23950
