@@ -135,9 +135,9 @@ module yt_engine
   logic                               slice_beat_error;
   logic [511:0]                       slice_beat_data;
   logic [SLICES-1:0]                  slice_req_grant;
-  logic [SCORE_W-1:0]                 slice_thr_score;
-  logic [DOC_W-1:0]                   slice_thr_doc;
-  logic                               slice_thr_parity;
+  logic [SLICES-1:0][SCORE_W-1:0]     slice_thr_score;
+  logic [SLICES-1:0][DOC_W-1:0]       slice_thr_doc;
+  logic [SLICES-1:0]                  slice_thr_parity;
   logic [SLICES-1:0]                  slice_cand_taken;
   logic                               slice_sweep_start;
   logic [SLICES-1:0]                  slice_reg_write;
@@ -430,9 +430,9 @@ module yt_engine
     .req_valid    (slice_req_valid[0]),
     .req_addr     (slice_req_addr[0]),
     .req_grant    (slice_req_grant[0]),
-    .thr_score    (slice_thr_score),
-    .thr_doc      (slice_thr_doc),
-    .thr_parity   (slice_thr_parity),
+    .thr_score    (slice_thr_score[0]),
+    .thr_doc      (slice_thr_doc[0]),
+    .thr_parity   (slice_thr_parity[0]),
     .cand_valid   (slice_cand_valid[0]),
     .cand_sweep   (slice_cand_sweep[0]),
     .cand_parity  (slice_cand_parity[0]),
@@ -476,9 +476,9 @@ module yt_engine
     .req_valid    (slice_req_valid[1]),
     .req_addr     (slice_req_addr[1]),
     .req_grant    (slice_req_grant[1]),
-    .thr_score    (slice_thr_score),
-    .thr_doc      (slice_thr_doc),
-    .thr_parity   (slice_thr_parity),
+    .thr_score    (slice_thr_score[1]),
+    .thr_doc      (slice_thr_doc[1]),
+    .thr_parity   (slice_thr_parity[1]),
     .cand_valid   (slice_cand_valid[1]),
     .cand_sweep   (slice_cand_sweep[1]),
     .cand_parity  (slice_cand_parity[1]),
@@ -522,9 +522,9 @@ module yt_engine
     .req_valid    (slice_req_valid[2]),
     .req_addr     (slice_req_addr[2]),
     .req_grant    (slice_req_grant[2]),
-    .thr_score    (slice_thr_score),
-    .thr_doc      (slice_thr_doc),
-    .thr_parity   (slice_thr_parity),
+    .thr_score    (slice_thr_score[2]),
+    .thr_doc      (slice_thr_doc[2]),
+    .thr_parity   (slice_thr_parity[2]),
     .cand_valid   (slice_cand_valid[2]),
     .cand_sweep   (slice_cand_sweep[2]),
     .cand_parity  (slice_cand_parity[2]),
@@ -568,9 +568,9 @@ module yt_engine
     .req_valid    (slice_req_valid[3]),
     .req_addr     (slice_req_addr[3]),
     .req_grant    (slice_req_grant[3]),
-    .thr_score    (slice_thr_score),
-    .thr_doc      (slice_thr_doc),
-    .thr_parity   (slice_thr_parity),
+    .thr_score    (slice_thr_score[3]),
+    .thr_doc      (slice_thr_doc[3]),
+    .thr_parity   (slice_thr_parity[3]),
     .cand_valid   (slice_cand_valid[3]),
     .cand_sweep   (slice_cand_sweep[3]),
     .cand_parity  (slice_cand_parity[3]),
@@ -614,9 +614,9 @@ module yt_engine
     .req_valid    (slice_req_valid[4]),
     .req_addr     (slice_req_addr[4]),
     .req_grant    (slice_req_grant[4]),
-    .thr_score    (slice_thr_score),
-    .thr_doc      (slice_thr_doc),
-    .thr_parity   (slice_thr_parity),
+    .thr_score    (slice_thr_score[4]),
+    .thr_doc      (slice_thr_doc[4]),
+    .thr_parity   (slice_thr_parity[4]),
     .cand_valid   (slice_cand_valid[4]),
     .cand_sweep   (slice_cand_sweep[4]),
     .cand_parity  (slice_cand_parity[4]),
@@ -660,9 +660,9 @@ module yt_engine
     .req_valid    (slice_req_valid[5]),
     .req_addr     (slice_req_addr[5]),
     .req_grant    (slice_req_grant[5]),
-    .thr_score    (slice_thr_score),
-    .thr_doc      (slice_thr_doc),
-    .thr_parity   (slice_thr_parity),
+    .thr_score    (slice_thr_score[5]),
+    .thr_doc      (slice_thr_doc[5]),
+    .thr_parity   (slice_thr_parity[5]),
     .cand_valid   (slice_cand_valid[5]),
     .cand_sweep   (slice_cand_sweep[5]),
     .cand_parity  (slice_cand_parity[5]),
@@ -706,9 +706,9 @@ module yt_engine
     .req_valid    (slice_req_valid[6]),
     .req_addr     (slice_req_addr[6]),
     .req_grant    (slice_req_grant[6]),
-    .thr_score    (slice_thr_score),
-    .thr_doc      (slice_thr_doc),
-    .thr_parity   (slice_thr_parity),
+    .thr_score    (slice_thr_score[6]),
+    .thr_doc      (slice_thr_doc[6]),
+    .thr_parity   (slice_thr_parity[6]),
     .cand_valid   (slice_cand_valid[6]),
     .cand_sweep   (slice_cand_sweep[6]),
     .cand_parity  (slice_cand_parity[6]),
@@ -752,9 +752,9 @@ module yt_engine
     .req_valid    (slice_req_valid[7]),
     .req_addr     (slice_req_addr[7]),
     .req_grant    (slice_req_grant[7]),
-    .thr_score    (slice_thr_score),
-    .thr_doc      (slice_thr_doc),
-    .thr_parity   (slice_thr_parity),
+    .thr_score    (slice_thr_score[7]),
+    .thr_doc      (slice_thr_doc[7]),
+    .thr_parity   (slice_thr_parity[7]),
     .cand_valid   (slice_cand_valid[7]),
     .cand_sweep   (slice_cand_sweep[7]),
     .cand_parity  (slice_cand_parity[7]),
@@ -787,7 +787,7 @@ module yt_engine
   logic [SLICES-1:0]                       offer;
   logic                                    raise;
   logic [KEY_W-1:0]                        thr_key;
-  logic [KEY_W-1:0]                        slice_thr_key;
+  logic [SLICES-1:0][KEY_W-1:0]            slice_thr_key;
   logic [2:0]                              reset_history;
   logic [2:0]                              all_offer_history;
   logic [2:0]                              parity_history;
@@ -807,7 +807,11 @@ module yt_engine
   end
 
   assign thr_key = {thr_score, ~thr_doc};
-  assign slice_thr_key = {slice_thr_score, ~slice_thr_doc};
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_thr_key[s] = {slice_thr_score[s], ~slice_thr_doc[s]};
+    end
+  end
   assign raise = update_valid && merger_accepting && !update_held && thr_key != '0
                  && {update_score, ~update_doc} > thr_key;
 
@@ -844,7 +848,9 @@ module yt_engine
       // with the list full, a new document that beats the 32nd entry raises
       // the threshold at the slices two cycles after its update
       if (raise_history[1]) begin
-        assert (slice_thr_key > thr_history[1]);
+        for (int s = 0; s < SLICES; s++) begin
+          assert (slice_thr_key[s] > thr_history[1]);
+        end
       end
     end
   end

@@ -36,9 +36,9 @@ module yt_spine
   input  logic [SCORE_W-1:0]                 thr_score,
   input  logic [DOC_W-1:0]                   thr_doc,
   input  logic                               thr_parity,
-  output logic [SCORE_W-1:0]                 slice_thr_score,
-  output logic [DOC_W-1:0]                   slice_thr_doc,
-  output logic                               slice_thr_parity,
+  output logic [SLICES-1:0][SCORE_W-1:0]     slice_thr_score,
+  output logic [SLICES-1:0][DOC_W-1:0]       slice_thr_doc,
+  output logic [SLICES-1:0]                  slice_thr_parity,
 
   input  logic [SLICES-1:0]                  cand_taken,
   output logic [SLICES-1:0]                  slice_cand_taken,
@@ -117,14 +117,26 @@ module yt_spine
     slice_beat_post <= beat_post;
     slice_beat_desc <= beat_desc;
     slice_req_grant <= req_grant;
-    slice_thr_score <= thr_score;
-    slice_thr_doc <= thr_doc;
-    slice_thr_parity <= thr_parity;
     slice_cand_taken <= cand_taken;
     slice_sweep_start <= sweep_start;
     slice_reg_write <= reg_write;
     slice_reg_addr <= reg_addr;
     slice_reg_wdata <= reg_wdata;
+  end
+
+  // threshold copies
+  // Each slice has a register of its own, so that it can be placed at that
+  // slice's port edge. A module per copy keeps synthesis from merging them.
+  for (genvar s = 0; s < SLICES; s++) begin : g_thr
+    yt_thr_copy u_copy (
+      .clk_core         (clk_core),
+      .thr_score        (thr_score),
+      .thr_doc          (thr_doc),
+      .thr_parity       (thr_parity),
+      .slice_thr_score  (slice_thr_score[s]),
+      .slice_thr_doc    (slice_thr_doc[s]),
+      .slice_thr_parity (slice_thr_parity[s])
+    );
   end
 
   // returns from the slices
