@@ -29,3 +29,4 @@ bad-xcheck:
 include $(PROJECT_ROOT)/checks/scan/scan.mk
 include $(PROJECT_ROOT)/checks/timing/timing.mk
 include $(PROJECT_ROOT)/checks/targets/targets.mk
+include $(PROJECT_ROOT)/checks/power/power.mk

@@ -58,7 +58,7 @@ def vt_mix(level, odb):
          f"LVT {counts['L']:,}, RVT {counts['R']:,}")
 
 
-def rail_drops(report, odb):
+def read_report(report, odb):
     path = ROOT / report
     if not path.is_file():
         raise ValueError(f"no sign-off report {report}")
@@ -67,6 +67,10 @@ def rail_drops(report, odb):
     recorded = data.get("inputs", {}).get(odb)
     if recorded and (ROOT / odb).is_file() and hashlib.sha256((ROOT / odb).read_bytes()).hexdigest() != recorded:
         raise ValueError(f"{report} was made from another {odb}")
+    return data
+
+
+def rail_drops(report, data):
     ir = data.get("checks", {}).get("ir")
     if not ir:
         raise ValueError(f"{report} holds no ir check")
@@ -85,17 +89,34 @@ def rail_drops(report, odb):
 
 def ir_split():
     try:
-        slice_drops = rail_drops(LEVELS["yt_slice"]["report"], LEVELS["yt_slice"]["odb"])
-        engine_drops = rail_drops(LEVELS["yt_engine"]["report"], LEVELS["yt_engine"]["odb"])
+        slice_data = read_report(LEVELS["yt_slice"]["report"], LEVELS["yt_slice"]["odb"])
+        engine_data = read_report(LEVELS["yt_engine"]["report"], LEVELS["yt_engine"]["odb"])
+        slice_drops = rail_drops(LEVELS["yt_slice"]["report"], slice_data)
+        engine_drops = rail_drops(LEVELS["yt_engine"]["report"], engine_data)
     except (ValueError, OSError) as error:
         return item(False, f"IR drop: {error}")
+
+    # A top run that finds no judged run of the slice counts the slices at
+    # zero power, so its drop leaves out their current.
+    slices_mw = engine_data.get("checks", {}).get("power", {}).get("figures", {}).get("macro_power_mw")
+    slices_mw = slices_mw.get("value") if isinstance(slices_mw, dict) else slices_mw
+    if not slices_mw:
+        return item(False, f"IR drop: {LEVELS['yt_engine']['report']} counts no power in the slices, so its drop "
+                           f"({', '.join(f'{net} {value:.2f}%' for net, value in sorted(engine_drops.items()))}) leaves out their current")
+
+    # Both runs must have judged the same slice layout.
+    gds = {name: value for name, value in engine_data.get("inputs", {}).items() if name.endswith("yt_slice/base/6_final.gds")}
+    for name, value in gds.items():
+        if slice_data.get("inputs", {}).get(name, value) != value:
+            return item(False, f"IR drop: {LEVELS['yt_slice']['report']} and {LEVELS['yt_engine']['report']} were made from different {name}")
+
     for net in sorted(slice_drops.keys() | engine_drops.keys()):
         if net not in slice_drops or net not in engine_drops:
             item(False, f"IR drop {net}: measured at one level only")
             continue
         total = slice_drops[net] + engine_drops[net]
         item(total <= IR_LIMIT_PCT, f"IR drop {net}: slice {slice_drops[net]:.2f}% + engine {engine_drops[net]:.2f}% = {total:.2f}% "
-                                    f"(limit {IR_LIMIT_PCT:g}%)")
+                                    f"(limit {IR_LIMIT_PCT:g}%), the engine with the slices' {slices_mw:.1f} mW")
 
 
 def clock_slew():

@@ -54,3 +54,34 @@ bad-flat-timing: placed-netlists
 	    | tee $(TIMING_WORK)/bad_flat_timing.log
 	grep -q '^fail flat func slow setup: .* [1-9][0-9]* unconstrained endpoints' $(TIMING_WORK)/bad_flat_timing.log
 	grep -q '^FAIL flat-timing' $(TIMING_WORK)/bad_flat_timing.log
+
+# clock insertion delay of both levels, flat, on the final layouts
+# The slow corner's limit is a placeholder of 600 ps until the specification
+# states the bound. The other corners are reported and not judged unless a
+# limit is given.
+INSERTION_LIMIT_SLOW_PS ?= 600
+INSERTION_LIMIT_TYPICAL_PS ?=
+INSERTION_LIMIT_FAST_PS ?=
+# scan.mk sets SLICE_NETLIST to the slice's database first, so the slice's
+# netlist has a name of its own here
+INSERTION_SLICE_NETLIST ?= $(SLICE_OUT)/layout/final.v
+insertion_env = ENGINE_NETLIST=$(ENGINE_NETLIST) SLICE_NETLIST=$(INSERTION_SLICE_NETLIST) \
+    ENGINE_PARASITICS=$(ENGINE_PARASITICS) SLICE_PARASITICS=$(SLICE_PARASITICS) \
+    INSERTION_LIMIT_SLOW_PS=$(INSERTION_LIMIT_SLOW_PS) INSERTION_LIMIT_TYPICAL_PS=$(INSERTION_LIMIT_TYPICAL_PS) \
+    INSERTION_LIMIT_FAST_PS=$(INSERTION_LIMIT_FAST_PS)
+
+.PHONY: insertion bad-insertion
+
+insertion:
+	cd $(PROJECT_ROOT) && $(insertion_env) REPORT_DIR=$(TIMING_WORK)/insertion checks/timing/insertion.sh
+
+# The first flop of the slice netlist loses its clock pin's connection in a
+# copy, so one register in each slice has no clock. The target passes only
+# when the slow corner then fails on those eight registers.
+bad-insertion:
+	mkdir -p $(TIMING_WORK)/insertion_bad
+	sed '0,/\.CLK([^)]*)/s//.CLK()/' $(INSERTION_SLICE_NETLIST) > $(TIMING_WORK)/insertion_bad/yt_slice.v
+	cd $(PROJECT_ROOT) && $(insertion_env) SLICE_NETLIST=$(TIMING_WORK)/insertion_bad/yt_slice.v CORNERS=slow \
+	    REPORT_DIR=$(TIMING_WORK)/insertion_bad checks/timing/insertion.sh | tee $(TIMING_WORK)/bad_insertion.log
+	grep -q '^fail insertion slow: not measured, 8 registers without a clock' $(TIMING_WORK)/bad_insertion.log
+	grep -q '^FAIL insertion' $(TIMING_WORK)/bad_insertion.log
