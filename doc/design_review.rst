@@ -162,14 +162,158 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
        engine's clock pin, an output launched by a port register at the end
        of the full tree misses its 440 ps budget.
      - medium
-     - Port registers sit on an early, short branch with an insertion delay
-       of at most 280 ps at the slow corner, at or just ahead of the mean
-       arrival, so that input hold at the fast corner needs no delay cells
-       (Clock tree).  Still open: the top's second tree put its port
-       registers at 639 to 733 ps (runs, engine routing record).  With the
-       slices clocked early by their 292.5 ps insertion and the trunk
-       reaching their pins at 412 to 437 ps, the register mean cannot fall
-       to 280 ps, so either the slice's tree or the port budgets must
-       change.
-     - Top clock tree stage, then sign-off timing of the port budgets and the
-       port register skew
+     - Withdrawn as first fixed.  The rule of at most 280 ps of insertion
+       for the port registers assumed budgets counted from the clock pin.
+       Sign-off counts them from the mean clock arrival at the registers, as
+       the specification's limits state, and holds every port register
+       within 44.4 ps of that mean, so the rule could hold only with the
+       whole tree's mean under about 325 ps, below the slices' insertion
+       alone.  In its place the integrator advances the engine's clock pin
+       by the engine's insertion delay, which the specification now bounds
+       at each corner from the clock pin to every register of both levels
+       (Clock tree, Insertion budget).  The top's second tree had put its
+       port registers at 639 to 733 ps, and the third at 666 to 755 ps.
+     - Sign-off timing of the port budgets and the port register skew, and
+       the own insertion check on the final layouts
+
+Clock plan review
+-----------------
+
+The clock plan of both levels (Clock tree) was read against the requirements
+and the specification alone, before it was built, working concrete cases
+(C1 to C18).  Figures marked as estimates are the reviewer's.  Rows still
+open are listed in the README's open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The trunk from the root to the outer slice columns is about 280 um,
+       five stages at 60 um, not three.  With the third pass's slice tree the
+       slices' registers come to about 590 to 620 ps at the slow corner, over
+       the 600 ps bound, and unpadded top registers stand about 70 ps early.
+     - high
+     - Budget corrected to five stages each way.  The slice's tree is rebuilt
+       for about 200 ps, which the whole engine's insertion rests on.  Open
+       until the slice's fourth tree is routed.
+     - Tree stage log of both levels, own insertion check on the final layouts
+   * - C2
+     - One bound scaled by the slice's ratios does not fit a trunk that is a
+       quarter wire, and does not tell the integrator what to advance by.
+     - medium
+     - Bound of 600, 470 and 400 ps at the slow, typical and fast corners.
+       The integration notes give the minimum, mean and maximum arrival at
+       each corner, measured flat.
+     - Own insertion check
+   * - C3
+     - The 44.4 ps port window is not split among level offset, tap trim and
+       local skew, and the mean is not defined.
+     - medium
+     - The mean is sign-off's, over the top's registers at each corner.  The
+       split is open.
+     - Sign-off clocks check
+   * - C4
+     - A gate copy hung as an ordinary sink puts its registers a whole gate
+       delay late, about 40 to 50 ps (estimate).
+     - medium
+     - Copies hang one buffer level above the leaf nets, and gated registers
+       must arrive within 10 ps of the ungated mean at each corner.
+     - Tree stage log (gated and ungated means)
+   * - C5
+     - Enable setup loses the gate's early clock and the enable buffering
+       after the tree, about 90 to 120 ps (estimate), unseen at placement.
+     - medium
+     - Enables are repaired at the tree stage with propagated clocks.  Open:
+       splitting the gates before placement.
+     - Setup at the tree stage and global route
+   * - C6
+     - The slice's minimum input delay is given no value, reference or
+       corner.  Measured from the slice's clock pin, a top register at the
+       mean is 292.5 ps later at the slow corner and 183.7 ps at the fast one.
+     - high
+     - Open.  The minimum input delay is to be referenced to the capturing
+       register's own clock, so that one figure holds at every corner.
+     - Flat hold across the slice edge at the fast corner
+   * - C7
+     - The top's registers that face the slices are under no window.
+     - medium
+     - Open.  They are to be reported by the own insertion check.
+     - Own insertion check
+   * - C8
+     - Repairing hold on paths into a slice inside it charges all eight
+       copies for the shortest top wire.
+     - low
+     - Open.  Hold cells at each level are counted in the run records.
+     - Run records
+   * - C9
+     - The budget across the slice edge leaves out clock derate on the
+       uncommon tree and the window, about 695 ps left.  The longest cases
+       (470 to 544 ps, estimate) pass.
+     - low
+     - No change.
+     - Flat setup at the slow corner
+   * - C10
+     - A port input needs about 69 ps of hold margin less its external
+       minimum delay, not 15 ps, once the window and derate are counted.
+     - medium
+     - Open.  Minimum input and output delays per interface are to be given
+       in Yellowtail-SDE interface.
+     - Sign-off hold on the ports
+   * - C11
+     - The worst placed path (``qry_valid`` into the term count, -29.9 ps
+       with ideal clocks) can lose up to 64 ps more after the tree.
+     - medium
+     - Judged at the tree stage.
+     - Setup at the tree stage
+   * - C12
+     - One reset synchronizer forces outputs on the west edge and on the
+       notch, about 500 um apart.
+     - low
+     - Open.  Output setup of those ports is checked by sign-off.
+     - Sign-off output setup
+   * - C13
+     - The AR port registers cannot stand next to their pins, since the
+       strip has no rows.  They are at least 56 um away, about 130 ps of
+       517.9 ps.
+     - low
+     - Accepted as an exception in the base revision.  The late change moves
+       the pins to them.
+     - Port budgets in both revisions
+   * - C14
+     - The macros' 40 to 50 ps lead at the slow corner shrinks to about 28 ps
+       at the fast one, against a typical-only 50 ps hold.
+     - medium
+     - Open.  The lead is to be given at each corner.
+     - Hold at the fast corner on the macro inputs
+   * - C15
+     - If the crossbar drives the macro read address in the same cycle, the
+       path loses the lead and the macro setup.
+     - medium
+     - Open.
+     - Setup into the macros at the tree stage
+   * - C16
+     - The ``clk_ahb`` tree is not described.
+     - medium
+     - The tree builder grows it from its pin in the west channel.  The
+       crossings are bounded with ``-ignore_clock_latency``, so the two
+       trees' insertion does not enter the bound.
+     - Sign-off crossings and timing
+   * - C17
+     - The slice clock pin's position and layer, its routing rule and the
+       clock slew limit are not given to the builder.
+     - low
+     - Open.
+     - Pin check, clock slew check
+   * - C18
+     - A top leaf route could cross the strip, and the late change would
+       then reroute a clock net.
+     - low
+     - Open.  A routing blockage over the strip for all but the AR escapes
+       and the straps is proposed.
+     - Clock routes compared between the revisions

@@ -844,49 +844,53 @@ west of both, in 67% of the width, which holds three slices and not four.
 The five southern slices set the width, and the two rows of slices and the
 spine set the height.
 
-.. list-table:: Die outline (first placement)
+.. list-table:: Die outline (routed slice, fourth floorplan)
    :header-rows: 1
 
    * - Item
      - Arithmetic
      - um
    * - Width
-     - 5 x 127.98 + 4 channels x 12 + 2 edges x 6, rounded up to sites
-     - 699.95
+     - 5 x 128.628 + 4 channels x 12 + 2 edges x 6, rounded up to sites
+     - 703.188
    * - Height
-     - 2 x 185.22 + 60 + 2 x 1.08, rounded up to rows
-     - 432.81
+     - 703.188 / 1.6, rounded up to rows
+     - 439.56
    * - Aspect ratio
-     - 699.95 / 432.81
-     - 1.62:1
+     - 703.188 / 439.56
+     - 1.600:1
    * - Slice pitch
-     - 127.98 + 12, rounded down to the common M3 and M5 track pitch
-     - 139.97
+     - 128.628 + 12, rounded down to the common M3 and M5 track pitch
+     - 140.544
    * - Channels between slices
-     - 139.97 - 127.98
-     - 11.99
+     - 140.544 - 128.628
+     - 11.916
    * - Spine
-     - 246.51 - 186.30, between the slice rows
-     - 60.21
+     - 439.56 - 2 x 186.03 - 2 x 1.08, between the slice rows
+     - 65.34
    * - Notch
-     - 699.95 / 4 by 432.81 / 3, rounded to sites and rows
-     - 175.01 x 144.45
+     - 703.188 / 4 by 439.56 / 3, rounded to sites and rows
+     - 175.824 x 146.61
    * - Strip of the late change
-     - 0.08 x 699.95, for the notch's depth
-     - 56.00 x 144.45
+     - 0.08 x 703.188, for the notch's depth
+     - 56.26 x 146.61
    * - West edge of the strip
-     - 699.95 - 175.01 - 56.00
-     - 468.94
-   * - North row, three slices from x = 6.05
-     - 6.05 + 2 x 139.97 + 127.98
-     - 413.96
+     - 703.188 - 175.824 - 56.26, rounded down to sites
+     - 471.096
+   * - North row, three slices from x = 6.192
+     - 6.192 + 2 x 140.544 + 128.628
+     - 415.908
 
-The plan's die of 590 x 369 um rested on a slice of 106 x 154 um.  With the
-measured slice the height is no longer set from the width at 1.6:1.  It
-follows from the slice rows and the spine, and the ratio comes out at 1.62:1.
-The north row ends 55 um short of the strip.  The base die is 277,664
-um\ :sup:`2` and the die after the late change 269,575 um\ :sup:`2`.  The
-channels between slices are 11.99 um against a limit of 12 um.
+The plan's die of 590 x 369 um rested on a slice of 106 x 154 um.  The
+measured slice sets the width, the 1.6:1 ratio sets the height, and the spine
+takes the 65.34 um that the two slice rows leave, against at least 60 um for
+the merger and the read data bus.  The bounding box is 309,093 um\ :sup:`2`
+against the limit of 309,500 um\ :sup:`2`, the base die less its notch is
+283,316 um\ :sup:`2`, and the die after the late change 275,068
+um\ :sup:`2`.  The north row ends 55 um short of the strip, and that area is
+blocked for placement.  The channels between slices hold only the clock
+trunk and the buffers on the nets of the south pins, so they are blocked for
+the placer, while repair may still buffer the nets that cross them.
 
 The spine crosses the die at mid-height from the host pins on the west edge to
 the fetch logic at the east end.  It carries the top's logic, the 512-bit read
@@ -894,7 +898,7 @@ data bus, the term and threshold broadcasts and the candidate paths.  The
 merger and the term table sit at its middle, the register port and the stream
 logic at its west end, and the fetch arbiter at its east end below the notch.
 The north slices are mirrored about the x axis so that every slice's ports face
-the spine.  The strip, from x = 468.94 to 524.93 um and from the notch's south
+the spine.  The strip, from x = 471.096 to 527.364 um and from the notch's south
 side to the north edge, has no rows in the base revision, so no cell can be
 placed there.  Only the AR pins' escape wires and the top's power straps cross
 it.
@@ -943,52 +947,152 @@ Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M6 in the slice and on M1 to M7 at the top.  The slice
-grid ends on M6 with its supply pins there.  The top's M7 straps run over the
-slices, connect to those pins, and are fed at the accelerator's strap pitch.
-The accelerator's M8 straps run east-west every 54 um, and each feeds every
-M7 strap that it crosses, VDD and VSS alike.
+grid ends on M6 with its supply pins there.  The top's M7 straps, a VDD and
+VSS pair every 5.4 um, run over the slices, connect to those pins, and are
+fed by the accelerator's M8 straps.  These run east-west in nine rows, the
+first and last 2 um inside the engine's south and north edges and the rest
+evenly between, 54.445 um apart, and each feeds every M7 strap that it
+crosses, VDD and VSS alike.  The integration notes ask the accelerator for
+these rows.
 
 Clock tree
 ----------
 
-The slice's tree is built at its own level.  The macro clock pins hang on the
-register tree 40 to 50 ps ahead of the flops that launch into them, so that
-the 50 ps macro hold is met by skew and not by delay cells.  The paths from
-flops into macro address and control pins lose that time and are checked for
-setup, and the paths out of the macros gain it.
+The engine has one clock tree for both levels.  The chip's tree reaches the
+engine's clock pin early by the engine's insertion delay, and the engine's
+trunk reaches each slice's clock pin early by the slice's insertion delay, so
+that the registers of both levels meet at one mean arrival.  Port budgets
+count from that mean (Port budgets), and sign-off holds every port register
+within 44.4 ps of it at every corner.  The integration notes give the
+insertion delay at each corner.
 
-The macro pins are taken off the tree builder's sinks, since it would give
-them a tree of their own.  After the register tree is built each macro gets
-a buffer beside its clock pins, whose input hangs on the tree net that brings
-it nearest 45 ps ahead of the mean arrival of its launching registers.  The
-buffer keeps the macro's pin load off the register tree.  Without it, two
-macros on one upper tree net delayed that net's registers by about 140 ps.
+Trunk
+~~~~~
 
-A clock gate is clocked early by the depth of the branch below it, and its
-enable path loses that time.  Clock gates with more than 24 registers are
-therefore split by location into copies of at most 24 registers before the
-tree is built (246 copies in the slice), and no gate enable waits on a score
-compare.  Clock wires are estimated on M5, where the tree is routed.
+``clk_core`` enters on the south edge in the channel nearest the spine's
+middle.  A repeated trunk of ``BUFx24`` buffers, at most 150 um apart, climbs
+the channel to the spine's centre line and runs to a root at the middle of
+the slice columns.  From the root the trunk runs west and east along the
+spine with a node at each column of slice clock pins.  Each node carries the
+tap buffers of its column's slice pins and the register taps nearest it.  A
+``BUFx24`` stage costs about 0.55 ps a micron at this spacing, most of it the
+buffer's own delay, so longer spacing is faster.
 
-At the top, the clock runs from its south pin up a channel to the middle of
-the spine, then along the spine as a balanced trunk to the eight slice clock
-pins and the top's own leaf nets.  Each slice pin is reached early by the
-slice's own insertion delay, as its timing view gives it.
+The top's leaf drivers are shared out by x into eight groups of equal count.
+Each group has a register tap at its centre, and the tree builder grows a
+small tree of two to four levels below each tap.  One tree over the whole
+spine was tried first, and its branch split, which gives each child half of
+the sinks, fed clusters at one end of the spine from the other end's branch.
 
-The port registers hang on a short branch taken early from the trunk.
-Sign-off counts the port budgets below from the mean clock arrival at the
-registers, while the integrator counts them from the engine's clock pin, so
-the insertion delay of a port register must also fit in the budget.  For the
-stream outputs this leaves 403.6 ps less a clock-to-output of about 80 ps and
-an output stage of about 40 ps, so a port register's insertion delay must not
-exceed 280 ps at the slow corner.  The AXI4 port alone would allow about
-400 ps.  The same branch keeps each port register's arrival at or slightly
-ahead of the mean arrival of the top's registers, within the sign-off's port
-skew window.  At the fast corner an input then needs only its pin buffer and
-wire, about 15 ps, to meet the 8 ps hold uncertainty, because the ``SDFHx1``
-hold time is close to zero or negative there.  Input hold is met by the branch
-and not by delay cells.  This rule is built and checked at the top's clock
-tree stage.
+Taps reached early are trimmed with delay buffers in front of the tap, in
+whole stages of about 24 ps.  The register taps are brought to the latest of
+them and the slice taps to the latest slice pin.  Then the side that stands
+early is delayed, until the slice pins stand ahead of the registers' mean by
+the slice's insertion delay.  No delay line stands at the root, and no leaf
+tree is padded.
+
+Clock gates
+~~~~~~~~~~~
+
+A clock gate is one stage of the leaf tree.  The ungated registers are
+grouped by location under ``BUFx12`` leaf buffers, at most 16 to a buffer,
+and each gate is split into copies of at most 16 registers, each placed at
+the centre of its registers and driving them directly.  While the tree
+builder runs, a stand-in register takes the place of every leaf driver, so
+that gates and leaf buffers hang at one level.  The gate copies are
+``ICGx8DC``, whose delay at the slow corner matches ``BUFx12``'s at the same
+load (44.6 against 43.6 ps at 24 fF), so gated and ungated registers arrive
+together.  Gate enables are buffered by the repair after the tree is built.
+
+Slice tree
+~~~~~~~~~~
+
+The slice's tree is built at its own level, as shallow as its floorplan
+allows, because its depth adds to the whole engine's insertion delay.  The
+slice's clock gates follow the same rule as the top's.  The macro clock pins
+hang on the tree 40 to 50 ps ahead of the registers that launch into them,
+so that the 50 ps macro hold is met by skew and not by delay cells.  Each
+macro has a buffer of its own beside its clock pins, which keeps the pin
+load off the register tree.  The paths from registers into macro address and
+control pins lose that lead and are checked for setup, and the paths out of
+the macros gain it.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Engine insertion delay at the slow corner (fourth pass, tree stage)
+   :header-rows: 1
+
+   * - Segment
+     - Stages
+     - ps
+   * - Clock pin to the spine root, about 220 um up the channel and 81 um
+       along the spine, with the pin's driver
+     - 3 ``BUFx24``
+     - 220
+   * - Root to the outer slice columns, about 281 um
+     - 2 ``BUFx24``
+     - 170
+   * - Slice tap, and trims to the latest column
+     - 1 ``BUFx24``
+     - 55
+   * - Slice pins
+     -
+     - 440 to 448
+   * - Slice tree, clock pin to registers (third pass, routed)
+     - as built
+     - 293.2
+   * - Slice registers
+     -
+     - about 737
+   * - Top registers before tap trims: register tap, tree and leaf driver
+     - 3 to 5
+     - 406 to 597 by tap
+   * - Top registers after tap trims
+     -
+     - 725 to 742, mean 729.8
+   * - Bound, clock pin to any register of either level
+     -
+     - 700
+
+A trunk stage costs about 0.55 ps a micron at 150 um spacing, so no slice
+pin can be reached in less than its distance from the clock pin allows, and
+the farthest (slice 4, about 540 um away) is reached at about 450 ps.  The
+top's leaf trees add about 150 ps below a tap, so the slices' insertion
+decides the whole engine's.  With the third pass's slice tree (293.2 ps) the
+slices' registers stand at about 740 ps, the top's register taps carry
+about 140 ps of trims to meet them, and the bound is missed.  The slice's
+fourth tree is built for about 200 ps, which brings both levels to about
+650 ps with few trims.  About a quarter of a trunk stage is wire, whose
+delay does not shrink with the cell corner, so the trunk scales to about
+0.72 of its slow delay at the fast corner and 0.8 at the typical one, while
+the slice's tree scales to 0.63 and 0.76 (183.7 and 223.3 against 292.5 ps).
+The bound is 700 ps at the slow corner, 550 ps at the typical corner and
+475 ps at the fast corner, on the late arrival with the 5% derate.  The integrator advances the engine's clock pin
+by the mean arrival, and the integration notes give the minimum, mean and
+maximum at each corner, measured flat on the final layouts by an own check.
+
+Gated registers must arrive within 10 ps of the ungated registers' mean at
+each corner, since a gate is slower than the leaf buffer it replaces.
+
+Transfers across the slice edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two levels' trees are matched at the slow corner and scale differently
+to the fast one, so the short paths across the slice edge are timed for hold
+at the fast corner explicitly.  Hold on a boundary path is repaired once, at
+the level that captures it.  Paths into a slice, the per-slice threshold copy
+into ``thr_score_q`` for one, are repaired inside the slice against a minimum
+input delay that stands for a top register at the mean, and the top's repair
+then sees that delay in the slice's timing view and adds none.  Paths out of
+a slice are repaired at the top.  The threshold reaches every slice from a
+register copy of its own, placed at that slice's port edge (Threshold round
+trip).
+
+Port registers sit on the top's leaf trees with the other registers.  An
+input needs only its pin buffer and wire, about 15 ps, to meet the 8 ps hold
+uncertainty at the fast corner, because the ``SDFHx1`` hold time is close to
+zero or negative there.
 
 Timing budgets
 --------------
@@ -1082,8 +1186,10 @@ Port budgets
 The inside budgets leave no room for logic or a long wire between a pin and
 the core, so every port is registered next to its pins, with at most a buffer
 between.  The inside path is then a clock-to-output, a buffer and a short
-wire, about 120 ps, or a buffer, a wire and a setup time, about 70 ps.  The
-insertion delay of the port registers is bounded as given under Clock tree.
+wire, about 120 ps, or a buffer, a wire and a setup time, about 70 ps.  Both
+budgets count from the mean clock arrival at the registers, and the
+integrator advances the engine's clock pin by the insertion delay (Clock
+tree).
 The 512-bit read data is registered at the port, on the spine and in each
 slice.
 
@@ -1109,7 +1215,7 @@ comparator is at most 8 cycles, with all slices offering at once.
    * - 5
      - Threshold register
    * - 6
-     - Spine register toward the slices
+     - Threshold copy register of each slice, at its port edge
    * - 7
      - Slice threshold input register
    * - 8
@@ -1151,6 +1257,21 @@ The plan's 180 mW for the standard cells is scaled with the measured cell count
 (Units and sizes).  The sign-off figure comes from the activity of the
 sustained workload run.  The static drop limit of 3% per rail is split as 1% in
 the slice and 2% at the top, because the two levels' drops add.
+
+The top's share is set by its M7 straps between feed rows.  A slice draws
+about 171 mA (119.4 mW) over 128.6 x 186.0 um, so with a VDD strap every
+10.8 um each strap collects about 77 uA a micron.  A 0.544 um M7 strap at
+0.401 ohm a square is 0.737 ohm a micron, and between feed rows 54 um apart
+it drops r i L\ :sup:`2` / 8, about 20.7 mV or 2.95%.  A pair every 5.4 um
+halves that to about 1.5%.  An end fed from one side only drops four times
+as much over its length, so the third pass's band of 28 um beyond the last
+feed row read 3.26% at 10.8 um pitch.  With a row 2 um inside each edge no
+strap end is fed from one side, and the slices' bank rows, which draw about
+62% of a slice's current through the pin rows over them, lie next to the
+edge rows.  The third pass's drop read 6.95% in sign-off, which attaches a
+slice's whole current at the slice's centre column, 3.84% with the current
+spread evenly along the pins, and 12.65% with the slice's own current map,
+the last two from the own solve of the top's grid (``checks/power``).
 
 Throughput
 ----------

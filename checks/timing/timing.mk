@@ -55,13 +55,11 @@ bad-flat-timing: placed-netlists
 	grep -q '^fail flat func slow setup: .* [1-9][0-9]* unconstrained endpoints' $(TIMING_WORK)/bad_flat_timing.log
 	grep -q '^FAIL flat-timing' $(TIMING_WORK)/bad_flat_timing.log
 
-# clock insertion delay of both levels, flat, on the final layouts
-# The slow corner's limit is a placeholder of 600 ps until the specification
-# states the bound. The other corners are reported and not judged unless a
-# limit is given.
-INSERTION_LIMIT_SLOW_PS ?= 600
-INSERTION_LIMIT_TYPICAL_PS ?=
-INSERTION_LIMIT_FAST_PS ?=
+# clock insertion delay of both levels, flat, on the final layouts, against
+# the specification's bound at each corner
+INSERTION_LIMIT_SLOW_PS ?= 700
+INSERTION_LIMIT_TYPICAL_PS ?= 550
+INSERTION_LIMIT_FAST_PS ?= 475
 # scan.mk sets SLICE_NETLIST to the slice's database first, so the slice's
 # netlist has a name of its own here
 INSERTION_SLICE_NETLIST ?= $(SLICE_OUT)/layout/final.v

@@ -52,7 +52,8 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_TYP_LIB)
 
 # floorplan
 export SLICE_CHANNEL = 12
-export SPINE_HEIGHT = 60
+export DIE_ASPECT = 1.6
+export SPINE_MIN_HEIGHT = 60
 export NOTCH_STRIP = 0.08
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/die.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl
@@ -74,14 +75,15 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/dpl_reach.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
-# The slice clock pins are hung on a trunk of their own after the register
-# tree is built, each ahead of the registers' mean arrival by the slice's
-# insertion delay. The routed slice states that delay with its views. The
-# placed slice's views are written with ideal clocks, so their arcs hold no
-# insertion and the slice pins then stand at the mean.
+# One trunk carries the slice taps and the top's register taps, and the taps
+# are trimmed until the slice pins stand ahead of the registers' mean by the
+# slice's insertion delay. The routed slice states that delay with its views.
+# The placed slice's views are written with ideal clocks, so their arcs hold
+# no insertion and the slice pins then stand at the mean.
 SLICE_INSERTION_FILE := $(wildcard $(SLICE_VIEWS)/insertion.txt)
 export SLICE_INSERTION ?= $(if $(SLICE_INSERTION_FILE),$(strip $(shell cat $(SLICE_INSERTION_FILE))),0)
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
@@ -90,6 +92,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ENGINE_SDC = $(SDC_FILE)
 export LEVEL_DIR
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The trunk's buffers stand at most this far apart, and the top's leaf
+# drivers are shared out among this many register taps along the spine.
+# Each gate copy and each leaf buffer drives at most GATE_SPLIT_SIZE
+# registers, and the gate is the one whose delay at that load matches the
+# leaf buffer's at the slow corner (44.6 against 43.6 ps at 24 fF).
+export TRUNK_SPACING = 150
+export REGISTER_TAPS = 8
+export GATE_SPLIT_SIZE = 16
+export GATE_MASTER = ICGx8DC_ASAP7_75t_R
+export LEAF_BUFFER = BUFx12_ASAP7_75t_L
+# A cloned gate copy took a flat name that holds the hierarchy divider, and
+# the views lost that net's parasitics. Gates are not cloned.
+export SKIP_GATE_CLONING = 1
 # The builder's own choice (clusters of 20 sinks, 50 um across) left leaf
 # nets in the merger with 114 ps of slew at the typical corner, over the
 # 60 ps that sign-off allows at a clock pin.

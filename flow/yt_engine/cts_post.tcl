@@ -21,166 +21,140 @@ proc register_mean {} {
     return [expr {[dict get $means slow] * 1e12}]
 }
 
-# spine trunk
-# The slices get a trunk of their own from the clock pin, up the channel
-# above it to the middle of the spine and then both ways along the spine,
-# with a node at each column of slice clock pins and one buffer for each
-# pin. It leaves the register tree's balance alone, and a delay line at the
-# trunk's root sets the slice pins ahead of the registers' mean by the
-# slice's insertion delay.
-
-# The flow sources this file inside a procedure.
-global block dbu trunk_master taps
+# leaf stage
+global block dbu delay_master
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set delay_master BUFx12_ASAP7_75t_L
-set target [expr {[register_mean] - $::env(SLICE_INSERTION)}]
-puts [format "cts: register mean %.1f ps, slice insertion %s ps, slice pin target %.1f ps" \
-    [register_mean] $::env(SLICE_INSERTION) $target]
 
-proc trunk_buffer {name x y input} {
-    global block dbu trunk_master
-    set inst [odb::dbInst_create $block $trunk_master $name]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    return $net
-}
-
-proc center {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-set columns {}
-foreach entry $::slice_clock_pins {
-    lassign $entry inst_name pin_name root
-    set pin [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [center [$pin getBBox]] x y
-    dict lappend columns [format %.3f $x] [list $pin $y]
-}
-set pin_ys [lmap entry [concat {*}[dict values $columns]] {lindex $entry 1}]
-set spine_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
-set xs [lsort -real [dict keys $columns]]
-set middle_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-
-set port [$block findBTerm [lindex $::slice_clock_pins 0 2]]
-lassign [center [[lindex [$port getBPins] 0] getBBox]] port_x port_y
-set net [trunk_buffer clktrunk_root $port_x [expr {$port_y + 2}] [$port getNet]]
-set net [trunk_buffer clktrunk_channel $port_x [expr {($port_y + $spine_y) / 2}] $net]
-set root_net $net
-set middle_net [trunk_buffer clktrunk_middle $middle_x $spine_y $net]
-
-# nodes outward from the middle, west and east
-set nodes {}
-foreach side {west east} {
-    set previous $middle_net
-    set side_xs [lmap x $xs {
-        if {$side eq "west" ? $x >= $middle_x - 1 : $x <= $middle_x + 1} continue
-        set x
-    }]
-    if {$side eq "west"} {
-        set side_xs [lreverse $side_xs]
-    }
-    foreach x $side_xs {
-        set previous [trunk_buffer clktrunk_[format %.0f $x] $x $spine_y $previous]
-        dict set nodes $x $previous
-    }
-}
-foreach x $xs {
-    if {abs($x - $middle_x) <= 1} {
-        dict set nodes $x $middle_net
-    }
-}
-
-# one buffer for each slice pin, at the spine's side of the pin
-set taps {}
-dict for {x pins} $columns {
-    foreach entry $pins {
-        lassign $entry pin y
-        set inst_name [[$pin getInst] getName]
-        set y [expr {$y < $spine_y ? $y + 2 : $y - 3}]
-        set net [trunk_buffer clktap_$inst_name $x $y [dict get $nodes $x]]
-        $pin connect $net
-        lappend taps "$inst_name/[[$pin getMTerm] getName]"
-    }
-}
-global_connect
-estimate_parasitics -placement
-
-# tap trims
-# The columns near the middle are reached earlier than the outer ones. Each
-# of their taps gets delay buffers in front until it is within half a stage
-# of the latest.
-proc latest_tap {} {
-    tcl::mathfunc::max {*}[lmap pin $::taps {slow_arrival $pin}]
-}
-set latest [latest_tap]
-set trims 0
-foreach pin $taps {
-    set tap clktap_[lindex [split $pin /] 0]
-    lassign [[[ord::get_db_block] findInst $tap] getLocation] x y
-    set stage 0.0
-    while {[slow_arrival $pin] < $latest - $stage / 2} {
-        set before [slow_arrival $pin]
-        insert_buffer -buffer_cell $delay_master -load_pins [get_pins $tap/A] \
-            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clktrim -net_name clktrim
-        estimate_parasitics -placement
-        set stage [expr {[slow_arrival $pin] - $before}]
-        incr trims
-    }
-}
-puts [format "cts: %d trim buffers, slice pins from %.1f to %.1f ps" $trims \
-    [tcl::mathfunc::min {*}[lmap pin $taps {slow_arrival $pin}]] [latest_tap]]
-
-# delay line
-set stages 0
-set stage 0.0
-set latest [latest_tap]
-while {$latest < $target - $stage / 2} {
-    insert_buffer -buffer_cell $delay_master -net [$root_net getName] \
-        -location [list $port_x [expr {$spine_y - 10}]] -buffer_name clktrunk_delay -net_name clktrunk_delay
-    estimate_parasitics -placement
-    set stage [expr {[latest_tap] - $latest}]
-    set latest [latest_tap]
-    incr stages
-}
-puts [format "cts: trunk delay line of %d stages, latest slice pin %.1f ps" $stages $latest]
-
-# register tree delay
-# A register tree shallower than the trunk plus the slice's insertion would
-# clock the slices late, and every path into them would then need hold
-# buffers. The register tree's root is delayed instead until the slice pins
-# stand ahead of its mean by the slice's insertion.
-proc register_roots {net} {
-    set roots {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [$inst getName] ne "clktrunk_root"} {
-            lappend roots [sta_pin $inst [[$iterm getMTerm] getName]]
+proc gated_means {} {
+    set gated {}
+    set free {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [[$other getInst] getMaster]
+            }
+        }
+        if {$driver ne "" && [string match ICG* [$driver getName]]} {
+            lappend gated [clock_arrival $pin]
+        } else {
+            lappend free [clock_arrival $pin]
         }
     }
-    return $roots
+    list [expr {[mean $gated] * 1e12}] [expr {[mean $free] * 1e12}] [llength $gated] [llength $free]
 }
-set port_net [$port getNet]
-set stages 0
-set stage 0.0
-while {[latest_tap] > [register_mean] - $::env(SLICE_INSERTION) + $stage / 2} {
-    if {$stages >= 40} {
-        error "cts: register tree delay line did not converge"
+set index 0
+foreach entry $::leaf_drivers {
+    lassign $entry name pin
+    set stand_in [$block findInst "clkstandin_$index"]
+    set net [[$stand_in findITerm CLK] getNet]
+    odb::dbInst_destroy $stand_in
+    [[$block findInst $name] findITerm $pin] connect $net
+    incr index
+}
+estimate_parasitics -placement
+puts [format "cts: %d leaf drivers in place of their stand-ins, gated registers %.1f ps, others %.1f ps (%d and %d)" \
+    $index {*}[gated_means]]
+orfs_write_db $::env(RESULTS_DIR)/4_1_leaf.odb
+
+# tap trims
+# Taps reached early get delay buffers in front, a round at a time, until
+# each is within half a stage of its target. The register taps are first
+# brought to the latest of them and the slice taps to the latest slice pin.
+# Then whichever side stands early is delayed, until the slice pins stand
+# ahead of the registers' mean by the slice's insertion delay.
+set ::stage 23.5
+proc trim {tap} {
+    global block dbu delay_master
+    lassign [[$block findInst $tap] getLocation] x y
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins $tap/A] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clktrim -net_name clktrim
+}
+
+proc register_tap_arrival {entry} {
+    global block
+    lassign $entry tap indices
+    set arrivals {}
+    foreach index $indices {
+        lassign [lindex $::leaf_drivers $index] name pin
+        lappend arrivals [clock_arrival [sta_pin [$block findInst $name] $pin]]
     }
-    set before [register_mean]
-    insert_buffer -buffer_cell $delay_master -load_pins [register_roots $port_net] \
-        -location [list $port_x [expr {$port_y + 6}]] -buffer_name clkreg_delay -net_name clkreg_delay
-    estimate_parasitics -placement
-    set stage [expr {[register_mean] - $before}]
-    incr stages
+    expr {[mean $arrivals] * 1e12}
 }
-puts [format "cts: register tree delay line of %d stages, register mean %.1f ps, latest slice pin %.1f ps" \
-    $stages [register_mean] [latest_tap]]
+
+proc slice_tap_arrival {entry} {
+    slow_arrival [lindex $entry 1]
+}
+
+# taps: list of {tap_name key}, arrival: proc on an entry, target: proc
+# giving the wanted arrival from the first arrivals. Each round puts in
+# front of a tap as many stages as it still needs. The target stays fixed,
+# since a tap trimmed to within half a stage may end up to half a stage
+# past it.
+proc trim_taps {taps arrival target} {
+    global stage
+    set count 0
+    set wanted [$target [lmap entry $taps {$arrival $entry}]]
+    for {set round 0} {$round < 8} {incr round} {
+        set times [lmap entry $taps {$arrival $entry}]
+        set early 0
+        foreach entry $taps time $times {
+            set stages [expr {int(floor(($wanted - $time) / $stage + 0.5))}]
+            for {set i 0} {$i < $stages} {incr i} {
+                trim [lindex $entry 0]
+                incr count
+            }
+            if {$stages > 0} {
+                incr early
+            }
+        }
+        puts [format "cts: trim round %d, %.1f to %.1f ps against %.1f ps, %d taps early" \
+            $round [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $wanted $early]
+        if {$early == 0} {
+            return $count
+        }
+        estimate_parasitics -placement
+    }
+    puts "cts: tap trims stopped after 8 rounds"
+    return $count
+}
+
+proc latest {times} {
+    tcl::mathfunc::max {*}$times
+}
+
+set register_entries $::register_taps
+set slice_entries [lmap pin $::slice_taps {list clktap_[lindex [split $pin /] 0] $pin}]
+set register_trims [trim_taps $register_entries register_tap_arrival latest]
+set slice_trims [trim_taps $slice_entries slice_tap_arrival latest]
+proc latest_tap {} {
+    tcl::mathfunc::max {*}[lmap pin $::slice_taps {slow_arrival $pin}]
+}
+proc slice_target {times} {
+    expr {[register_mean] - $::env(SLICE_INSERTION)}
+}
+proc register_target {times} {
+    set shift [expr {[latest_tap] + $::env(SLICE_INSERTION) - [register_mean]}]
+    expr {[tcl::mathfunc::max {*}$times] + max(0, $shift - $::stage / 2)}
+}
+if {[latest_tap] < [register_mean] - $::env(SLICE_INSERTION)} {
+    incr slice_trims [trim_taps $slice_entries slice_tap_arrival slice_target]
+} else {
+    incr register_trims [trim_taps $register_entries register_tap_arrival register_target]
+}
+puts [format "cts: %d register tap trims, %d slice tap trims, slice pins %.1f to %.1f ps, register mean %.1f ps, %.1f ps apart against %s ps" \
+    $register_trims $slice_trims [tcl::mathfunc::min {*}[lmap pin $::slice_taps {slow_arrival $pin}]] [latest_tap] \
+    [register_mean] [expr {[register_mean] - [latest_tap]}] $::env(SLICE_INSERTION)]
+foreach entry $register_entries {
+    puts [format "cts: %-14s %3d leaf drivers, %.1f ps" [lindex $entry 0] [llength [lindex $entry 1]] [register_tap_arrival $entry]]
+}
+orfs_write_db $::env(RESULTS_DIR)/4_1_taps.odb
 
 # timing repair
 # The port budgets count from the registers' mean clock arrival, which exists
@@ -193,7 +167,7 @@ set cells_before [llength [$block getInsts]]
 # them, since one takes the place of about three buffers.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
-# The gate split leaves each enable and scan-enable net driving up to 25
+# The gate split leaves each enable and scan-enable net driving up to 32
 # gate copies along the spine, unbuffered until repair_design runs.
 repair_design_helper
 repair_timing_helper
@@ -221,16 +195,15 @@ set mean_arrival [mean $arrivals]
 puts [format "cts: clk_core registers %d, slow arrival %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     $mean_arrival [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-foreach pin $taps {
+foreach pin $::slice_taps {
     puts [format "cts: %-18s %.1f ps, %.1f ps ahead of the register mean" $pin \
         [slow_arrival $pin] [expr {$mean_arrival - [slow_arrival $pin]}]]
 }
 puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair, $hold_buffers hold buffers, $delay_cells of them delay cells"
 
 # port registers
-# They capture from or launch to the stream and AXI4 ports. The
-# specification bounds their insertion delay at 280 ps, and sign-off holds
-# them to 30 ps of the mean.
+# They capture from or launch to the stream and AXI4 ports. Sign-off holds
+# them to 44.4 ps of the mean.
 proc is_register {inst} {
     expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}
 }
@@ -287,8 +260,8 @@ foreach port [get_ports {qry_* res_* m_axi_*}] {
 }
 set port_arrivals [lmap register [dict keys $port_registers] {slow_arrival "$register/CLK"}]
 set outside [llength [lmap arrival $port_arrivals {
-    if {abs($arrival - $mean_arrival) <= 30.0} continue
+    if {abs($arrival - $mean_arrival) <= 44.4} continue
     set arrival
 }]]
-puts [format "cts: %d port registers, slow arrival %.1f to %.1f ps, %d more than 30 ps from the mean" \
+puts [format "cts: %d port registers, slow arrival %.1f to %.1f ps, %d more than 44.4 ps from the mean" \
     [llength $port_arrivals] [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] $outside]

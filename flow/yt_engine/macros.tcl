@@ -77,5 +77,24 @@ set notch_south [expr {double([lindex [lsort -integer -unique $ys] end-1]) / $db
 set strip_width [expr {$::env(NOTCH_STRIP) * $die_width}]
 set strip [list [expr {$notch_west - $strip_width}] $notch_south $notch_west [expr {double([$die yMax]) / $dbu}]]
 create_blockage -region $strip
+
+# The channels between slices are left to the clock trunk and to the
+# buffers of the south pins' nets, and the area east of the north slices up
+# to the strip is left empty. The blockages are soft: the placer keeps logic
+# out, while repair may still put buffers on the nets that cross them.
+set blockages 0
+for {set s 0} {$s < 8} {incr s} {
+    if {$s == 4 || $s == 7} continue
+    set west_box [[lindex $slices $s] getBBox]
+    set east_box [[lindex $slices [expr {$s + 1}]] getBBox]
+    create_blockage -soft -region [list [expr {double([$west_box xMax]) / $dbu}] [expr {double([$west_box yMin]) / $dbu}] \
+        [expr {double([$east_box xMin]) / $dbu}] [expr {double([$west_box yMax]) / $dbu}]]
+    incr blockages
+}
+set north_box [[lindex $slices 7] getBBox]
+set east_block [list [expr {double([$north_box xMax]) / $dbu}] [expr {double([$north_box yMin]) / $dbu}] \
+    [lindex $strip 0] [expr {double([$north_box yMax]) / $dbu}]]
+create_blockage -soft -region $east_block
+puts [format "macros: %d channels blocked, east of the north slices %.3f %.3f %.3f %.3f blocked" $blockages {*}$east_block]
 puts [format "macros: slices %.3f um apart, channels %.3f um" $step [expr {$step - $slice_width}]]
 puts [format "macros: notch strip %.3f %.3f %.3f %.3f kept free" {*}$strip]

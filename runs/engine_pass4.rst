@@ -1,0 +1,120 @@
+Engine fourth pass: outline, grid and one clock tree
+====================================================
+
+The fourth pass changes the engine's outline to 1.6:1, doubles the M7 straps,
+moves the feed rows to the die's edges, gives every slice a threshold copy of
+its own, and replaces the third pass's clock structure (a stock tree for the
+top's registers with a nine-stage delay line at its root, and a separate
+trunk to the slices) with one hand-built trunk whose taps carry both levels.
+It was run to the clock tree stage on eight threads in ``build/e4``, with the
+third pass's routed slice views (insertion 293.2 ps at the slow corner).
+Global and detailed routing of this pass were not run in this session.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   die: 703.188 x 439.560 um (1.600:1), spine 65.340 um, notch 175.824 x 146.610 um, strip from x 471.096
+   macros: 5 channels blocked, east of the north slices 415.908 252.450 471.109 438.480 blocked
+   pins: 821 placed, 219 west, 519 on the notch's south side, 41 on its west side
+
+Hard blockages over the channels between slices left the buffers that the
+placement-stage repair puts on the south pins' scan nets with no row within
+reach (``DPL-0036`` on five ``wire*`` buffers at the first try, twelve with a
+reach of 100 um).  The channel and east blockages are now soft, so the placer
+keeps logic out and repair may still buffer the nets that cross them, and
+legalization in the placement and tree stages may move a cell up to 100 um
+(``flow/yt_engine/dpl_reach.tcl``).
+
+Clock tree
+----------
+
+Each try below is a whole tree stage on the same placement, measured at the
+slow corner with placement parasitics and clock wires estimated on M5.
+"Gated" and "ungated" are the mean arrivals of registers behind a gate copy
+and of the rest (the latter includes ``clk_ahb``'s 103 registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Structure
+     - Gated / ungated (ps)
+     - Register mean (ps)
+     - Slice pins (ps)
+   * - 1
+     - Trunk buffers at most 60 um apart, one tree from a register root at
+       the spine's middle, gate copies (``ICGx4``, 16 registers) as ordinary
+       sinks
+     - 770.6 / 663.1
+     - not reached
+     - not reached
+   * - 1b
+     - As 1, each gate's clock pin moved one level up onto its leaf
+       buffer's input net
+     - 893.4 / 704.6
+     - not reached
+     - not reached
+   * - 2
+     - Leaf stage built by hand (ungated registers under ``BUFx12`` leaf
+       buffers, gates beside their registers, ``ICGx8DC``), stand-in
+       registers at the leaf drivers while the builder grows the tree
+     - 681.3 / 660.6
+     - 630.7
+     - 497.0 to 528.2 (34 trims)
+   * - 3
+     - As 2, trunk buffers at most 150 um apart
+     - 602.2 / 582.3
+     - 555.8
+     - 400.1 to 431.6 (24 trims)
+   * - 4
+     - As 3, eight register taps hung on the trunk's column nodes, one small
+       tree below each, taps trimmed to match the slice's 293.2 ps
+     - 572.8 / 512.1
+     - 729.8 (taps 725.3 to 742.2)
+     - 440.1 to 448.1 (31 trims)
+
+Moving the gates' clock pins up one level (1b) loaded the upper tree nets
+with 500 gate pins, and every register came later.  With the leaf stage
+built by hand, the leaf drivers' own delays match (gates 52.0 ps, leaf
+buffers 47.8 ps, driver and wire, measured on try 3), and the gated and
+ungated means differ by 0.2 ps once ``clk_ahb`` is left out.  ``ICGx8DC``
+was chosen because its delay at a 24 fF load (44.6 ps) matches ``BUFx12``'s
+(43.6 ps) at the slow corner, where ``ICGx4`` takes 71.2 ps.
+
+The trunk's stages cost about 0.55 ps a micron at 150 um spacing (78 ps for
+140 um, with ``BUFx24``) and 0.65 ps a micron at 70 um, since the buffer's
+own delay is most of a stage.  The farthest slice pin (slice 4, about 540 um
+from the clock pin) is reached at about 450 ps.
+
+In try 3 the tree builder's single tree over the spine spread the leaf
+drivers' inputs from 476 to 708 ps.  Its branch split gives each child half
+of the sinks, so a cluster at the spine's west end (x = 52.6 um) was fed
+from the east branch through 420 um of repaired wire.  Try 4 therefore
+shares the leaf drivers out by x into eight groups of equal count, each with
+a tap buffer on the nearest trunk node and a tree of two to four levels.
+
+In try 4 the register taps first ranged from 406.1 to 597.1 ps, the east
+tap's tree (the fetch logic, 225 um average sink wire) being the deepest,
+and the slice pins from 290.1 to 443.1 ps.  After the trims the slice pins
+stand 281.7 ps ahead of the register mean against the slice's 293.2 ps.
+Of the 79 register tap trims, about six on each tap (about 140 ps) are there
+only because the slices stand late.
+
+The slices' insertion decides the match.  The top's leaf trees add about
+100 ps below a tap, and a slice's registers stand its insertion behind its
+pin, so with the third pass's slice (293.2 ps) the slice pins stand about
+170 ps too late against the top's registers whatever the trunk.  The taps
+therefore carry trim buffers, on the slice side when the slices are early
+and on the register side when they are late, and the slice's fourth tree is
+being built shallower to bring that trim down.
+
+Not run or open
+---------------
+
+- Global routing, detailed routing and sign-off of this pass.
+- The engine's insertion bound (600 ps at the slow corner) is not met at the
+  tree stage with the third pass's slice.
+- Placement by query (the merger and term table at the spine's middle) is
+  not done.
