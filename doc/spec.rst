@@ -1189,9 +1189,11 @@ between.  The inside path is then a clock-to-output, a buffer and a short
 wire, about 120 ps, or a buffer, a wire and a setup time, about 70 ps.  Both
 budgets count from the mean clock arrival at the registers, and the
 integrator advances the engine's clock pin by the insertion delay (Clock
-tree).
-The 512-bit read data is registered at the port, on the spine and in each
-slice.
+tree).  The 512-bit read data is registered at the port, on the spine and in
+each slice.  The spine's register loads every cycle without a clock gate,
+since a slice takes the data only with its post or descriptor strobe, and a
+gate there would time the fetch's pop across the whole spine (-171 ps at
+the fourth pass's tree stage).
 
 Threshold round trip
 ~~~~~~~~~~~~~~~~~~~~

@@ -91,16 +91,10 @@ module yt_spine
   // broadcasts to the slices
   // none of the spine registers has a reset: the units and slices drive their
   // reset values for the whole reset, so the registers hold them when it ends
-  logic beat_clk;
-
-  yt_clock_gate u_beat_gate (
-    .clk     (clk_core),
-    .en      (beat_post != '0 || beat_desc),
-    .test_en (scan_en),
-    .gclk    (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // The read data register loads every cycle. A slice takes the data only
+  // with a post or descriptor strobe, and a clock gate here would time its
+  // enable, the fetch's pop, across the whole spine.
+  always_ff @(posedge clk_core) begin
     slice_beat_data <= beat_data;
     slice_beat_first <= beat_first;
     slice_beat_final <= beat_final;
