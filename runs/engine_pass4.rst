@@ -6,9 +6,9 @@ moves the feed rows to the die's edges, gives every slice a threshold copy of
 its own, and replaces the third pass's clock structure (a stock tree for the
 top's registers with a nine-stage delay line at its root, and a separate
 trunk to the slices) with one hand-built trunk whose taps carry both levels.
-It was run to the clock tree stage on eight threads in ``build/e4``, with the
+It was run to global routing on eight threads in ``build/e4``, with the
 third pass's routed slice views (insertion 293.2 ps at the slow corner).
-Global and detailed routing of this pass were not run in this session.
+Detailed routing and sign-off of this pass were not run.
 
 Floorplan
 ---------
@@ -74,6 +74,12 @@ and of the rest (the latter includes ``clk_ahb``'s 103 registers).
      - 572.8 / 512.1
      - 729.8 (taps 725.3 to 742.2)
      - 440.1 to 448.1 (31 trims)
+   * - 5
+     - As 4, on a new placement with the spine's read data register
+       ungated (commit 0a8893c), trunk buffers legalized
+     - 558.4 / 516.1
+     - 712.0 (taps 707.7 to 726.3)
+     - 411.3 to 430.6 (24 trims)
 
 Moving the gates' clock pins up one level (1b) loaded the upper tree nets
 with 500 gate pins, and every register came later.  With the leaf stage
@@ -102,6 +108,50 @@ stand 281.7 ps ahead of the register mean against the slice's 293.2 ps.
 Of the 79 register tap trims, about six on each tap (about 140 ps) are there
 only because the slices stand late.
 
+Try 5 ran on to the tree stage's repair.  Its report::
+
+   cts: 76 register tap trims, 24 slice tap trims, slice pins 411.3 to 430.6 ps, register mean 712.0 ps, 281.3 ps apart against 293.2 ps
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 4924 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3653 hold buffers.
+   cts: clk_core registers 8215, slow arrival 607.3 to 843.6 ps, mean 673.5 ps, skew 236.3 ps
+   cts: 5733 cells added by the repair, 5406 hold buffers, 5394 of them delay cells
+   cts: 642 port registers, slow arrival 649.9 to 757.3 ps, 77 more than 44.4 ps from the mean
+
+Read again after the repair with the constraints of the built tree, the
+registers' arrivals have quantiles of 667.3 ps (5%), 724.3 ps (median),
+765.5 ps (95%) and 813.1 ps (99%), and the latest is
+``u_fetch/port_id[3]`` at 911.3 ps.  The worst setup paths are clock gate
+enables whose logic is combinational in the same cycle::
+
+   u_merger/g_list[27].u_gate/u_icg_split1/ENA (ICGx8DC_ASAP7_75t_R) 1304.57 1454.07 -149.50 (VIOLATED)
+   u_fetch/u_port_gate/u_icg_split21/ENA (ICGx8DC_ASAP7_75t_R)       1366.73 1512.81 -146.08 (VIOLATED)
+
+The path to the fetch's port gate shows the cost of the gate cell.  The
+copy's clock pin stands one leaf stage ahead of the registers, as planned,
+but ``ICGx8DC`` asks 97.9 ps of enable setup at the slow corner, where
+``ICGx4`` and ``ICGx5`` ask about 60 ps (the Liberty's first row: 107.8
+against 60.2 and 60.6 ps).  The enable is ``m_axi_rvalid`` with the
+registered RREADY, 320 ps of external delay, a 118.5 ps wire buffer from the
+pin and 262 ps of buffering to the 32 copies::
+
+   320.0 1039.1 v input external delay
+   118.5 1190.6 v u_fetch/place18569/Y (BUFx12f_ASAP7_75t_SL)
+    35.2 1512.8 v u_fetch/u_port_gate/u_icg_split21/ENA (ICGx8DC_ASAP7_75t_R)
+   -97.9 1366.7   library setup time
+        -146.1   slack (VIOLATED)
+
+A try with ``ICGx5`` copies of at most ten registers (590 gates, tree stage
+only, variant ``g5``) started its repair at the same -145.7 ps on the port
+gate: the smaller setup was spent on the enable's fanout to 55 copies.  The
+gate cell is not the lever, the enable's logic and reach are.
+
+The spine's read data gate missed by 171 ps in try 4 (its enable is the
+fetch's pop, timed across the whole spine) and was taken out of the RTL for
+try 5.  The merger's list gates (a hit against the list in the same cycle)
+and the fetch's port gate (``m_axi_rvalid`` and the registered RREADY) are
+next: their enables need logic repeated per gate group, or no gate.
+
 The slices' insertion decides the match.  The top's leaf trees add about
 100 ps below a tap, and a slice's registers stand its insertion behind its
 pin, so with the third pass's slice (293.2 ps) the slice pins stand about
@@ -110,10 +160,40 @@ therefore carry trim buffers, on the slice side when the slices are early
 and on the register side when they are late, and the slice's fourth tree is
 being built shallower to bring that trim down.
 
+Global route
+------------
+
+Try 5 went on to global routing with the stage's repair (repair_design, then
+setup on the worst tenth and hold), 51 minutes in all on eight threads.  No
+layer overflowed, and the doubled M7 straps leave M7 at 1.35% use::
+
+   M2             2635387        473705           17.97%             0 /  0 /  0
+   M5             2404566        189091            7.86%             0 /  0 /  0
+   M7             1375117         18585            1.35%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1199152 um
+
+The stage's own report, with global-route parasitics at the slow corner::
+
+   worst slack max -321.10
+   tns max -59404.63
+   setup violation count 1228
+   hold violation count 8
+   max slew violation count 52
+   max cap violation count 0
+
+The worst path is the fetch's port gate enable again (``m_axi_rvalid`` into
+``u_fetch/u_port_gate/u_icg_split17/ENA``).  The next class is the read data
+broadcast: the spine's 512-bit register, now ungated, stands at the east end
+near the fetch, and its bits reach slice 5 at the west end through about
+600 um of buffered wire (-175.3 ps, one ``BUFx5`` stage alone 272 ps).  Like
+the threshold, that broadcast needs a register per slice group or a register
+at the spine's middle.  Hold is nearly clean (8 endpoints, -21.8 ps worst on
+a merger scan input), against 689 endpoints before the stage's hold repair.
+
 Not run or open
 ---------------
 
-- Global routing, detailed routing and sign-off of this pass.
+- Detailed routing, the power and drop run and sign-off of this pass.
 - The engine's insertion bound (600 ps at the slow corner) is not met at the
   tree stage with the third pass's slice.
 - Placement by query (the merger and term table at the spine's middle) is

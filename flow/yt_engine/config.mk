@@ -94,12 +94,14 @@ export LEVEL_DIR
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The trunk's buffers stand at most this far apart, and the top's leaf
 # drivers are shared out among this many register taps along the spine.
-# Each gate copy and each leaf buffer drives at most GATE_SPLIT_SIZE
-# registers, and the gate is the one whose delay at that load matches the
-# leaf buffer's at the slow corner (44.6 against 43.6 ps at 24 fF).
+# Each gate copy and each leaf buffer drives at most GATE_SPLIT_SIZE and
+# LEAF_GROUP_SIZE registers, and the gate is the one whose delay at that
+# load matches the leaf buffer's at the slow corner (44.6 against 43.6 ps at
+# 24 fF).
 export TRUNK_SPACING = 150
 export REGISTER_TAPS = 8
 export GATE_SPLIT_SIZE = 16
+export LEAF_GROUP_SIZE = 16
 export GATE_MASTER = ICGx8DC_ASAP7_75t_R
 export LEAF_BUFFER = BUFx12_ASAP7_75t_L
 # A cloned gate copy took a flat name that holds the hierarchy divider, and

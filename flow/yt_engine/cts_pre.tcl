@@ -37,7 +37,7 @@ proc trunk_buffer {name x y input} {
     global block dbu trunk_master
     set inst [odb::dbInst_create $block $trunk_master $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
@@ -184,7 +184,7 @@ foreach item [sinks_of $register_net] {
 }
 set ::leaf_drivers {}
 set index 0
-foreach group [bisect $registers $::env(GATE_SPLIT_SIZE)] {
+foreach group [bisect $registers $::env(LEAF_GROUP_SIZE)] {
     set buffer [odb::dbInst_create $block $leaf_master "clkleaf_$index"]
     set net [odb::dbNet_create $block "clkleaf_${index}_net"]
     $net setSigType CLOCK

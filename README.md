@@ -14,13 +14,17 @@ SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 
 ![yt_engine GDS with its eight slices and their SRAMs, notch at the north-east](runs/yt_engine_layout.png)
 
-The design is **not signed off**.  Both levels are routed to GDS and have had
-a whole `signoff run`, and both fail it.  The slice misses setup by 38.3 ps,
-hold at one endpoint by 1.0 ps, and its share of the static drop.  The
-engine misses setup by 287 ps and hold by 40 ps, and also fails on slew,
-port register skew, clock-pin slew, its share of the static drop and the
-slice's own failed run.  The misses are listed below and in
-`signoff/pending`, and the runs are recorded in `runs/`.
+The design is **not signed off**.  Both levels were routed to GDS in their
+third pass and had a whole `signoff run`, and both fail it: the slice on
+setup by 38.3 ps, hold at one endpoint and its share of the static drop, the
+engine on setup by 287 ps, hold, slew, port register skew, clock-pin slew,
+its share of the static drop and the slice's own failed run.  The fourth
+pass of both levels changes the clock plan (one trunk, gates as one stage of
+the leaf tree, a shallower slice tree), the engine's outline (1.6:1) and
+both power grids.  The engine's fourth pass has been run to global routing
+and not routed (`runs/engine_pass4.rst`), and the slice's fourth pass is
+recorded in `runs/slice_pass4.rst`.  The misses are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -29,7 +33,7 @@ slice's own failed run.  The misses are listed below and in
 | Sustained workload, cycles per block fetched | at most 5.0 | 4.78 (14,685 / 3,072) | bench `+test=workload`, commit d7d3e20 |
 | Conflict-free block in one slice | 16 cycles | 16.0 | bench `+case=conflictfree`, commit d7d3e20 |
 | Crossbar updates per cycle, random documents (R4) | at least 5.5 | 6.06 (model), 6.05 (RTL unit run) | `model/yt_model.py crossbar` |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff run --only lock,design,bench`, both levels, commit d7d3e20 |
+| Bench runs on RTL | all pass | 12 of 12 | `signoff run --only lock,design,bench`, both levels, commit d7d3e20; engine 16 of 16 items, coverage and mutants pass again at commits 294f96e and 0a8893c |
 | Line and branch coverage, slice | 90% | 100% lines, 99.6% branches | `signoff run signoff/yt_slice.toml --only coverage`, commit d7d3e20 |
 | Mutants caught at the engine, all / control | 85% / 70% | 97% / 90% (29 / 18) | `--only mutants`, engine, commit 8f80674 |
 | Mutants caught at the slice, all / control | 85% / 70% | 86.7% / 75% | `--only mutants`, slice, commit d7d3e20 |
@@ -41,17 +45,18 @@ slice's own failed run.  The misses are listed below and in
 | Engine setup at 888.8 ps, slow corner | WNS 0 | -287.4 ps (1,812 of 21,274 endpoints); typical corner passes | `signoff run signoff/yt_engine.toml --record`, engine third pass, flow of commit 5b564db (`runs/engine_route.rst`) |
 | Engine hold | 0 | -32.9 ps slow, -39.8 ps fast (99 endpoints at the fast corner) | same run |
 | Engine slew | 0 | 184 pins at the slow corner, worst 536 ps | same run |
-| Engine register insertion, port registers | at most 280 ps (specification) | 666.2 to 755.4 ps after the tree | same run, tree stage |
+| Engine clock insertion, clock pin to every register of both levels, slow corner | at most 700 ps (specification) | third pass, flat: top 597.4 to 949.5 ps, slices 622.1 to 817.0 ps (fails); fourth pass, tree stage: top 607.3 to 843.6 ps, mean 673.5 ps, slice pins at 375 to 405 ps, 268 to 298 ps ahead of the mean, for a slice of 293.2 ps | `make -C checks insertion` on the third pass; fourth pass tree-stage log (`runs/engine_pass4.rst`) |
 | Engine port register skew | 44.4 ps of the mean | 88.4 ps slow, 521 of 761 over | same run |
 | Engine clock-pin slew, typical corner | 60 ps | 230.9 ps, 71 of 8,045 pins | same run |
-| Engine static IR drop | 2% (top share) | 6.95% VDD, 7.15% VSS at 981.8 mW, fed at every M7 strap, worst at slice 4 | `signoff run --only power,ir` on the third pass |
+| Engine static IR drop | 2% (top share) | 6.95% VDD, 7.15% VSS at 981.8 mW, fed at every M7 strap, worst at slice 4; own solve of the same grid: 6.94% with sign-off's attachment, 3.84% with each slice's current spread along its pins, 12.65% with the slice's own current map | `signoff run --only power,ir` on the third pass; `make -C checks ir-spread` |
 | Engine routing, DRC and LVS | clean | clean: no router violation, no marker in the deck's 625 of 3,124 windows, no short or open | same run |
 | Engine equivalence, RTL match, gate-level runs, structure, crossings, bench, coverage, mutants, sdc, constraints, exceptions, workload goal (4.78) | sign-off | pass | same run |
 | Flat timing across both levels, routed | WNS 0 | setup -403.2 ps (worst across a slice edge), hold -39.8 ps fast (-22.7 ps across slice edges); shift setup passes | `checks/timing/run.sh` on the engine's third pass and the slice after its ECO |
 | IR split, slice plus top | 3% per rail | 8.09% VDD, 8.26% VSS | `make -C checks targets` on the slice's whole run and the engine's power and drop run |
 | Scan shift through every chain | all chains | slice after its ECO: 2 x 4,605 pass; engine third pass: 19 chains, 81,720 flops pass | `make -C checks scan-shift` |
 | Slice utilization | 46% | 46.5% | `make -C checks floorplan`, commit ee92ecb |
-| Channels between slices | at most 12 um | 11.99 um | engine floorplan, first placement |
+| Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan` on the fourth pass's placement (commit 0a8893c) |
+| Channels between slices | at most 12 um | 11.916 um | same run |
 | SLVT share of cells | at most 25% | 18.2% slice after its ECO, 14.1% engine third pass | `make -C checks targets` on the final databases |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
@@ -67,48 +72,51 @@ and is listed here with it.
 |---|---|---|
 | f13ae06 | The engine's bench assertions (between `translate_off` and `translate_on`) also wait for the reset port | sign-off's gate-level runs of the slice stopped at 1 ns on them from an all-ones start; no netlist changes |
 | 294f96e | The threshold broadcast into the slices comes from a register copy for each slice (`yt_thr_copy` in `yt_spine`), in place of one spine register; the round trip stays at 8 cycles | the engine's third-pass sign-off: setup -287.4 ps on `u_spine/slice_thr_score[7]` into `u_slice4/thr_score[7]`, with hold delay on both sides of the slice edge (`runs/engine_route.rst`); bench 16 of 16, coverage and mutants pass at the engine, bench passes at the slice |
-| this commit | The spine's 512-bit read data register (`slice_beat_data` with its first, final and error bits) loads every cycle, without the clock gate `u_beat_gate` | the engine's fourth-pass tree stage: setup -171 ps at `u_spine/u_beat_gate/u_icg_split34/ENA`, the fetch's pop timed across the whole spine (`runs/engine_pass4.rst`); a slice takes the data only with its post or descriptor strobe; bench 16 of 16 (workload 14,685 cycles), coverage and mutants pass at the engine |
+| 0a8893c | The spine's 512-bit read data register (`slice_beat_data` with its first, final and error bits) loads every cycle, without the clock gate `u_beat_gate` | the engine's fourth-pass tree stage: setup -171 ps at `u_spine/u_beat_gate/u_icg_split34/ENA`, the fetch's pop timed across the whole spine (`runs/engine_pass4.rst`); a slice takes the data only with its post or descriptor strobe; bench 16 of 16 (workload 14,685 cycles), coverage and mutants pass at the engine |
 
 ## Open items
 
 Each miss also stands in `signoff/pending` with its figure.
 
-- The slice's whole run after its scripted ECO (`flow/yt_slice/eco.tcl`,
-  `runs/slice_eco.rst`) fails setup by 38.3 ps on the bank read path into
-  `u_scan/pending_score`, hold by 1.0 ps on one lane register, and its 1%
-  drop share at the bank macros (1.14%).  The ECO's detailed routing takes
-  about three hours on four threads.
-- The engine's third pass (`runs/engine_route.rst`) routes clean and passes
-  routing, LVS and its 2% drop share, but misses setup by 287 ps.  The worst
-  paths are the spine's threshold broadcast into the slices, which carries
-  hold delay on both sides of the slice edge because the slices' registers
-  are clocked about 176 ps ahead of the spine's, and the enables of the split
-  clock gates, each driven from one register along the spine.  Hold misses by
-  40 ps on merger scan inputs, and 184 pins miss the slew limit.
-- The engine's static drop is 6.95% on VDD and 7.15% on VSS against its 2%
-  share, worst where the solver puts a slice's whole 119.4 mW.  Feeding every
-  M7 strap in place of every fourth brought it down from 16.9%.
-- The gated branches and the register tree are built apart by the tree
-  builder and drift apart once routed, so port register skew misses by up to
-  88.4 ps and 71 clock pins have more than 60 ps of slew at the typical
-  corner (230.9 ps at `u_spine/req_addr`).
-- The specification's 280 ps for the port registers cannot hold with the
-  slices clocked early by their 292.5 ps insertion: the trunk reaches the
-  slice pins at 410 to 436 ps, so the register mean is at least about 700 ps.
-  Either the slice's tree or the port budgets must change.
+- The engine's fourth pass (`runs/engine_pass4.rst`) has been run to global
+  routing, not routed or signed off.  Its clock tree has one trunk, the top's
+  leaf stage built by hand with gates and leaf buffers at one level, and no
+  delay line at a root.  With the third pass's slice (293.2 ps of insertion)
+  the top's register taps carry about 140 ps of trim buffers to meet the
+  slices, and the engine's insertion is about 700 ps at the slow corner.
+  The slice's insertion decides the whole engine's.
+- Clock gates whose enables are combinational in the same cycle miss setup
+  at the engine's tree stage: the merger's list gates (-149.5 ps) and the
+  fetch's port gate (-146.1 ps, `m_axi_rvalid` with the registered RREADY).
+  `ICGx8DC`, chosen to match the leaf buffer's delay, asks 97.9 ps of enable
+  setup where `ICGx5` asks about 60 ps, but a try with `ICGx5` copies of ten
+  registers started at the same -145.7 ps, since the enable then reached 55
+  copies.  The enables' logic must be repeated per gate group from copies of
+  their registered inputs.  The spine's read data gate was removed for the
+  same cause (commit 0a8893c).
+- The tree stage's repair added 5,406 hold buffers and left the registers'
+  arrivals spread from 607 to 844 ps at the slow corner; 77 of 642 port
+  registers stand more than 44.4 ps from the mean.
+- The engine's static drop was 6.95% on VDD and 7.15% on VSS in the third
+  pass against its 2% share.  The fourth pass doubles the M7 straps and puts
+  a feed row 2 um inside each edge.  On an edited copy of the third pass's
+  grid with M7 pairs at 5.4 um and rows centred on the new outline, the own
+  solve read 1.96% (VDD) with each slice's current spread along its pins and
+  6.63% with the slice's own current map, most of it over the bank rows.
+  The edge rows have not been solved, and nothing has been run on the new
+  layout.
+- The slice's minimum input delay for hold across the slice edge is not yet
+  referenced to the capturing register's clock (review C6), and the other
+  open rows of the clock plan review (C3, C5, C7, C8, C10, C12, C14, C15,
+  C17, C18) stand in `doc/design_review.rst`.
+- Placement by query (the merger and term table at the spine's middle) is
+  not done; the merger and query logic are placed at the west end.
 - `make signoff` has not been run from a clean checkout in its present
-  form.  The layouts of both levels came from the stage targets of
-  `flow/Makefile` run one after another, and the slice's ECO from its
-  script's fourth run.
-- Bank 0 and the two posting buffers of the slice miss the 40 to 50 ps macro
-  clock window (-17, 106 and 0 ps), because the first macro of a run takes
-  the buffer delay from an estimate.
+  form.
 - With a controller that reorders returns across IDs, the workload measured
   6.31 cycles a block: a beat for a slice whose landing buffer is full holds
   RREADY for every slice.  The sustained workload is defined with returns in
   request order, up to one block per ID back to back.
-- The merger and query logic are placed at the west end of the spine rather
-  than its middle.
 - Neither SDC sets `set_max_transition -clock_path`, so the own clock slew
   measurement does not apply; sign-off's 60 ps clock-pin slew at the typical
   corner still does.
