@@ -190,6 +190,14 @@ the threshold, that broadcast needs a register per slice group or a register
 at the spine's middle.  Hold is nearly clean (8 endpoints, -21.8 ps worst on
 a merger scan input), against 689 endpoints before the stage's hold repair.
 
+.. image:: yt_engine_grt4.png
+   :alt: engine fourth pass after global routing, one color per unit, slices dark grey
+
+The picture (``make -f flow/Makefile yt_engine-picture`` steps on the
+global-route database) shows the channels and the area east of the north
+slices empty, the merger (orange) and the query unit (purple) west of the
+spine's middle, and the fetch logic (blue) along the notch.
+
 Not run or open
 ---------------
 
