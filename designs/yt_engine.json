@@ -25,6 +25,7 @@
     "rtl/yt_fetch.sv",
     "rtl/yt_merger.sv",
     "rtl/yt_thr_copy.sv",
+    "rtl/yt_beat_copy.sv",
     "rtl/yt_spine.sv",
     "rtl/yt_engine.sv"
   ],
