@@ -60,7 +60,7 @@ clean:
 FAILED := build/signoff/failed
 .PHONY: signoff layout-slice layout-engine signoff-slice signoff-engine checks-final handoff
 
-signoff: signoff-slice signoff-engine checks-final handoff
+signoff: signoff-slice signoff-engine signoff-eco checks-final checks-eco handoff
 	@if [ -s $(FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
 	@echo "make signoff: every step passed"
 
@@ -88,18 +88,38 @@ checks-final: signoff-slice signoff-engine
 	$(MAKE) -C checks flat-timing || echo flat-timing >> $(FAILED)
 	$(MAKE) -C checks targets || echo targets >> $(FAILED)
 
-# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist,
-# SPEF and the constraints
+# Hand-off views of the slice, the base top and the ECO top: GDS, LEF,
+# Liberty for each corner, netlist, SPEF, the flow's SDC and the constraints
+# of each mode with the clock references resolved. The views are written one
+# corner a session.
 HANDOFF := build/handoff
-handoff: layout-engine
+HANDOFF_LEVELS := yt_slice:yt_slice:base:build/yt_slice/views \
+    yt_engine:yt_engine:base:build/yt_engine/views \
+    yt_engine_eco:yt_engine:eco:build/yt_engine/views_eco
+handoff: layout-engine layout-eco
 	$(MAKE) -f flow/Makefile yt_engine-views VIEW_SOURCE=6_final
-	for level in yt_slice yt_engine; do \
-	    results=build/$$level/results/asap7/$$level/base; \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	    cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	    cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	    cp $$results/6_final.sdc $(HANDOFF)/$$level/$$level.flow.sdc; \
-	    cp flow/$$level/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
-	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	$(MAKE) -f flow/Makefile yt_engine-views VIEW_SOURCE=6_final FLOW_VARIANT=eco \
+	    VIEW_DIR_yt_engine=$(CURDIR)/build/yt_engine/views_eco
+	for entry in $(HANDOFF_LEVELS); do \
+	    set -- $$(echo $$entry | tr : ' '); \
+	    name=$$1; level=$$2; variant=$$3; views=$$4; \
+	    results=build/$$level/results/asap7/$$level/$$variant; \
+	    mkdir -p $(HANDOFF)/$$name; \
+	    cp $$results/6_final.gds $(HANDOFF)/$$name/$$name.gds; \
+	    cp $$results/6_final.v $(HANDOFF)/$$name/$$name.v; \
+	    cp $$results/6_final.spef $(HANDOFF)/$$name/$$name.spef; \
+	    cp $$results/6_final.sdc $(HANDOFF)/$$name/$$name.flow.sdc; \
+	    cp $$views/$$level.lef $(HANDOFF)/$$name/$$name.lef; \
+	    for corner in slow fast typ; do \
+	        cp $$views/$${level}_$$corner.lib $(HANDOFF)/$$name/$${name}_$$corner.lib; \
+	    done; \
+	    for mode in func shift; do \
+	        $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$$level/config.mk \
+	            WORK_HOME=$(CURDIR)/build/$$level FLOW_VARIANT=$$variant NUM_CORES=1 run \
+	            RUN_SCRIPT=$(CURDIR)/eco/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode HANDOFF_MODE=$$mode \
+	            HANDOFF_SDC=$(CURDIR)/flow/$$level/$$level.sdc HANDOFF_OUT=$(CURDIR)/$(HANDOFF)/$$name/$$name.$$mode.sdc \
+	            || exit 1; \
+	    done; \
 	done
+
+include eco/eco.mk

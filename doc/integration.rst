@@ -1,0 +1,320 @@
+Yellowtail-SDE integration notes
+================================
+
+The engine ``yt_engine`` is one hard macro of the accelerator, placed beside
+its HBM stack's controller.  It holds eight copies of the hardened scoring
+slice ``yt_slice`` and the top's own logic, and is delivered in two
+revisions.  The base revision has the north-east corner notched for the HBM
+controller.  In the late change (``yt_engine_eco``) the controller takes a
+further strip beside the notch, and the engine gives up that strip by an ECO
+on the routed base.  Both revisions have the same logic, ports, clock tree
+and slices.  Ports and registers are specified in Yellowtail-SDE interface,
+and the floorplan and clocking in Yellowtail-SDE specification.
+
+Figures of the third pass come from the engine's routed base and its whole
+sign-off run (run record Engine from placement to GDS, Third pass), and those
+of the ECO from its test on that base (run record ECO of the late change on
+the third pass).  Neither revision is signed off, and the outline grows to
+703.188 x 439.56 um in the next build of the base.  Figures that the final
+run replaces are marked so.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level to ``build/handoff/NAME/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - Layout, with the slice's GDS merged in.  The SRAM cells are empty,
+       since the kit has no layout for them
+   * - ``NAME.lef``
+     - Abstract, pins and obstructions up to M7, ``SYMMETRY X``
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - Timing model of each corner, each written in a session of its own
+   * - ``NAME.v``
+     - Final netlist, without physical cells
+   * - ``NAME.spef``
+     - Parasitics extracted from the final layout
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - Constraints of each mode, with the port budgets' reference register
+       written out as a pin
+   * - ``NAME.flow.sdc``
+     - The constraints that the flow wrote with the layout
+
+``NAME`` is ``yt_slice``, ``yt_engine`` or ``yt_engine_eco``.  The top cell of
+both engine revisions is ``yt_engine``.  Its ``yt_slice`` cell and every cell
+below it equal those of ``yt_slice.gds`` in both revisions, and the eight
+slices stand at the same places (``make -C checks/eco slices``).  The timing
+models are written from the functional mode without the inputs' driving cells,
+since a model would otherwise count the clock port's driving cell into every
+arc.
+
+Outline
+-------
+
+The die is the bounding rectangle less its north-east corner.  The notch is
+a quarter of the width by a third of the height, rounded to sites (0.054 um)
+and rows (0.27 um).  The strip of the late change is 8% of the width
+(``NOTCH_STRIP``), rounded down to a site at its west edge, along the
+notch's west side for the notch's full depth.
+
+.. list-table:: Outline of the third pass (um)
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO
+   * - Bounding box
+     - 703.188 x 434.43
+     - 703.188 x 434.43
+   * - Notch's west side, x
+     - 527.364
+     - 471.096
+   * - Notch's south side, y
+     - 289.44
+     - 289.44
+   * - Notch
+     - 175.824 x 144.99
+     - 232.092 x 144.99
+   * - Strip
+     - x 471.096 to 527.364, y 289.44 to 434.43 (56.268 x 144.99), kept
+       free of rows and cells
+     - outside the die
+   * - Die area, notch excluded
+     - 279,993 um\ :sup:`2`
+     - 271,835 um\ :sup:`2`
+
+In the base revision the strip holds no row, cell or slice.  Only the AR
+pins' wires and the top's supply straps on M5, M6 and M7 cross it.  The ECO
+cuts those straps at the new outline, removes their vias in the strip, moves
+the AR pins and routes their nets again, so that nothing of the engine is
+left in the strip.  ``make -C checks/eco eco`` shows this on the ECO's
+database and GDS.
+
+Pins
+----
+
+Every pin is 0.2 um deep at its edge and is snapped to its layer's tracks.
+Neighbouring pins alternate between the two layers of their edge.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - West, along the spine
+     - ``qry_*``, ``res_*``, ``ahb_*``, ``rst_ahb_n``
+     - 219
+     - M4, M6
+   * - South, in the channels between the southern slices
+     - ``clk_core``, ``clk_ahb``, ``rst_core_n``, ``scan_*``
+     - 42
+     - M5, M7
+   * - Notch's south side
+     - ``m_axi_rvalid``, ``m_axi_rid``, ``m_axi_rresp``, ``m_axi_rdata``
+     - 519
+     - M3, M5
+   * - Notch's west side
+     - ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid``,
+       ``m_axi_araddr``, ``m_axi_rready``
+     - 41
+     - M4, M6
+
+West and south pins, and the R pins on the notch's south side, stand at the
+same places in both revisions.  The 41 pins of the notch's west side move
+west with that side by the strip's width (56.268 um in the third pass), each
+at its height and on its layer, so their order is unchanged.  The notch's
+south side grows west by the same width, and its R pins stay where they
+were.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the engine's only supply pins.  They are M7 straps,
+0.544 um wide, in VDD and VSS pairs that run north over the whole die,
+slices included (a pair every 10.8 um in the third pass, every 5.4 um from
+the next build).  Straps end 0.072 um short of the notch's south side, in the
+ECO's strip as well.  Below
+M7 the top has the kit's mesh on M1, M2, M5 and M6 over its own rows, and
+each slice's grid ends in M6 straps under the M7 straps.
+
+The accelerator's M8 straps run east-west every 54 um, centred on the
+engine's outline, and each drops vias onto every M7 strap that it crosses.
+Those crossings are the feed points that sign-off's static drop analysis
+takes.  Above the notch's south side the ECO's straps end at the notch's new
+west side, so the feed rows there stop at that side.  The lists are
+generated by ``flow/yt_engine/power_sources.py`` for the base and by
+``eco/power_sources.py`` for the ECO.  The static drop limit of 3% per rail
+is shared as 2% at the top and 1% in each slice.
+
+Clock insertion delay
+---------------------
+
+Sign-off counts the port budgets from the mean clock arrival at the
+registers.  The chip's tree must therefore reach ``clk_core`` early by the
+engine's insertion delay, from the clock pin to that mean, so that the
+engine's registers are clocked with the chip's.  ``clk_ahb`` comes from the
+fabric and is asynchronous to ``clk_core``.  Its port budget counts from its
+own registers' mean in the same way.
+
+.. list-table:: Insertion delay, clock pin to the registers' mean arrival (third
+   pass, to be replaced by the final run's figures)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``
+     - ``clk_ahb``
+   * - Slow (SS, 0.63 V, 100 C)
+     - 676.7 ps
+     - 202.3 ps
+   * - Typical
+     - 529.0 ps
+     - 161.8 ps
+   * - Fast
+     - 446.5 ps
+     - 138.9 ps
+
+The figures are the mean clock arrivals that the third pass's whole sign-off
+run measured at the top's registers in the functional mode, which are the
+reference of its port budgets.  The slices' registers are not among them.  A
+slice's own tree adds 293.2 ps (slow), 223.8 ps (typical) and 184.1 ps (fast)
+after its clock pin, and in the third pass the slice pins were not yet
+balanced to the top's mean.  The final run's figures replace this table,
+together with the flat insertion check over both levels.  The ECO leaves the
+tree as it is, and its timing views state the base's mean register arrival
+at every corner.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the engine
+     - Inside, after uncertainty and 5% derate
+   * - ``qry_*``, ``res_*``
+     - ``clk_core``
+     - 440 ps
+     - 403.6 ps
+   * - ``m_axi_*``
+     - ``clk_core``
+     - 320 ps
+     - 517.9 ps
+   * - ``ahb_*``, ``rst_ahb_n``
+     - ``clk_ahb``
+     - 900 ps
+     - 990.5 ps
+   * - ``scan_*`` in scan shift
+     - ``clk_core``, ``clk_ahb`` (chain 18)
+     - 4 ns, 40% of the shift cycle
+     - the rest of the cycle
+
+The outside figure is the input or output delay that the engine is timed
+against, counted from the mean clock arrival at its registers.  The chip's
+path from or to the pin must fit in it, with the clock pin advanced by the
+insertion delay above.  Minimum input and output delays are 0 ps, and hold
+uncertainty is 8 ps.  Every input drives its port register through at most
+a buffer, and every output comes from a register through at most a buffer.
+Each input is taken as driven by ``BUFx2_ASAP7_75t_L``, and each output
+drives 4 fF.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Minimum length
+   * - ``rst_core_n``
+     - Asynchronous.  ``qry_ready``, ``res_valid``, ``m_axi_arvalid`` and
+       ``m_axi_rready`` fall at once
+     - Asynchronous, synchronized inside.  ``qry_ready`` rises within 140
+       ``clk_core`` cycles, after the slices' clear pass
+     - 12 ``clk_core`` and 5 ``clk_ahb`` cycles
+   * - ``rst_ahb_n``
+     - Asynchronous
+     - On a rising edge of ``clk_ahb``.  A transfer in the first cycle after
+       the release is accepted
+     - 12 ``clk_core`` and 5 ``clk_ahb`` cycles
+
+The HBM controller must share ``rst_core_n``, so that no read is outstanding
+after a core reset.  The core reset is bounded to one core period from its pin
+to the reset synchronizer (``set_max_delay``).  The minimum lengths count
+cycles of running clocks.
+
+Scan
+----
+
+Scan shift is a mode of its own, with ``scan_en`` high and both clock pins
+driven by the tester at 10 ns.  ``scan_en`` is held low in functional
+operation.  Every flop is a mux-scan flop except the reset synchronizer's two
+flops and the first flop of each synchronizer.  The flops have only an
+inverting output, so a chain inverts when it passes an odd number of
+inverting stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Through
+     - Flops
+     - Polarity
+   * - 0 to 15
+     - ``clk_core``
+     - Slice s on chains 2s and 2s+1
+     - 4,605 each
+     - Inverting
+   * - 16
+     - ``clk_core``
+     - The top's core logic
+     - 3,969
+     - Inverting
+   * - 17
+     - ``clk_core``
+     - The top's core logic
+     - 3,970
+     - Non-inverting
+   * - 18
+     - ``clk_ahb``
+     - The AHB-Lite slave
+     - 101
+     - Inverting
+
+A full load takes 4,605 shift cycles, 46.1 us at 100 MHz.  Lengths and
+polarities are those of the scan shift simulation on the third pass
+(``checks/scan``), and both revisions have the same chains.
+
+What is open
+------------
+
+- Neither revision is signed off.  The third pass misses setup by 287.4 ps
+  and hold by 39.8 ps, port register skew and clock-pin slew, and its static
+  drop is 6.95% on VDD and 7.15% on VSS against the top's 2%
+  (``signoff/pending``).
+- The ECO has been run on the third pass only, and its whole sign-off run
+  has not been made.
+- The insertion delays above are the third pass's.  The final run's figures,
+  flat over both levels, are still to be filled in.
+- The outline grows to 703.188 x 439.56 um in the next build, which moves
+  the notch's south side and the feed rows.  The ECO derives its cut from the
+  database, and the feed points are generated again.
+- The LEF abstract states the bounding box as ``SIZE`` and obstructs it whole
+  on every layer from the wells to M9, the notch included, and carries no
+  ``OVERLAP`` outline.  M8 and M9 hold no shape of the engine but the notch's
+  system obstruction, which seems to mark every layer as occupied.  A placer
+  or router that reads the abstract keeps the HBM controller out of the notch
+  and the accelerator's M8 straps off the engine.  Until the abstract is
+  written without that obstruction, the outline is taken from the GDS (layer
+  235/0) or the DEF.

@@ -1,0 +1,104 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc report_state {label} {
+    puts "eco: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# timing on the new wires
+# The base's figures came from the finish stage's extraction, and these are
+# taken the same way.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+report_state "rerouted"
+
+set file [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
+set names [split [string trim [read $file]] \n]
+close $file
+set drivers {}
+foreach name $names {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+        puts "eco: $name is not in the timing network"
+        continue
+    }
+    lappend drivers {*}[sta::net_driver_pins $net]
+}
+
+# setup
+# Only paths through the rerouted nets are repaired, and only by swapping
+# cells to their SLVT twins, which keep footprint and pins, so that no wire
+# moves. Clock gates and registers keep their flavor, and the swaps stop at
+# 22% SLVT.
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        incr cells
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+            incr slvt
+        }
+    }
+}
+set slvt_limit [expr {int(0.22 * $cells)}]
+set swaps 0
+set swapped {}
+for {set round 0} {$round < 3} {incr round} {
+    set count 0
+    set failing 0
+    foreach pin $drivers {
+        if {[get_property $pin slack_max] >= 0} continue
+        incr failing
+        foreach end [find_timing_paths -path_delay max -through $pin -group_path_count 50 \
+            -endpoint_path_count 1 -slack_max 0] {
+            set start [get_property $end startpoint]
+            foreach path_pin [[$end path] pins] {
+                if {$path_pin eq $start || [get_property $path_pin direction] ne "output"} continue
+                if {[catch {sta::sta_to_db_inst [$path_pin instance]} inst] || $inst eq "NULL"} continue
+                set master [[$inst getMaster] getName]
+                if {![regsub {_(R|L)$} $master {_SL} twin]} continue
+                if {[string match ICG* $master] || [string match *DF* $master] || $slvt >= $slvt_limit} continue
+                $inst swapMaster [$db findMaster $twin]
+                lappend swapped [$inst getName] $twin
+                incr slvt
+                incr count
+            }
+        }
+    }
+    puts "eco: setup round $round, $failing rerouted nets on failing paths, $count cells to SLVT"
+    incr swaps $count
+    if {$count == 0} break
+}
+
+# what the change did
+set hold_failing 0
+foreach pin $drivers {
+    if {[get_property $pin slack_min] < 0} {
+        incr hold_failing
+    }
+}
+puts "eco: [llength $names] nets rerouted, [llength $drivers] drivers, $swaps cells swapped to SLVT, $hold_failing drivers on paths failing hold"
+report_state "after"
+
+check_placement
+
+# The extractor has put every net's wires in order and dropped the router's
+# patches, so the layout is written from a fresh copy of the routed database,
+# with the same swaps made there.
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $::env(RESULTS_DIR)/5_4_eco_route.odb
+set routed_block [[$routed_db getChip] getBlock]
+foreach {name twin} $swapped {
+    [$routed_block findInst $name] swapMaster [$routed_db findMaster $twin]
+}
+odb::write_db $routed_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
