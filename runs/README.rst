@@ -216,3 +216,30 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after eight passes
      - 6,906 cells
      - engine_route.rst
+   * - yt_engine
+     - tree stage, fourth pass (1.6:1 outline, one trunk, leaf stage by hand), try 5
+     - -171.0 at the start of repair
+     - -41,704 at the start of repair
+     - 3,653 hold buffers
+     - not routed
+     - not run
+     - 198,457 design area at the tree stage
+     - engine_pass4.rst
+   * - yt_engine
+     - global route, fourth pass, with its repair
+     - -321.1
+     - -59,405
+     - -21.8 (8 endpoints)
+     - 0
+     - not run
+     - not kept
+     - engine_pass4.rst
+   * - yt_engine_eco
+     - late change on the third pass's routed base (test), routed and GDS
+     - -287.4
+     - -117,202
+     - -40.3
+     - 0
+     - 0 on the 41 rerouted nets
+     - no cell added, resized or moved
+     - engine_eco.rst
