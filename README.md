@@ -59,6 +59,8 @@ recorded in `runs/slice_pass4.rst`.  The misses are listed below and in
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | SLVT share of cells | at most 25% | 18.2% slice after its ECO, 14.1% engine third pass | `make -C checks targets` on the final databases |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
+| Late change (`yt_engine_eco`): strip empty, slices identical, pins moved | own check | pass: 84 straps cut, 41 pins moved, 41 nets rerouted clean, no cell added, resized or moved; slices identical to the slice's GDS in both revisions | `make -C checks/eco eco` on the ECO's test on the third pass's routed base (`runs/engine_eco.rst`) |
+| Late change sign-off | sign-off | lock, design, placement, frozen, structure, equivalence, routing, LVS, macros, parasitics, grid and power pass; slack (-287.4 ps, the base's) and static drop (6.95%, the base's) fail; DRC, bench and the rest not run | `signoff run signoff/yt_engine_eco.toml --only ...` on that test |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
 
 ## RTL freeze
@@ -73,7 +75,7 @@ and is listed here with it.
 | f13ae06 | The engine's bench assertions (between `translate_off` and `translate_on`) also wait for the reset port | sign-off's gate-level runs of the slice stopped at 1 ns on them from an all-ones start; no netlist changes |
 | 294f96e | The threshold broadcast into the slices comes from a register copy for each slice (`yt_thr_copy` in `yt_spine`), in place of one spine register; the round trip stays at 8 cycles | the engine's third-pass sign-off: setup -287.4 ps on `u_spine/slice_thr_score[7]` into `u_slice4/thr_score[7]`, with hold delay on both sides of the slice edge (`runs/engine_route.rst`); bench 16 of 16, coverage and mutants pass at the engine, bench passes at the slice |
 | 0a8893c | The spine's 512-bit read data register (`slice_beat_data` with its first, final and error bits) loads every cycle, without the clock gate `u_beat_gate` | the engine's fourth-pass tree stage: setup -171 ps at `u_spine/u_beat_gate/u_icg_split34/ENA`, the fetch's pop timed across the whole spine (`runs/engine_pass4.rst`); a slice takes the data only with its post or descriptor strobe; bench 16 of 16 (workload 14,685 cycles), coverage and mutants pass at the engine |
-| this commit | The read data register has a copy for each slice (`yt_beat_copy` in `yt_spine`), in place of one 512-bit register for all eight | the engine's fourth pass at global route: setup -175.3 ps from `u_spine/slice_beat_data[65]` into `u_slice5/beat_data[65]` over about 600 um (`runs/engine_pass4.rst`); bench 16 of 16 (workload 14,685 cycles), coverage and mutants pass at the engine, bench passes at the slice |
+| d159b1f | The read data register has a copy for each slice (`yt_beat_copy` in `yt_spine`), in place of one 512-bit register for all eight | the engine's fourth pass at global route: setup -175.3 ps from `u_spine/slice_beat_data[65]` into `u_slice5/beat_data[65]` over about 600 um (`runs/engine_pass4.rst`); bench 16 of 16 (workload 14,685 cycles), coverage and mutants pass at the engine, bench passes at the slice |
 
 ## Open items
 
@@ -112,6 +114,14 @@ Each miss also stands in `signoff/pending` with its figure.
   C17, C18) stand in `doc/design_review.rst`.
 - Placement by query (the merger and term table at the spine's middle) is
   not done; the merger and query logic are placed at the west end.
+- The late change (`eco/`, `runs/engine_eco.rst`) has been run only on the
+  third pass's routed base, where it routes clean, keeps the base's timing
+  and leaves the strip empty.  Its whole sign-off run, its DRC (stopped
+  after 65 of 625 windows) and `make handoff` in one go have not been run.
+  The abstract LEF of both revisions blocks the whole bounding box, notch
+  included, and describes no notch, so it would keep the HBM controller out
+  of the notch.  Additions to Yellowtail-SDE interface read from the RTL
+  (stream and AXI4 handshakes, unexpected IDs) are not yet written in.
 - `make signoff` has not been run from a clean checkout in its present
   form.
 - With a controller that reorders returns across IDs, the workload measured
@@ -159,5 +169,6 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `flow/` | constraints, ORFS configuration and hook scripts per level |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations and the specification's locked limits |
+| `eco/` | the late change as a script on the base's routed database, and its make targets |
 | `doc/` | specification, interface and design review |
 | `runs/` | run records and pictures |
