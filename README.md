@@ -145,8 +145,9 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the project's own checks and the hand-off views in `build/handoff/`; it takes hours and runs outside CI, and ends with the list of what failed |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels |
+| `make signoff` | both levels from a clean checkout to GDS, the late change after the base, `signoff run` on each, the project's own checks and the hand-off views in `build/handoff/`; it takes hours and runs outside CI, and ends with the list of what failed |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of each mode, for the slice, the base top and the late change |
+| `make layout-eco`, `signoff-eco`, `checks-eco` | the late change from the base's routed database, its sign-off and its own checks (`eco/eco.mk`) |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make -f flow/Makefile LEVEL-place` | a level through placement in `build/LEVEL/` |
 | `make -f flow/Makefile LEVEL-cts`, `-grt`, `-final` | clock tree, global route, and routing to GDS |
