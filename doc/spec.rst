@@ -955,6 +955,33 @@ evenly between, 54.445 um apart, and each feeds every M7 strap that it
 crosses, VDD and VSS alike.  The integration notes ask the accelerator for
 these rows.
 
+Slice grid
+^^^^^^^^^^
+
+The slice's grid has M1 and M2 rails on every row, M5 straps of 0.12 um at a
+5.4 um pitch and M6 straps of 0.288 um at a 5.4 um pitch, which are the
+block's supply pins.  Each SRAM macro draws its 3 or 4 mW through the M4
+supply bars across its whole width, so over every macro and its halo the M5
+straps stand at 2.7 um instead, join the bars below and the M6 straps above,
+and the core's M5 straps stop at the halo.  The static drop is judged with
+the block fed at its M6 pins and must stay within the slice's 1% share.
+
+.. list-table:: Slice static drop (workload power)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - M5 at 5.4 um everywhere (third pass, sign-off)
+     - 1.14%
+     - 1.12%
+   * - M5 at 2.7 um over the macros (run s4, sign-off)
+     - 1.04%
+     - 0.91%
+
+The run s4 drop on VDD peaks at a macro clock buffer beside bank 6 rather
+than at the macros, whose own drop fell below 1%.
+
 Clock tree
 ----------
 
@@ -1002,20 +1029,88 @@ builder runs, a stand-in register takes the place of every leaf driver, so
 that gates and leaf buffers hang at one level.  The gate copies are
 ``ICGx8DC``, whose delay at the slow corner matches ``BUFx12``'s at the same
 load (44.6 against 43.6 ps at 24 fF), so gated and ungated registers arrive
-together.  Gate enables are buffered by the repair after the tree is built.
+together.  Gate enables are buffered by the repair after the tree is built.  The
+slice builds its leaf stage the same way with its own sizes (Slice tree).
 
 Slice tree
 ~~~~~~~~~~
 
 The slice's tree is built at its own level, as shallow as its floorplan
-allows, because its depth adds to the whole engine's insertion delay.  The
-slice's clock gates follow the same rule as the top's.  The macro clock pins
-hang on the tree 40 to 50 ps ahead of the registers that launch into them,
-so that the 50 ps macro hold is met by skew and not by delay cells.  Each
-macro has a buffer of its own beside its clock pins, which keeps the pin
-load off the register tree.  The paths from registers into macro address and
-control pins lose that lead and are checked for setup, and the paths out of
-the macros gain it.
+allows, because its depth adds to the whole engine's insertion delay.  Its
+last stage is built by the flow and holds every clock gate and one leaf
+buffer for each group of free registers, so that every register is driven
+either by a gate or by a leaf buffer, never by a chain of both.
+
+- Every clock gate drives its registers directly.  A gate with more than 24
+  registers is split by location into copies of at most 24, and a gate or
+  copy whose registers spread over more than 30 um (half perimeter) is split
+  again along its longer side.  Each gate stands at the centre of its
+  registers.
+- The registers behind no gate are halved along their longer side until no
+  group holds more than 24, and each group gets a ``BUFx4f`` leaf buffer at
+  its centre.
+- The tree builder sees one stand-in flop at each gate and leaf buffer and
+  builds a tree of ``BUFx16f`` buffers under a ``BUFx24`` root, in clusters of
+  at most ten stand-ins.  Each gate and leaf buffer then takes its stand-in's
+  place, so that it hangs four buffers below the clock pin.
+- A gate is slower than a leaf buffer and both vary with their load, so each
+  is sized one step at a time (``ICGx1`` to ``ICGx5``, ``BUFx2`` to
+  ``BUFx12``) until its registers arrive within 5 ps of the mean of all
+  registers, or until a smaller size would raise the clock pin slew above
+  75 ps at the slow corner.  A driver still more than 15 ps off moves to the
+  tree net of the last level, within 30 um, whose arrival suits it.
+
+The macro clock pins hang on the tree 40 to 50 ps ahead of the registers
+that launch into them, so that the 50 ps macro hold is met by skew and not by
+delay cells.  Each macro has a buffer of its own beside its clock pins, which
+keeps the pin load off the tree.  The buffer's input hangs on the tree net
+within 90 um that brings the macro nearest 45 ps ahead, and its size
+(``BUFx4f`` to ``BUFx24``) and then its Vt flavor trim the lead into the
+window.  The paths from registers into macro address and control pins lose
+that lead and are checked for setup, and the paths out of the macros gain
+it.  Clock wires are estimated on M5 and routed on M4 to M6.
+
+.. list-table:: Slice tree (run s4, registers' mean clock arrival without a driving cell on ``clk_core``)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Insertion at the tree stage (placement parasitics)
+     - 149.1 ps
+     - 109.1 ps
+     - 86.9 ps
+   * - Insertion at global route
+     - 198.3 ps
+     - 152.2 ps
+     - 125.5 ps
+   * - Insertion routed (extracted, as the views give it)
+     - 250.9 ps
+     - 196.5 ps
+     - 165.8 ps
+   * - Register arrivals routed, earliest to latest
+     - 206.6 to 295.7 ps
+     - 160.9 to 230.2 ps
+     - 134.1 to 194.0 ps
+   * - Gated registers' mean less the free registers' mean, routed
+     - +8.8 ps
+     - +4.1 ps
+     - +1.5 ps
+   * - Clock pin slew routed, at most
+     - 84.1 ps
+     - 61.4 ps
+     - 50.3 ps
+   * - Macro leads routed
+     - 38.0 to 55.4 ps
+     - 28.5 to 48.7 ps
+     - 21.9 to 45.6 ps
+
+The routed tree misses the engine's plan of about 200 ps at the slow corner
+and the sign-off's 60 ps of clock pin slew at the typical corner (three pins
+of one leaf buffer), and four macros sit outside the lead window at the slow
+corner.  The leaf stage and the macro taps are chosen on placement
+parasitics, and routing added 68% to the tree stage's insertion.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -1062,8 +1157,8 @@ top's leaf trees add about 150 ps below a tap, so the slices' insertion
 decides the whole engine's.  With the third pass's slice tree (293.2 ps) the
 slices' registers stand at about 740 ps, the top's register taps carry
 about 140 ps of trims to meet them, and the bound is missed.  The slice's
-fourth tree is built for about 200 ps, which brings both levels to about
-650 ps with few trims.  About a quarter of a trunk stage is wire, whose
+fourth tree routed at 250.9 ps, against the plan's 200 ps, which would bring
+both levels to about 700 ps.  About a quarter of a trunk stage is wire, whose
 delay does not shrink with the cell corner, so the trunk scales to about
 0.72 of its slow delay at the fast corner and 0.8 at the typical one, while
 the slice's tree scales to 0.63 and 0.76 (183.7 and 223.3 against 292.5 ps).

@@ -57,16 +57,24 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
-# The macro clock pins are hung on the register tree by the hooks, and the
-# timing repair runs after the constraints are read again on the built tree.
+# The hooks build the leaf stage (clock gates and leaf buffers) and hang the
+# macro clock pins. The timing repair on the built tree opens the routing
+# stage (grt_pre.tcl). The tree builder sees one stand-in flop for each
+# leaf driver, whose clock pin carries about a quarter of the driver's load,
+# so its clusters are kept to ten.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export YT_SDC = $(SDC_FILE)
 export LEVEL_DIR
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+    -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 10 -sink_clustering_max_diameter 40 \
+    -dont_use_dummy_load
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
+
 # The repair after global routing ran for 30 minutes without moving the worst
 # setup slack (-26 ps, clock-gate enables in the candidate list), since the
 # repair after the tree had already done what sizing can. Routing goes on

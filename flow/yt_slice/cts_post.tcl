@@ -1,8 +1,15 @@
 source $::env(LEVEL_DIR)/../common/clock_taps.tcl
+source $::env(LEVEL_DIR)/../common/leaf_gates.tcl
 
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# leaf stage
+# Sign-off allows 60 ps of clock pin slew at the typical corner, which is
+# about 90 ps at the slow one.
+hang_leaf_stage 5e-12 4 75
+report_register_arrivals "leaf stage"
 
 # macro clock pins
 # Each macro hangs on the tree 40 to 50 ps ahead of the registers that launch
@@ -10,42 +17,36 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pins_by_inst {}
-set root_by_inst {}
 foreach entry $::macro_clock_pins {
     lassign $entry inst pin net
     dict lappend pins_by_inst $inst $pin
-    dict set root_by_inst $inst $net
 }
 
 # Each macro gets a buffer of its own beside its clock pins, so that its pin
-# load stays off the register tree. The buffer's input hangs on the tree net
-# whose arrival, plus the buffer, comes nearest the middle of the window. The
-# buffer's own delay is taken from the macros already hung.
-set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set buffer_delay 25e-12
+# load stays off the register tree and its pin slew stays low. Its input
+# hangs on the net of the tree, within 90 um, that brings the macro nearest
+# 45 ps ahead of the registers that launch into it, judged with the buffer
+# delay measured on the macro before. The tree's levels lie about 30 ps
+# apart, so the buffer's size then moves the macro into the 40 to 50 ps
+# window. Where one net cannot reach the window, the next best is tried, up
+# to four.
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+set buffer_delay 20e-12
 set index 0
+proc try_macro_buffer {inst buffer size} {
+    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    macro_lead $inst
+}
 dict for {name pins} $pins_by_inst {
     set inst [$block findInst $name]
-    set root [dict get $root_by_inst $name]
     set target [expr {[launch_arrival $inst] - 45e-12}]
-
-    set best ""
-    set net [early_tap $inst $root 40e-12 50e-12]
-    while {[set driver [net_buffer $net]] ne ""} {
-        set arrival [expr {[clock_arrival [sta_pin $driver Y]] + $buffer_delay}]
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $net $arrival]
-        }
-        if {$arrival < $target} break
-        set net [[$driver findITerm A] getNet]
-    }
-    lassign $best net estimate
 
     set buffer [odb::dbInst_create $block $master "macro_clkbuf_$index"]
     set output [odb::dbNet_create $block "macro_clknet_$index"]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
-    [$buffer findITerm A] connect $net
     lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
     set box [$inst getBBox]
     if {$x - [$box xMin] < [$box xMax] - $x} {
@@ -57,28 +58,54 @@ dict for {name pins} $pins_by_inst {
     foreach pin $pins {
         [$inst findITerm $pin] connect $output
     }
-    incr index
-    estimate_parasitics -placement
 
-    set arrival [macro_arrival $inst]
-    set buffer_delay [expr {$arrival - [clock_arrival [sta_pin [net_buffer $net] Y]]}]
-    puts [format "cts: %-44s on %s through %s, %.1f ps ahead of its launching registers" \
-        $name [$net getName] [$buffer getName] [expr {($target + 45e-12 - $arrival) * 1e12}]]
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [string match macro_clknet_* [$net getName]]} continue
+        set driver [net_buffer $net]
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+        if {$distance > 90} continue
+        dict set candidates [$net getName] [expr {[clock_arrival [sta_pin $driver Y]] + $distance * 0.1e-12}]
+    }
+    set best ""
+    for {set attempt 0} {$attempt < 4 && [dict size $candidates] > 0} {incr attempt} {
+        set choice ""
+        dict for {candidate arrival} $candidates {
+            set gap [expr {abs($arrival + $buffer_delay - $target)}]
+            if {$choice eq "" || $gap < $choice_gap} {
+                set choice $candidate
+                set choice_gap $gap
+            }
+        }
+        set arrival [dict get $candidates $choice]
+        dict unset candidates $choice
+        [$buffer findITerm A] connect [$block findNet $choice]
+        set size [lsearch -exact $sizes BUFx12]
+        set lead [try_macro_buffer $inst $buffer BUFx12]
+        set buffer_delay [expr {[macro_arrival $inst] - $arrival}]
+        set step [expr {$lead < 40e-12 ? 1 : -1}]
+        while {1} {
+            if {$best eq "" || abs($lead - 45e-12) < abs([lindex $best 2] - 45e-12)} {
+                set best [list $choice [lindex $sizes $size] $lead]
+            }
+            if {($step > 0 && $lead >= 40e-12) || ($step < 0 && $lead <= 50e-12)} break
+            incr size $step
+            if {$size < 0 || $size >= [llength $sizes]} break
+            set lead [try_macro_buffer $inst $buffer [lindex $sizes $size]]
+        }
+        if {[lindex $best 2] >= 40e-12 && [lindex $best 2] <= 50e-12} break
+    }
+    lassign $best net size
+    [$buffer findITerm A] connect [$block findNet $net]
+    try_macro_buffer $inst $buffer $size
+    puts [format "cts: %-44s on %s through %s (%s), %.1f ps ahead of its launching registers" \
+        $name $net [$buffer getName] [[$buffer getMaster] getName] [expr {[macro_lead $inst] * 1e12}]]
+    incr index
 }
 global_connect
 estimate_parasitics -placement
 
-report_macro_clocks
-orfs_write_db $::env(RESULTS_DIR)/4_1_taps.odb
-
-# timing repair
-# The port budgets count from the registers' mean clock arrival, which exists
-# only now, so the constraints are read again before the repair.
-set ::clock_tree_built 1
-source $::env(YT_SDC)
-estimate_parasitics -placement
-# The repair is capped, so that a path it cannot close does not hold the run.
-repair_timing_helper -max_iterations 400
-detailed_placement
-check_placement -verbose
+report_register_arrivals "macros hung"
 report_macro_clocks

@@ -20,3 +20,8 @@ puts "cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
 
 source $::env(LEVEL_DIR)/../common/gate_split.tcl
 split_clock_gates 24 ICGx3_ASAP7_75t_R
+
+# leaf stage
+source $::env(LEVEL_DIR)/../common/leaf_gates.tcl
+split_spread_gates 30
+build_leaf_stage clk_core 24 BUFx4f_ASAP7_75t_L DFFHQNx3_ASAP7_75t_R

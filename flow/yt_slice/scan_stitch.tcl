@@ -54,14 +54,24 @@ proc connect_port {block port net} {
     set bterm [$block findBTerm $port]
     set old [$bterm getNet]
     $bterm connect $net
-    # the output was tied low in RTL: drop the tie cell if nothing else reads it
-    set terms [$old getITerms]
-    if {[llength $terms] == 1 && [llength [$old getBTerms]] == 0} {
-        set tie [[lindex $terms 0] getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $old
+
+    # The RTL ties the output low through a buffer. Once the port leaves that
+    # net, the buffer and tie cell behind it go too, as long as nothing else
+    # reads them.
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set terms [$old getITerms]
+        if {[llength $terms] != 1} break
+        set driver [[lindex $terms 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(TIE|BUF)} $master]} break
+        set next NULL
+        if {[string match BUF* $master]} {
+            set next [[$driver findITerm A] getNet]
         }
+        puts "scan chain: [$driver getName] ($master) removed from [$old getName]"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $next
     }
 }
 
