@@ -334,3 +334,8 @@ Open and not checked
   leaf sizing), and three routing stages to add the macro trim by size, by
   Vt flavor and the scan hold step.  The layout is from the last start of
   each stage, with the scripts as they stand.
+
+.. image:: yt_slice_layout4.png
+   :alt: routed slice of run s4, bank row along the south edge, posting buffers at mid-height, descriptor ring north-east
+
+The layout picture is drawn from run s4's GDS with ``flow/layout.py``.
