@@ -243,3 +243,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 on the 41 rerouted nets
      - no cell added, resized or moved
      - engine_eco.rst
+   * - yt_slice
+     - routed and GDS, fourth pass, run s4 (whole sign-off run, no ECO)
+     - -48.9
+     - not kept
+     - -15.5
+     - 0
+     - 0 after detailed routing
+     - not kept
+     - slice_pass4.rst

@@ -14,16 +14,17 @@ SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 
 ![yt_engine GDS with its eight slices and their SRAMs, notch at the north-east](runs/yt_engine_layout.png)
 
-The design is **not signed off**.  Both levels were routed to GDS in their
-third pass and had a whole `signoff run`, and both fail it: the slice on
-setup by 38.3 ps, hold at one endpoint and its share of the static drop, the
-engine on setup by 287 ps, hold, slew, port register skew, clock-pin slew,
-its share of the static drop and the slice's own failed run.  The fourth
-pass of both levels changes the clock plan (one trunk, gates as one stage of
-the leaf tree, a shallower slice tree), the engine's outline (1.6:1) and
-both power grids.  The engine's fourth pass has been run to global routing
-and not routed (`runs/engine_pass4.rst`), and the slice's fourth pass is
-recorded in `runs/slice_pass4.rst`.  The misses are listed below and in
+The design is **not signed off**.  The engine was routed to GDS in its third
+pass and the slice in its fourth, each with a whole `signoff run`, and both
+fail it: the slice on setup by 48.9 ps, hold, clock-pin and scan-enable slew
+and its share of the static drop, the engine on setup by 287 ps, hold, slew,
+port register skew, clock-pin slew, its share of the static drop and the
+slice's own failed run.  The fourth pass of both levels changes the clock
+plan (one trunk, gates as one stage of the leaf tree, a shallower slice
+tree), the engine's outline (1.6:1) and both power grids.  The engine's
+fourth pass has been run to global routing and not routed
+(`runs/engine_pass4.rst`), and the slice's is recorded in
+`runs/slice_pass4.rst`.  The misses are listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -37,11 +38,13 @@ recorded in `runs/slice_pass4.rst`.  The misses are listed below and in
 | Line and branch coverage, slice | 90% | 100% lines, 99.6% branches | `signoff run signoff/yt_slice.toml --only coverage`, commit d7d3e20 |
 | Mutants caught at the engine, all / control | 85% / 70% | 97% / 90% (29 / 18) | `--only mutants`, engine, commit 8f80674 |
 | Mutants caught at the slice, all / control | 85% / 70% | 86.7% / 75% | `--only mutants`, slice, commit d7d3e20 |
-| Slice setup at 888.8 ps, slow corner | WNS 0 | -38.3 ps (82 endpoints, bank read path) | `signoff run signoff/yt_slice.toml --record` on the slice after its ECO (`runs/slice_eco.rst`) |
-| Slice hold | 0 | -1.0 ps fast (1 endpoint), +7.7 ps typical | same run |
-| Slice slew and capacitance | 0 | 0 and 0 | same run |
-| Slice static IR drop | 1% (slice share) | 1.14% VDD, 1.12% VSS at 119.4 mW | same run |
-| Slice routing, DRC, LVS, equivalence, RTL match, gate-level runs (24 of 24), structure, crossings, clocks, bench, coverage, mutants, power | sign-off | pass | same run |
+| Slice setup at 888.8 ps, slow corner | WNS 0 | fourth pass: -48.9 ps (183 endpoints, 160 in `u_rangemax`), bank read path +63.3 ps; third pass after its ECO: -38.3 ps (82 endpoints, bank read path) | whole `signoff run` of run s4 (`runs/slice_pass4.rst`); third pass `signoff run --record` (`runs/slice_eco.rst`) |
+| Slice hold | 0 | fourth pass: -15.5 ps fast (164 endpoints, 138 input port registers); third pass after its ECO: -1.0 ps fast (1 endpoint) | same runs |
+| Slice slew and capacitance | 0 | fourth pass: 68 scan-enable pins of gate copies up to 0.50 ns; third pass after its ECO: 0 and 0 | same runs |
+| Slice static IR drop | 1% (slice share) | fourth pass: 1.04% VDD, 0.91% VSS at 116.2 mW; third pass: 1.14% VDD, 1.12% VSS at 119.4 mW | same runs |
+| Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 250.9 ps slow, 196.5 typical, 165.8 fast (third pass 292.5, 223.3, 183.7) | run s4 views |
+| Slice clock-pin slew, typical corner | 60 ps | 61.4 ps on three pins of one leaf buffer | whole `signoff run` of run s4 |
+| Slice routing, DRC, LVS, equivalence, RTL match, gate-level runs (24 of 24), structure, crossings, bench, coverage, mutants, power | sign-off | pass | whole `signoff run` of run s4 and of the third pass after its ECO |
 | Engine setup at 888.8 ps, slow corner | WNS 0 | -287.4 ps (1,812 of 21,274 endpoints); typical corner passes | `signoff run signoff/yt_engine.toml --record`, engine third pass, flow of commit 5b564db (`runs/engine_route.rst`) |
 | Engine hold | 0 | -32.9 ps slow, -39.8 ps fast (99 endpoints at the fast corner) | same run |
 | Engine slew | 0 | 184 pins at the slow corner, worst 536 ps | same run |
@@ -81,6 +84,15 @@ and is listed here with it.
 
 Each miss also stands in `signoff/pending` with its figure.
 
+- The slice's fourth pass (`runs/slice_pass4.rst`, run s4) routed clean and
+  fails its whole sign-off run on setup (-48.9 ps, `u_rangemax`), hold
+  (-15.5 ps on input port registers), clock-pin slew (61.4 ps on three pins),
+  scan-enable slew on 68 gate copies and 1.04% of static drop on VDD, with no
+  ECO run.  Its routed insertion is 250.9 ps against the plan's 200 ps:
+  moving leaf drivers between tree nets piled up to 19 on one net, and
+  routing added 68% to the tree stage's figure.  An unrouted trial without
+  that move read 193.6 ps at global route.  Four of the eleven macros sit
+  outside the 40 to 50 ps window at the slow corner.
 - The engine's fourth pass (`runs/engine_pass4.rst`) has been run to global
   routing, not routed or signed off.  Its clock tree has one trunk, the top's
   leaf stage built by hand with gates and leaf buffers at one level, and no
