@@ -190,6 +190,23 @@ the threshold, that broadcast needs a register per slice group or a register
 at the spine's middle.  Hold is nearly clean (8 endpoints, -21.8 ps worst on
 a merger scan input), against 689 endpoints before the stage's hold repair.
 
+Run e5: read data copies and the slice's fourth tree
+----------------------------------------------------
+
+Run e5 is the same flow on the RTL of commit d159b1f (a read data copy for
+each slice) with the slice's routed fourth-pass views (run s4, insertion
+250.9 ps at the slow corner), from synthesis to global routing::
+
+   cts: 413 leaf buffers for 6599 ungated registers and 464 gates, under 8 register taps
+   cts: 65 register tap trims, 24 slice tap trims, slice pins 411.4 to 428.2 ps, register mean 670.3 ps, 242.1 ps apart against 250.9 ps
+   cts: clk_core registers 11820, slow arrival 581.6 to 759.7 ps, mean 635.0 ps, skew 178.2 ps
+   cts: 6174 cells added by the repair, 5784 hold buffers, 5777 of them delay cells
+   cts: 660 port registers, slow arrival 596.0 to 759.7 ps, 128 more than 44.4 ps from the mean
+
+The read data copies add seven more copies of 516 bits, 3,605 registers (8,215 to 11,820).  With the shallower
+slice the register taps carry 11 fewer trims, and the register mean falls
+from 712.0 to 670.3 ps before the repair.
+
 .. image:: yt_engine_grt4.png
    :alt: engine fourth pass after global routing, one color per unit, slices dark grey
 
