@@ -203,9 +203,10 @@ each slice) with the slice's routed fourth-pass views (run s4, insertion
    cts: 6174 cells added by the repair, 5784 hold buffers, 5777 of them delay cells
    cts: 660 port registers, slow arrival 596.0 to 759.7 ps, 128 more than 44.4 ps from the mean
 
-The read data copies add seven more copies of 516 bits, 3,605 registers (8,215 to 11,820).  With the shallower
-slice the register taps carry 11 fewer trims, and the register mean falls
-from 712.0 to 670.3 ps before the repair.
+The read data copies add seven more copies of 516 bits, 3,605 registers
+(8,215 to 11,820).  With the shallower slice the register taps carry 11
+fewer trims, and the register mean falls from 712.0 to 670.3 ps before the
+repair.
 
 .. image:: yt_engine_grt4.png
    :alt: engine fourth pass after global routing, one color per unit, slices dark grey
