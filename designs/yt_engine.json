@@ -25,7 +25,6 @@
     "rtl/yt_fetch.sv",
     "rtl/yt_merger.sv",
     "rtl/yt_thr_copy.sv",
-    "rtl/yt_beat_copy.sv",
     "rtl/yt_spine.sv",
     "rtl/yt_engine.sv"
   ],

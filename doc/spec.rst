@@ -1285,13 +1285,14 @@ wire, about 120 ps, or a buffer, a wire and a setup time, about 70 ps.  Both
 budgets count from the mean clock arrival at the registers, and the
 integrator advances the engine's clock pin by the insertion delay (Clock
 tree).  The 512-bit read data is registered at the port, on the spine and in
-each slice.  The spine holds a copy of the read data register for each
-slice, placed at that slice's port edge, so that no bit is broadcast over the
-whole spine in one cycle (-175.3 ps into slice 5 from one register at the
-east end, fourth pass at global route).  The copies load every cycle without
-a clock gate, since a slice takes the data only with its post or descriptor
-strobe, and a gate would time its enable, the fetch's pop, across the whole
-spine (-171 ps at the fourth pass's tree stage).
+each slice.  The spine's register loads every cycle without a clock gate,
+since a slice takes the data only with its post or descriptor strobe, and a
+gate there would time the fetch's pop across the whole spine (-171 ps at
+the fourth pass's tree stage).  Standing by the fetch at the east end, the
+register reaches slice 5 over about 600 um (-175.3 ps at global route).  A
+copy for each slice at its port edge moved those 600 um into the path from
+the fetch's head logic to the copy (-311.4 ps), so the register is to stand
+at the spine's middle, with about 300 um on either side.
 
 Threshold round trip
 ~~~~~~~~~~~~~~~~~~~~

@@ -25,10 +25,10 @@ module yt_spine
   input  logic [511:0]                       beat_data,
   output logic [SLICES-1:0]                  slice_beat_post,
   output logic                               slice_beat_desc,
-  output logic [SLICES-1:0]                  slice_beat_first,
-  output logic [SLICES-1:0]                  slice_beat_final,
-  output logic [SLICES-1:0]                  slice_beat_error,
-  output logic [SLICES-1:0][511:0]           slice_beat_data,
+  output logic                               slice_beat_first,
+  output logic                               slice_beat_final,
+  output logic                               slice_beat_error,
+  output logic [511:0]                       slice_beat_data,
 
   input  logic [SLICES-1:0]                  req_grant,
   output logic [SLICES-1:0]                  slice_req_grant,
@@ -91,24 +91,14 @@ module yt_spine
   // broadcasts to the slices
   // none of the spine registers has a reset: the units and slices drive their
   // reset values for the whole reset, so the registers hold them when it ends
-
-  // read data copies
-  // Each slice has a read data register of its own at its port edge, which
-  // loads every cycle. A slice takes the data only with its post or
-  // descriptor strobe, and a clock gate here would time its enable, the
-  // fetch's pop, across the whole spine.
-  for (genvar s = 0; s < SLICES; s++) begin : g_beat
-    yt_beat_copy u_copy (
-      .clk_core         (clk_core),
-      .beat_first       (beat_first),
-      .beat_final       (beat_final),
-      .beat_error       (beat_error),
-      .beat_data        (beat_data),
-      .slice_beat_first (slice_beat_first[s]),
-      .slice_beat_final (slice_beat_final[s]),
-      .slice_beat_error (slice_beat_error[s]),
-      .slice_beat_data  (slice_beat_data[s])
-    );
+  // The read data register loads every cycle. A slice takes the data only
+  // with a post or descriptor strobe, and a clock gate here would time its
+  // enable, the fetch's pop, across the whole spine.
+  always_ff @(posedge clk_core) begin
+    slice_beat_data <= beat_data;
+    slice_beat_first <= beat_first;
+    slice_beat_final <= beat_final;
+    slice_beat_error <= beat_error;
   end
 
   always_ff @(posedge clk_core) begin
