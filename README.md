@@ -79,7 +79,7 @@ and is listed here with it.
 | 294f96e | The threshold broadcast into the slices comes from a register copy for each slice (`yt_thr_copy` in `yt_spine`), in place of one spine register; the round trip stays at 8 cycles | the engine's third-pass sign-off: setup -287.4 ps on `u_spine/slice_thr_score[7]` into `u_slice4/thr_score[7]`, with hold delay on both sides of the slice edge (`runs/engine_route.rst`); bench 16 of 16, coverage and mutants pass at the engine, bench passes at the slice |
 | 0a8893c | The spine's 512-bit read data register (`slice_beat_data` with its first, final and error bits) loads every cycle, without the clock gate `u_beat_gate` | the engine's fourth-pass tree stage: setup -171 ps at `u_spine/u_beat_gate/u_icg_split34/ENA`, the fetch's pop timed across the whole spine (`runs/engine_pass4.rst`); a slice takes the data only with its post or descriptor strobe; bench 16 of 16 (workload 14,685 cycles), coverage and mutants pass at the engine |
 | d159b1f | The read data register has a copy for each slice (`yt_beat_copy` in `yt_spine`), in place of one 512-bit register for all eight | the engine's fourth pass at global route: setup -175.3 ps from `u_spine/slice_beat_data[65]` into `u_slice5/beat_data[65]` over about 600 um (`runs/engine_pass4.rst`); bench 16 of 16 (workload 14,685 cycles), coverage and mutants pass at the engine, bench passes at the slice |
-| this commit | Commit d159b1f reverted: one read data register again | run e5 at global route: with a copy for each slice the 600 um from the fetch at the east end to slice 5's copy fell into the fill path with the fetch's head logic, -311.4 ps at `u_spine/g_beat[5].u_copy/slice_beat_data[372]` against -175.3 ps from one register into slice 5 (`runs/engine_pass4.rst`); the RTL is that of commit 0a8893c, whose bench, coverage and mutants pass |
+| 03de735 | Commit d159b1f reverted: one read data register again | run e5 at global route: with a copy for each slice the 600 um from the fetch at the east end to slice 5's copy fell into the fill path with the fetch's head logic, -311.4 ps at `u_spine/g_beat[5].u_copy/slice_beat_data[372]` against -175.3 ps from one register into slice 5 (`runs/engine_pass4.rst`); the RTL is that of commit 0a8893c, whose bench, coverage and mutants pass |
 
 ## Open items
 
