@@ -208,6 +208,18 @@ The read data copies add seven more copies of 516 bits, 3,605 registers
 fewer trims, and the register mean falls from 712.0 to 670.3 ps before the
 repair.
 
+At global route the copies made the read data worse.  The repair started
+at::
+
+   -311.357 ps  u_spine/g_beat[5].u_copy/slice_beat_data[372]$_DFF_P_/D
+
+The copy for slice 5 stands at that slice's port edge, and the 600 um from
+the fetch's head logic at the east end now lie in the path that fills it,
+behind the port register and the head multiplexer.  From one register by
+the fetch the same distance had cost -175.3 ps.  The copies were reverted
+(commit 03de735), and the register is to stand at the spine's middle, which
+leaves about 300 um on either side.
+
 .. image:: yt_engine_grt4.png
    :alt: engine fourth pass after global routing, one color per unit, slices dark grey
 

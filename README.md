@@ -95,7 +95,10 @@ Each miss also stands in `signoff/pending` with its figure.
   that move read 193.6 ps at global route.  Four of the eleven macros sit
   outside the 40 to 50 ps window at the slow corner.
 - The engine's fourth pass (`runs/engine_pass4.rst`) has been run to global
-  routing, not routed or signed off.  Its clock tree has one trunk, the top's
+  routing, not routed or signed off.  The read data broadcast from one
+  register by the fetch misses by 175.3 ps into slice 5; a copy for each
+  slice missed by 311.4 ps and was reverted, and the register is to stand at
+  the spine's middle.  Its clock tree has one trunk, the top's
   leaf stage built by hand with gates and leaf buffers at one level, and no
   delay line at a root.  With the third pass's slice (293.2 ps of insertion)
   the top's register taps carry about 140 ps of trim buffers to meet the
