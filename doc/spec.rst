@@ -1015,8 +1015,11 @@ Taps reached early are trimmed with delay buffers in front of the tap, in
 whole stages of about 24 ps.  The register taps are brought to the latest of
 them and the slice taps to the latest slice pin.  Then the side that stands
 early is delayed, until the slice pins stand ahead of the registers' mean by
-the slice's insertion delay.  No delay line stands at the root, and no leaf
-tree is padded.
+the slice's insertion delay.  The taps' trims are the tree's only delay
+cells: none stands at the root or in a leaf tree.  While the slice's
+insertion exceeds the top's natural depth below a tap, the register taps
+carry most of them (65 in run e5 with the slice's 250.9 ps, up to about
+260 ps on one tap), and the engine's insertion grows by as much.
 
 Clock gates
 ~~~~~~~~~~~
