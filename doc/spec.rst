@@ -1018,8 +1018,8 @@ early is delayed, until the slice pins stand ahead of the registers' mean by
 the slice's insertion delay.  The taps' trims are the tree's only delay
 cells: none stands at the root or in a leaf tree.  While the slice's
 insertion exceeds the top's natural depth below a tap, the register taps
-carry most of them (65 in run e5 with the slice's 250.9 ps, up to about
-260 ps on one tap), and the engine's insertion grows by as much.
+carry most of them (65 in run e5 with the slice's 250.9 ps, and eleven, about
+260 ps, on one tap of try 5), and the engine's insertion grows by as much.
 
 Clock gates
 ~~~~~~~~~~~
