@@ -218,7 +218,9 @@ the fetch's head logic at the east end now lie in the path that fills it,
 behind the port register and the head multiplexer.  From one register by
 the fetch the same distance had cost -175.3 ps.  The copies were reverted
 (commit 03de735), and the register is to stand at the spine's middle, which
-leaves about 300 um on either side.
+leaves about 300 um on either side.  Run e5's repair at global route was stopped
+after 1,790 iterations at -298.0 ps, with the copies still the worst
+endpoints, and its figures are not recorded further.
 
 .. image:: yt_engine_grt4.png
    :alt: engine fourth pass after global routing, one color per unit, slices dark grey
