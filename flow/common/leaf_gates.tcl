@@ -219,10 +219,9 @@ proc driver_sinks {driver} {
 
 # Each driver takes its stand-in's place on the tree. Drivers whose
 # registers arrive more than tolerance off the mean of all registers are then
-# sized one step a round, within the clock slew limit. Those that sizing
-# leaves more than three times the tolerance off move to the net of the
-# tree's last level, within 30 um, whose arrival suits them best, and sizing
-# runs again.
+# sized one step a round, within the clock slew limit. Drivers stay on the
+# net they were built on, since moving them between last-level nets piled
+# up to 19 drivers on one net and routing then added 68% to the insertion.
 proc hang_leaf_stage {tolerance rounds slew_limit} {
     global leaf_drivers
     set block [ord::get_db_block]
@@ -235,48 +234,7 @@ proc hang_leaf_stage {tolerance rounds slew_limit} {
     }
     puts "cts: [llength $leaf_drivers] leaf drivers hung on the tree"
 
-    set errors [size_leaf_drivers $tolerance $rounds $slew_limit]
-    set moves {}
-    set dbu [$block getDbUnitsPerMicron]
-    set nets {}
-    foreach entry $leaf_drivers {
-        set net [[[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]] getNet]
-        set buffer [net_buffer $net]
-        if {$buffer ne ""} {
-            dict set nets [$net getName] [list $net [$buffer getLocation] [max_arrival [sta_pin $buffer Y]]]
-        }
-    }
-    foreach entry $leaf_drivers error $errors {
-        if {abs($error) <= 3 * $tolerance} continue
-        lassign $entry name pin
-        set driver [$block findInst $name]
-        set here [[$driver findITerm $pin] getNet]
-        if {![dict exists $nets [$here getName]]} continue
-        set arrival [lindex [dict get $nets [$here getName]] 2]
-        lassign [$driver getLocation] x y
-        set best ""
-        set best_error $error
-        dict for {other item} $nets {
-            lassign $item other_net location other_arrival
-            lassign $location bx by
-            if {(abs($bx - $x) + abs($by - $y)) > 30 * $dbu} continue
-            set estimate [expr {$error + $other_arrival - $arrival}]
-            if {abs($estimate) < abs($best_error) - $tolerance} {
-                set best $other_net
-                set best_error $estimate
-            }
-        }
-        if {$best ne ""} {
-            lappend moves $driver $pin $best
-        }
-    }
-    foreach {driver pin net} $moves {
-        [$driver findITerm $pin] connect $net
-    }
-    puts "cts: [expr {[llength $moves] / 3}] leaf drivers moved to other nets of the tree"
-    if {$moves ne {}} {
-        size_leaf_drivers $tolerance $rounds $slew_limit
-    }
+    size_leaf_drivers $tolerance $rounds $slew_limit
 }
 
 # One size step a round for every driver off by more than tolerance. A

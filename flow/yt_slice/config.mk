@@ -75,8 +75,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
 
-# The repair after global routing ran for 30 minutes without moving the worst
-# setup slack (-26 ps, clock-gate enables in the candidate list), since the
-# repair after the tree had already done what sizing can. Routing goes on
-# from the tree's repair.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing works on the worst tenth of the failing
+# endpoints. Without it the scan enables of the gate copies, whose long nets
+# only global route parasitics show, reached 503 ps of slew routed, and the
+# input port registers missed hold by 15 ps.
+export TNS_END_PERCENT = 10
+export SKIP_LAST_GASP = 1

@@ -6,9 +6,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # leaf stage
-# Sign-off allows 60 ps of clock pin slew at the typical corner, which is
-# about 90 ps at the slow one.
-hang_leaf_stage 5e-12 4 75
+# Sign-off allows 60 ps of clock pin slew at the typical corner. Sizing on
+# placement parasitics to 75 ps at the slow corner routed to 84 ps, so the
+# limit is 60 ps.
+hang_leaf_stage 5e-12 4 60
 report_register_arrivals "leaf stage"
 
 # macro clock pins
