@@ -74,6 +74,7 @@ export MAX_ROUTING_LAYER = M7
 # 54 minutes. The spine's east half stood empty, so the logic is spread.
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/gpl_pre.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/dpl_reach.tcl
 export HOLD_SLACK_MARGIN = 10

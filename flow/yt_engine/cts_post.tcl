@@ -167,6 +167,18 @@ set cells_before [llength [$block getInsts]]
 # them, since one takes the place of about three buffers.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
+# The tree's cells are kept out of the repair. Repair swapped gate copies
+# and trim buffers to SLVT for setup, which moves their registers against the
+# mean differently at each corner.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clk* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "cts: $kept clock cells kept out of the repair"
+
 # The gate split leaves each enable and scan-enable net driving up to 32
 # gate copies along the spine, unbuffered until repair_design runs.
 repair_design_helper

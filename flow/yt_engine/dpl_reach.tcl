@@ -8,3 +8,11 @@ if {[info commands ::detailed_placement_stock] eq ""} {
         ::detailed_placement_stock -max_displacement {100 100} {*}$args
     }
 }
+
+# The read data registers held for global placement are legalized with the
+# rest.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match u_spine/slice_beat_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
