@@ -46,8 +46,29 @@ write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 set lef [open $views/$::env(DESIGN_NAME).lef]
 set text [read $lef]
 close $lef
+set text [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X ;"]
+
+# The abstract blocks every layer over the whole bounding box. A notched die
+# leaves its notch open to the chip, so each blockage follows the outline.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set points [[$block getDieAreaPolygon] getPoints]
+set outline {}
+for {set i 0} {$i < [$points size] - 1} {incr i} {
+    set point [$points get $i]
+    lappend outline [expr {double([$point getX]) / $dbu}] [expr {double([$point getY]) / $dbu}]
+}
+if {[llength $outline] > 8} {
+    set box [$block getDieArea]
+    set full [format {RECT\s+0 0 %g %g ;} [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    set count [regsub -all $full $text "POLYGON $outline ;" text]
+    if {$count == 0} {
+        error "views: no blockage over the whole die in the abstract"
+    }
+    puts "views: $count blockages follow the die outline"
+}
 set lef [open $views/$::env(DESIGN_NAME).lef w]
-puts -nonewline $lef [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X ;"]
+puts -nonewline $lef $text
 close $lef
 
 # mean register clock arrival, for the engine's tree
