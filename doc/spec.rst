@@ -116,6 +116,17 @@ landing credit of four beats for each slice.  It holds the beat at the head of
 the skid buffer, and then ``m_axi_rready``, while that beat's slice has no
 credit.
 
+The port register has no clock gate.  It loads in every cycle in which
+``m_axi_rready`` was registered high, so its enable is a register.  A gate
+would take ``m_axi_rvalid`` into its enable, and the input's fanout to the
+gate copies alone took 262 ps of buffering (-321.1 ps at the fourth pass's
+global route).  Between beats the register takes whatever the pins carry,
+which nothing reads, because every use of it waits for the registered valid
+bit.  Likewise the free entry of the skid buffer takes every beat of the port
+register, whether the beat passes straight on or not, so that the entry's
+gate enable comes from registers and not from the pop (-140.7 ps at the same
+global route).
+
 Landing buffer
 ~~~~~~~~~~~~~~
 
@@ -207,6 +218,11 @@ ordered by score and then by lower document.  A candidate for a document
 already held updates that entry in place and keeps the higher score.  Empty
 entries are (0, 16383), so any nonzero score beats them.  The merger takes at
 most one candidate a cycle, round robin over the slices.
+
+The list entries are clocked directly and keep their value through their
+own enable, with no clock gate.  An entry's enable comes from the compare of
+the candidate against the whole list in the same cycle, too late for a gate's
+enable setup (-149.5 ps at the fourth pass's tree stage).
 
 The 32nd entry and the list's parity are broadcast to every slice as
 ``thr_score``, ``thr_doc`` and ``thr_parity``.  The list belongs to one query
@@ -1034,6 +1050,15 @@ that gates and leaf buffers hang at one level.  The gate copies are
 load (44.6 against 43.6 ps at 24 fF), so gated and ungated registers arrive
 together.  Gate enables are buffered by the repair after the tree is built.  The
 slice builds its leaf stage the same way with its own sizes (Slice tree).
+
+A gate's clock pin stands one leaf stage ahead of its registers, and
+``ICGx8DC`` asks 97.9 ps of enable setup at the slow corner.  A register
+whose enable settles late in the cycle therefore has no gate.  This applies
+to the read data port register (an input's fanout), the merger's list
+entries (a compare against the whole list) and the spine's read data
+register (the fetch's pop across the spine), which load through an enable
+or in every cycle (Posting fetch and fetch credits, Merger and threshold,
+Port budgets).
 
 Slice tree
 ~~~~~~~~~~

@@ -242,7 +242,6 @@ module yt_fetch
   logic                            rready_q;
   logic                            receive;
   logic                            port_valid;
-  logic                            port_clk;
   logic [511:0]                    port_data;
   logic [3:0]                      port_id;
   logic                            port_error;
@@ -250,17 +249,15 @@ module yt_fetch
   assign m_axi_rready = rready_q && rst_sync_n;
   assign receive = m_axi_rvalid && m_axi_rready;
 
-  yt_clock_gate u_port_gate (
-    .clk     (clk_core),
-    .en      (receive),
-    .test_en (scan_en),
-    .gclk    (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    port_data <= m_axi_rdata;
-    port_id <= m_axi_rid;
-    port_error <= m_axi_rresp != 2'b00;
+  // The register loads in every cycle that RREADY is registered high, so
+  // m_axi_rvalid drives no enable. A beat is held here past its cycle only
+  // while the skid buffer is full, and RREADY is low then.
+  always_ff @(posedge clk_core) begin
+    if (rready_q) begin
+      port_data <= m_axi_rdata;
+      port_id <= m_axi_rid;
+      port_error <= m_axi_rresp != 2'b00;
+    end
   end
 
   // skid buffer
@@ -293,7 +290,10 @@ module yt_fetch
     logic [3:0]   id;
     logic         error;
 
-    assign skid_write[k] = skid_push && skid_write_index == k;
+    // The free entry takes every beat of the port register, bypassed or
+    // not, so that its gate's enable comes from registers alone and not
+    // from the pop.
+    assign skid_write[k] = port_valid && skid_count != 2'd2 && skid_write_index == k;
 
     yt_clock_gate u_gate (
       .clk     (clk_core),

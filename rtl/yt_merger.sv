@@ -181,7 +181,6 @@ module yt_merger
   logic [ENTRIES-1:0]                      above;
   logic [ENTRIES-1:0]                      hit;
   logic [ENTRIES-1:0]                      entry_enable;
-  logic [ENTRIES-1:0]                      entry_clk;
   logic                                    apply;
   logic                                    streaming;
   logic                                    clearing;
@@ -251,15 +250,10 @@ module yt_merger
 
     assign entry_enable[i] = clearing || (apply && hit[i]);
 
-    yt_clock_gate u_gate (
-      .clk     (clk_core),
-      .en      (entry_enable[i]),
-      .test_en (scan_en),
-      .gclk    (entry_clk[i])
-    );
-
-    always_ff @(posedge entry_clk[i]) begin
-      key <= next;
+    always_ff @(posedge clk_core) begin
+      if (entry_enable[i]) begin
+        key <= next;
+      end
     end
 
     assign list[i] = key;
