@@ -80,9 +80,9 @@ and is listed here with it.
 | 0a8893c | The spine's 512-bit read data register (`slice_beat_data` with its first, final and error bits) loads every cycle, without the clock gate `u_beat_gate` | the engine's fourth-pass tree stage: setup -171 ps at `u_spine/u_beat_gate/u_icg_split34/ENA`, the fetch's pop timed across the whole spine (`runs/engine_pass4.rst`); a slice takes the data only with its post or descriptor strobe; bench 16 of 16 (workload 14,685 cycles), coverage and mutants pass at the engine |
 | d159b1f | The read data register has a copy for each slice (`yt_beat_copy` in `yt_spine`), in place of one 512-bit register for all eight | the engine's fourth pass at global route: setup -175.3 ps from `u_spine/slice_beat_data[65]` into `u_slice5/beat_data[65]` over about 600 um (`runs/engine_pass4.rst`); bench 16 of 16 (workload 14,685 cycles), coverage and mutants pass at the engine, bench passes at the slice |
 | 03de735 | Commit d159b1f reverted: one read data register again | run e5 at global route: with a copy for each slice the 600 um from the fetch at the east end to slice 5's copy fell into the fill path with the fetch's head logic, -311.4 ps at `u_spine/g_beat[5].u_copy/slice_beat_data[372]` against -175.3 ps from one register into slice 5 (`runs/engine_pass4.rst`); the RTL is that of commit 0a8893c, whose bench, coverage and mutants pass |
-| pending | The fetch's read data port register (`port_data`, `port_id`, `port_error`) loads in every cycle in which the registered RREADY (`rready_q`) is high, without the clock gate `u_port_gate`; `port_valid` is unchanged | the engine's fourth pass at global route: setup -321.1 ps at `u_fetch/u_port_gate/u_icg_split17/ENA`, whose enable was `m_axi_rvalid` (320 ps of external delay, then 262 ps of buffering to 32 gate copies) with the registered RREADY (`runs/engine_pass4.rst`); every use of the register waits for `port_valid`, and a load in every cycle without an enable lost the beat held there while the skid buffer is full (bench 5 of 16); bench 16 of 16 (workload 14,685 cycles), coverage (lines 100%, branches 99.6%) and mutants (27 of 30, 18 of 20 in control) pass at the engine, bench, coverage and mutants pass at the slice |
-| pending | The merger's list entries (`g_list[i].key`) are clocked by `clk_core` and load through their own enable (`entry_enable[i]`), without the clock gates `g_list[i].u_gate` | the engine's fourth-pass tree stage: setup -149.5 ps at `u_merger/g_list[27].u_gate/u_icg_split1/ENA`, an enable from a hit against the whole list in the same cycle, behind the 97.9 ps enable setup of `ICGx8DC` (`runs/engine_pass4.rst`); same bench, coverage and mutant runs as the row above |
-| pending | The free entry of the fetch's skid buffer takes every beat of the port register, whether the beat is bypassed or not, so that its gate's enable (`g_skid[k].u_gate`) is `port_valid`, the count and the write index, all registers | the fourth pass at global route (run e4's database read again): setup -140.7 ps from `u_fetch/g_skid[0].id[0]` into `u_fetch/g_skid[0].u_gate/u_icg_split29/ENA` through the head, the landing credits and the pop, 72 endpoints; a free entry's contents are never read; bench 16 of 16 (workload 14,685 cycles), coverage and mutants (survivors on the same five lines as before) pass at the engine |
+| 77219f7 | The fetch's read data port register (`port_data`, `port_id`, `port_error`) loads in every cycle in which the registered RREADY (`rready_q`) is high, without the clock gate `u_port_gate`; `port_valid` is unchanged | the engine's fourth pass at global route: setup -321.1 ps at `u_fetch/u_port_gate/u_icg_split17/ENA`, whose enable was `m_axi_rvalid` (320 ps of external delay, then 262 ps of buffering to 32 gate copies) with the registered RREADY (`runs/engine_pass4.rst`); every use of the register waits for `port_valid`, and a load in every cycle without an enable lost the beat held there while the skid buffer is full (bench 5 of 16); bench 16 of 16 (workload 14,685 cycles), coverage (lines 100%, branches 99.6%) and mutants (27 of 30, 18 of 20 in control) pass at the engine, bench, coverage and mutants pass at the slice |
+| 77219f7 | The merger's list entries (`g_list[i].key`) are clocked by `clk_core` and load through their own enable (`entry_enable[i]`), without the clock gates `g_list[i].u_gate` | the engine's fourth-pass tree stage: setup -149.5 ps at `u_merger/g_list[27].u_gate/u_icg_split1/ENA`, an enable from a hit against the whole list in the same cycle, behind the 97.9 ps enable setup of `ICGx8DC` (`runs/engine_pass4.rst`); same bench, coverage and mutant runs as the row above |
+| 77219f7 | The free entry of the fetch's skid buffer takes every beat of the port register, whether the beat is bypassed or not, so that its gate's enable (`g_skid[k].u_gate`) is `port_valid`, the count and the write index, all registers | the fourth pass at global route (run e4's database read again): setup -140.7 ps from `u_fetch/g_skid[0].id[0]` into `u_fetch/g_skid[0].u_gate/u_icg_split29/ENA` through the head, the landing credits and the pop, 72 endpoints; a free entry's contents are never read; bench 16 of 16 (workload 14,685 cycles), coverage and mutants (survivors on the same five lines as before) pass at the engine |
 
 ## Open items
 
