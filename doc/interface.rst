@@ -51,6 +51,11 @@ Query stream
      - in
      - Query word.
 
+A word is transferred in a cycle in which ``qry_valid`` and ``qry_ready`` are
+both high.  Once the host raises ``qry_valid``, it must hold it and
+``qry_data`` until the word is taken.  ``qry_ready`` comes from a register and
+does not depend on ``qry_valid`` in the same cycle.
+
 A query is one header word followed by one term word for each term.
 
 .. list-table:: Header word
@@ -114,6 +119,11 @@ Result stream
    * - ``res_data[63:0]``
      - out
      - Result word.
+
+A word is transferred in a cycle in which ``res_valid`` and ``res_ready`` are
+both high.  The engine holds ``res_valid`` and ``res_data`` until the word is
+taken or a core reset starts.  ``res_valid`` comes from a register and does
+not depend on ``res_ready`` in the same cycle.
 
 Every query returns exactly 32 result words in rank order, rank 0 first.
 Documents are ranked by score, highest first, and equal scores by lower
@@ -200,13 +210,25 @@ leaves RLAST unread.  ARCACHE, ARPROT, ARLOCK and ARQOS take their defaults.
 Returns must be in order within an ID and may be in any order across IDs.
 At most 32 beats are outstanding for each of the IDs 0 to 7 and 32 for ID 8,
 so a controller with 288 read slots never stalls the engine.  The engine keeps
-ARVALID and ARADDR stable until ARREADY, as AXI4 requires.
+ARVALID and ARADDR stable until ARREADY, as AXI4 requires.  The controller
+must return only IDs that it has received on ``m_axi_arid`` for reads still
+outstanding.  A beat with any other ID has no defined outcome.
+
+``m_axi_rready`` comes from a register and does not depend on
+``m_axi_rvalid`` in the same cycle.  It is low during a core reset and is high
+again by the time ``qry_ready`` rises.  After that it falls only in the cycle
+after one in which a posting beat waited for room in its slice's landing
+buffer (four beats) with two more beats held behind it.  Descriptor beats
+never wait for room.
 
 Index layout
 ------------
 
 The index lives in the engine's 16 GiB window of HBM.  All addresses in it
-are 34-bit byte addresses.
+are 34-bit byte addresses.  The engine steps through a descriptor region in
+28-bit beat addresses, so a region that runs past the top of the window would
+continue at address 0.  The host must not place a region there.  A posting
+block cannot cross the top, since ``block_addr`` counts whole blocks.
 
 A term's descriptor region is ``desc_beats + 1`` beats from ``desc_base``.
 Beat i holds descriptor i of each slice's list: slice s uses bits
@@ -339,15 +361,18 @@ Registers
      - W1C
      - 0
      - Bit 0 ``AXI``: an error response was received.  Bit 1 ``DESC``: the
-       first one was on a descriptor beat.  Bits 7:4 ``ID``: its RID.
-       Writing 1 to bit 0 clears the register.
+       first one since ``AXI`` was last clear was on a descriptor beat.
+       Bits 7:4 ``ID``: its RID.  Writing 1 to bit 0 clears the register.
    * - 0x00C
      - ``ERR_ADDR``
      - RO
      - 0
      - Bits 27:0: beat address (bits 33:6 of the byte address) of the first
-       failing descriptor beat.  A failing posting beat is recorded by its
-       slice in ``SERR_ADDR``.
+       error response since ``ERROR.AXI`` was last clear, loaded only if that
+       response was on a descriptor beat.  It keeps its value when ``ERROR``
+       is cleared, so after a first error on a posting beat it holds an older
+       address.  A failing posting beat is recorded by its slice in
+       ``SERR_ADDR``.
    * - 0x010
      - ``SLICE_WMASK``
      - RW
@@ -403,8 +428,9 @@ so a read always comes from exactly one slice.
      - ``SERR_ADDR``
      - RO
      - 0
-     - Bits 27:0: beat address of the first failing posting beat since
-       ``ERROR`` was last clear.
+     - Bits 27:0: beat address of the slice's first failing posting beat
+       since ``SSTATUS.ERROR`` was last clear.  It keeps its value when
+       ``SSTATUS.ERROR`` is cleared.
    * - 0x10C
      - ``BLOCKS_SCORED``
      - RO, write clears
@@ -420,6 +446,18 @@ so a read always comes from exactly one slice.
      - RO, write clears
      - 0
      - Candidates dropped because the slice's candidate queue was full.
+
+A write to a read-only register (``ID``, ``STATUS``, ``ERR_ADDR``,
+``QUERIES``, ``POST_BEATS``, ``DESC_BEATS``, ``SERR_ADDR``) has no effect and
+ends with OKAY.  Bits outside the named fields read as zero and ignore writes.
+
+``QUERIES``, ``POST_BEATS`` and ``DESC_BEATS`` are 32 bits wide and are
+cleared only by the core reset.  ``POST_BEATS`` and ``DESC_BEATS`` count a
+read when the fetch arbiter grants it, so they can be up to two reads ahead of
+the handshakes on the AR channel.
+
+``ahb_hrdata`` is valid in the cycle in which a read ends with OKAY.  At other
+times its value is not specified.
 
 Scan
 ----
@@ -441,6 +479,9 @@ Scan
    * - ``scan_out[18:0]``
      - out
      - Chain outputs.  Scan flip-flops have only QN, so each stage inverts.
+
+With ``scan_en`` low, ``scan_in`` is not read and ``scan_out`` has no defined
+value.  It may toggle with the functional state.
 
 Resets
 ------
@@ -483,9 +524,23 @@ Requests that meet
      - Only the slice that ``SLICE_RSEL`` names is read; the mask does not
        apply.
    * - Write to ``ERROR`` or ``SSTATUS`` in the cycle an error arrives
-     - The new error wins: the flag stays set.
+     - The new error wins.  ``ERROR.AXI`` stays set, and ``DESC``, ``ID``
+       and, for a descriptor beat, ``ERR_ADDR`` take the new error.
+       ``SSTATUS.ERROR`` stays set, and for a posting beat ``SERR_ADDR``
+       takes its address.
+   * - An error response while ``ERROR.AXI`` is set
+     - ``ERROR`` and ``ERR_ADDR`` keep the first error.  A slice's
+       ``SERR_ADDR`` changes only on its first failing posting beat after
+       ``SSTATUS.ERROR`` was cleared.
    * - Write to a counter in the cycle it counts
      - The write wins: the counter reads zero.
+   * - Read of a counter in the cycle it counts
+     - The read returns the value before or after the count.  The order is
+       free, because the access reaches the core through the handshake.
+   * - Write to ``SCTRL`` while a query is scored
+     - The new ``SKIP_DISABLE`` applies to the slice's skip decisions from
+       the cycle that the write reaches it.  Blocks already decided keep
+       their decision, and the results are the same either way.
    * - Two lanes with updates for one bank
      - The bank takes one of them in a cycle; the order is free because
        additions commute.

@@ -208,6 +208,7 @@ module yt_tb;
   string first_message;
   real first_time;
   logic [63:0] random_state;
+  logic [63:0] scan_state;
   logic [7:0] wmask_shadow;
   int power_up_extra;
   longint requested_before [9];
@@ -309,6 +310,14 @@ module yt_tb;
 
   always @(posedge clk_ahb)
     ahb_cycle <= ahb_cycle + 1;
+
+  // random scan_in in functional mode
+  always @(negedge clk_core) begin
+    scan_state ^= scan_state << 13;
+    scan_state ^= scan_state >> 7;
+    scan_state ^= scan_state << 17;
+    scan_in = scan_state[18:0];
+  end
 
   // any handshake counts as progress
   always @(posedge clk_core) begin
@@ -446,6 +455,8 @@ module yt_tb;
     end
     if (core_cycle - release_cycle > 140)
       fail($sformatf("QRY_READY rose %0d core cycles after the core reset ended, the limit is 140", core_cycle - release_cycle));
+    if (qry_ready && !m_axi_rready)
+      fail("RREADY still low when QRY_READY rose after the core reset");
   endtask
 
   task automatic power_up();
@@ -667,6 +678,32 @@ module yt_tb;
         fail($sformatf("slice %0d: %0d posting beats requested, not whole blocks", s, u_axi.requested[s]));
   endtask
 
+  function automatic int posting_requested();
+    return u_axi.requested[0] + u_axi.requested[1] + u_axi.requested[2] + u_axi.requested[3] + u_axi.requested[4]
+         + u_axi.requested[5] + u_axi.requested[6] + u_axi.requested[7];
+  endfunction
+
+  // counters read during traffic
+  // The beat counters count at the grant and may lead the AR handshakes by two reads.
+  task automatic read_live_counters();
+    logic [31:0] data;
+    int low;
+    low = queries_since_reset;
+    reg_read(QUERIES, data);
+    expect_between("QUERIES", data, low, queries_since_reset);
+    low = posting_requested();
+    reg_read(POST_BEATS, data);
+    expect_between("POST_BEATS", data, low, posting_requested() + 2);
+    low = u_axi.requested[8];
+    reg_read(DESC_BEATS, data);
+    expect_between("DESC_BEATS", data, low, u_axi.requested[8] + 2);
+  endtask
+
+  function automatic void expect_between(string name, logic [31:0] data, int low, int high);
+    if (data < 32'(low) || data > 32'(high))
+      fail($sformatf("%s reads %0d during traffic, outside %0d to %0d", name, data, low, high));
+  endfunction
+
   // slice counters of queries [first, stop)
   task automatic check_slice_counters(int first, int stop, bit only [SLICES]);
     logic [31:0] scored;
@@ -721,7 +758,7 @@ module yt_tb;
     expect_reg(STATUS, 32'h3, 32'h1, "STATUS (READY, not BUSY)");
     for (int s = 0; s < SLICES; s++) begin
       slice_read(s, SSTATUS, data);
-      if (data[2:1] != 2'b11)
+      if (data[2:1] != 2'b11 || data[31:3] != 0)
         fail($sformatf("slice %0d: SSTATUS %08h, CLEAR_DONE and IDLE expected", s, data));
     end
   endtask
@@ -806,9 +843,8 @@ module yt_tb;
              u_axi.first_error_id, u_axi.desc_error_seen, {u_axi.post_error_seen[7], u_axi.post_error_seen[6],
              u_axi.post_error_seen[5], u_axi.post_error_seen[4], u_axi.post_error_seen[3], u_axi.post_error_seen[2],
              u_axi.post_error_seen[1], u_axi.post_error_seen[0]});
-    expect_reg(ERROR, 32'hF3, expected, "ERROR");
-    if (u_axi.desc_error_seen)
-      expect_reg(ERR_ADDR, 32'h0FFF_FFFF, {4'd0, u_axi.desc_error_addr}, "ERR_ADDR");
+    expect_reg(ERROR, '1, expected, "ERROR");
+    expect_reg(ERR_ADDR, '1, {4'd0, u_axi.err_addr_model}, "ERR_ADDR");
     expect_reg(STATUS, 32'h4, 32'h4, "STATUS.ERROR");
     for (int s = 0; s < SLICES; s++) begin
       if (u_axi.post_error_seen[s]) begin
@@ -816,8 +852,8 @@ module yt_tb;
         if (!data[0])
           fail($sformatf("slice %0d: SSTATUS.ERROR clear after an error on its posting beat", s));
         slice_read(s, SERR_ADDR, data);
-        if (data[27:0] != u_axi.post_error_addr[s])
-          fail($sformatf("slice %0d: SERR_ADDR %07h, the failing beat was %07h", s, data[27:0], u_axi.post_error_addr[s]));
+        if (data != {4'd0, u_axi.post_error_addr[s]})
+          fail($sformatf("slice %0d: SERR_ADDR %08h, the failing beat was %07h", s, data, u_axi.post_error_addr[s]));
         hit = s;
       end else if (!u_axi.desc_error_seen) begin
         slice_read(s, SSTATUS, data);
@@ -843,8 +879,18 @@ module yt_tb;
     end
     expect_reg(STATUS, 32'h4, 32'h4, "STATUS.ERROR with ERROR.AXI still set");
     reg_write(ERROR, 32'h1);
-    expect_reg(ERROR, 32'h1, 32'h0, "ERROR.AXI after its write of one");
+    expect_reg(ERROR, '1, 32'h0, "ERROR after its write of one");
     expect_reg(STATUS, 32'h4, 32'h0, "STATUS.ERROR after every flag is clear");
+
+    // the addresses stay through the clears
+    expect_reg(ERR_ADDR, '1, {4'd0, u_axi.err_addr_model}, "ERR_ADDR after ERROR is cleared");
+    for (int s = 0; s < SLICES; s++)
+      if (u_axi.post_error_seen[s]) begin
+        slice_read(s, SERR_ADDR, data);
+        if (data != {4'd0, u_axi.post_error_addr[s]})
+          fail($sformatf("slice %0d: SERR_ADDR %08h after SSTATUS.ERROR is cleared, %07h expected", s, data,
+                         u_axi.post_error_addr[s]));
+      end
   endtask
 
   // tests
@@ -885,6 +931,22 @@ module yt_tb;
 
     // the same errors again, from cleared flags
     run_case(case_names[0]);
+
+    // After a core reset the later queries run first. Their posting errors reach ERROR before the first query's
+    // descriptor error, and ERR_ADDR must keep its reset value.
+    reset_pulse(CORE, 4);
+    wait_ready();
+    wmask_shadow = 8'hFF;
+    slice_write(8'hFF, SCTRL, 32'd1);
+    u_axi.clear_error_record();
+    run_queries(1, query_count);
+    run_queries(0, 1);
+    settle();
+    if (u_axi.first_error_id == 4'd8 || u_axi.err_addr_model != 0)
+      fail($sformatf("case %s: the first error after the reordering is on ARID %0d, a posting beat was expected",
+                     case_name, u_axi.first_error_id));
+    check_error_registers();
+    slice_write(8'hFF, SCTRL, 32'd0);
   endtask
 
   // register port, masks and counters
@@ -971,6 +1033,20 @@ module yt_tb;
     expect_reg(SLICE_WMASK, 32'hFF, 32'hA5, "SLICE_WMASK after an idle transfer");
     wmask_shadow = 8'hA5;
 
+    // bits outside the named fields
+    reg_write(SLICE_RSEL, 32'hFFFF_FFFF);
+    expect_reg(SLICE_RSEL, '1, 32'h7, "SLICE_RSEL after a write of all ones");
+    reg_write(SLICE_WMASK, 32'hFFFF_FFFF);
+    expect_reg(SLICE_WMASK, '1, 32'hFF, "SLICE_WMASK after a write of all ones");
+    reg_write(SCTRL, 32'hFFFF_FFFE);
+    for (int s = 0; s < SLICES; s++) begin
+      slice_read(s, SCTRL, data);
+      if (data != 32'h0)
+        fail($sformatf("slice %0d: SCTRL %08h after a write of all ones but bit 0", s, data));
+    end
+    reg_write(SLICE_RSEL, 32'h0);
+    reg_write(SLICE_WMASK, 32'hA5);
+
     // masked control writes while queries run
     load_case(case_names[0]);
     configure(case_names[0]);
@@ -1009,11 +1085,14 @@ module yt_tb;
           pending = u_result.next_word / 32;
           header_in = pending < query_count && u_query.next_word > query_start[pending];
           reg_read(STATUS, data);
+          if (data[31:3] != 0)
+            fail($sformatf("STATUS %08h: reserved bits set", data));
           if (header_in && u_result.next_word / 32 == pending) begin
             busy_checks++;
             if (!data[1])
               fail($sformatf("STATUS %08h: BUSY clear while query %0d is in the engine", data, pending));
           end
+          read_live_counters();
           rounds++;
         end
       end
@@ -1025,6 +1104,24 @@ module yt_tb;
     for (int s = 0; s < SLICES; s++)
       cleared[s] = !cleared[s];
     check_slice_counters(0, query_count, cleared);
+
+    // writes to read-only words once the counters hold counts
+    reg_write(ID, 32'hFFFF_FFFF);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_write(ERR_ADDR, 32'hFFFF_FFFF);
+    reg_write(QUERIES, 32'hFFFF_FFFF);
+    reg_write(POST_BEATS, 32'hFFFF_FFFF);
+    reg_write(DESC_BEATS, 32'hFFFF_FFFF);
+    slice_write(8'hFF, SERR_ADDR, 32'hFFFF_FFFF);
+    expect_reg(ID, '1, ID_VALUE, "ID after a write of all ones");
+    expect_reg(STATUS, '1, 32'h1, "STATUS after a write of all ones");
+    expect_reg(ERR_ADDR, '1, 32'h0, "ERR_ADDR after a write of all ones");
+    check_engine_counters();
+    for (int s = 0; s < SLICES; s++) begin
+      slice_read(s, SERR_ADDR, data);
+      if (data != 32'h0)
+        fail($sformatf("slice %0d: SERR_ADDR %08h after a write of all ones", s, data));
+    end
 
     // counter clears with masks at idle
     for (int s = 0; s < SLICES; s++)
@@ -1339,6 +1436,7 @@ module yt_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    scan_state = 64'h8CB9_2BA7_2F3D_8DD7 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     u_axi.seed(seed);
     u_ahb.seed(seed);
     u_query.seed(seed);

@@ -58,6 +58,8 @@ module yt_tb_axi #(
   int last_group_id;
   int group_left;
   bit offer_taken;
+  bit rready_before;
+  bit rready_armed;
 
   // address channel hold check
   bit ar_waiting;
@@ -84,6 +86,9 @@ module yt_tb_axi #(
   logic [27:0] desc_error_addr;
   bit post_error_seen [8];
   logic [27:0] post_error_addr [8];
+
+  // ERR_ADDR takes the address only when the first error since the clear is a descriptor beat
+  logic [27:0] err_addr_model;
 
   int errors;
   string first_message;
@@ -197,6 +202,9 @@ module yt_tb_axi #(
     first_message = "";
     first_time = 0;
     fallbacks = 0;
+    rready_before = 0;
+    rready_armed = 0;
+    err_addr_model = '0;
     arready = 0;
     rvalid = 0;
     rdata = '0;
@@ -221,7 +229,10 @@ module yt_tb_axi #(
         fail($sformatf("ARVALID %0d RREADY %0d during core reset", arvalid, rready));
       flush();
       clear_counts();
+      err_addr_model = '0;
     end else begin
+      if (checking && rready_armed && rready != rready_before)
+        fail($sformatf("RREADY went from %0d to %0d between clock edges, after RVALID changed", rready_before, rready));
       if (checking && ar_waiting && !(arvalid && araddr == ar_held_addr && arid == ar_held_id))
         fail($sformatf("ARVALID, ARADDR or ARID changed before ARREADY (held %h id %0d, now valid %0d %h id %0d)",
                        ar_held_addr, ar_held_id, arvalid, araddr, arid));
@@ -289,6 +300,8 @@ module yt_tb_axi #(
       if (!first_error_seen) begin
         first_error_seen = 1;
         first_error_id = 4'(id);
+        if (id == 8)
+          err_addr_model = beat;
       end
       if (id == 8 && !desc_error_seen) begin
         desc_error_seen = 1;
@@ -371,9 +384,12 @@ module yt_tb_axi #(
   endfunction
 
   // drive the channels for the next edge
+  // rready must not follow rvalid within the cycle
   always @(negedge clk) begin
     int id;
     logic [27:0] beat;
+    rready_before = rready;
+    rready_armed = rst_n;
     if (!rst_n) begin
       arready = 0;
       rvalid = 0;

@@ -21,6 +21,8 @@ module yt_tb_query #(
   bit checking;
 
   bit taken;
+  bit ready_before;
+  bit ready_armed;
   int accepted;
   bit first_seen;
   longint first_cycle;
@@ -68,6 +70,8 @@ module yt_tb_query #(
     enable = 0;
     checking = 0;
     taken = 0;
+    ready_before = 0;
+    ready_armed = 0;
     accepted = 0;
     first_seen = 0;
     first_cycle = 0;
@@ -84,6 +88,9 @@ module yt_tb_query #(
     taken = qry_valid && qry_ready;
     if (checking && !rst_n && qry_ready)
       fail("QRY_READY high during core reset");
+    if (checking && rst_n && ready_armed && qry_ready != ready_before)
+      fail($sformatf("QRY_READY went from %0d to %0d between clock edges, after QRY_VALID changed", ready_before,
+                     qry_ready));
     if (taken) begin
       if (!first_seen)
         first_cycle = cycle;
@@ -93,8 +100,10 @@ module yt_tb_query #(
     end
   end
 
-  // a word once offered stays until taken
+  // a word once offered stays until taken, and qry_ready must not follow it within the cycle
   always @(negedge clk) begin
+    ready_before = qry_ready;
+    ready_armed = rst_n;
     if (taken)
       next_word++;
     if (!enable || next_word >= stop_word) begin

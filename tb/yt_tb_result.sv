@@ -30,6 +30,8 @@ module yt_tb_result #(
   // state of the word at the last edge
   bit stalled;
   logic [63:0] stalled_data;
+  bit valid_before;
+  bit valid_armed;
   logic [63:0] previous;
 
   int errors;
@@ -83,6 +85,8 @@ module yt_tb_result #(
     last_cycle = 0;
     stalled = 0;
     stalled_data = '0;
+    valid_before = 0;
+    valid_armed = 0;
     previous = '0;
     errors = 0;
     mismatches = 0;
@@ -128,6 +132,9 @@ module yt_tb_result #(
         fail("RES_VALID high during core reset");
       stalled = 0;
     end else begin
+      if (checking && valid_armed && res_valid != valid_before)
+        fail($sformatf("RES_VALID went from %0d to %0d between clock edges, after RES_READY changed", valid_before,
+                       res_valid));
       if (checking && stalled && !res_valid)
         fail("RES_VALID fell while RES_READY was low");
       else if (checking && stalled && res_data != stalled_data)
@@ -156,7 +163,11 @@ module yt_tb_result #(
     end
   end
 
-  always @(negedge clk)
+  // res_valid must not follow res_ready within the cycle
+  always @(negedge clk) begin
+    valid_before = res_valid;
+    valid_armed = rst_n;
     res_ready = stall_pct == 0 || (next_random() % 100) >= stall_pct;
+  end
 
 endmodule
