@@ -167,12 +167,13 @@ set cells_before [llength [$block getInsts]]
 # them, since one takes the place of about three buffers.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
-# The tree's cells are kept out of the repair. Repair swapped gate copies
-# and trim buffers to SLVT for setup, which moves their registers against the
-# mean differently at each corner.
+# The tree's buffers are kept out of the repair, which swapped trunk and
+# trim buffers to SLVT and so moved their registers against the mean
+# differently at each corner. The gates stay open to it, since repair cannot
+# buffer an enable net whose loads it may not touch (RSZ-3006).
 set kept 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match clk* [$inst getName]]} {
+    if {[string match clk* [$inst getName]]} {
         $inst setDoNotTouch 1
         incr kept
     }
