@@ -1,0 +1,182 @@
+Engine fifth pass: gate enables, read data register, tree kept out of repair
+===========================================================================
+
+The fifth pass keeps the fourth pass's outline, grid and clock structure and
+changes three things that the fourth pass's global route pointed to.  It ran
+in ``build/e6`` from synthesis on eight threads, with the slice views of run
+s4 (insertion 250.9 ps at the slow corner), at commits 77219f7 (RTL),
+f081054 and c566b10 (flow).
+
+Causes read on the fourth pass
+------------------------------
+
+Run e4's global-route database was read again with global-route parasitics
+(``report_checks`` by start and end unit).  Of 1,228 failing endpoints at
+-322.2 ps:
+
+.. code-block:: text
+
+   m_axi_rvalid -> u_fetch      37 worst -322.2 ps  m_axi_rvalid -> u_fetch/u_port_gate/u_icg_split17/ENA
+   u_spine -> u_slice5         225 worst -175.3 ps  u_spine/slice_beat_data[65] -> u_slice5/beat_data[65]
+   u_fetch -> u_fetch           72 worst -140.7 ps  u_fetch/g_skid[0].id[0] -> u_fetch/g_skid[0].u_gate/u_icg_split29/ENA
+   m_axi_rid -> u_fetch          4 worst -129.2 ps  m_axi_rid[1] -> u_fetch/port_id[1]/D
+   u_merger -> u_merger        201 worst -115.0 ps  u_merger/winner[0] -> u_merger/equal_entry[22]/D
+   m_axi_rdata -> u_fetch       76 worst -108.9 ps  m_axi_rdata[3] -> u_fetch/port_data[3]/D
+   qry_data -> u_query          17 worst  -91.3 ps  qry_data[27] -> u_query/in_data[27]/D
+
+The input paths carried up to 430 ps of hold delay cells.  Their port
+registers stood 65 ps (slow) and 95 ps (fast) behind the reference register
+that the port budgets count from.  The clock path showed why: the fetch's
+port gate copy had become ``ICGx8DC_ASAP7_75t_SL`` with 52 fF on its output
+(137 ps at the slow corner, 125 ps at the fast one, against 44 and 26 ps for
+a lightly loaded ``_R`` copy), and the trunk and trim buffers had become
+``_SL`` twins of the ``_L`` cells that the tree stage built.  The repair after
+the tree had swapped them for setup, and so moved whole groups of registers
+against the mean, by different amounts at each corner.  After the trims the
+eight register taps stood within 18.6 ps of each other (707.7 to 726.3 ps),
+and after the repair the registers spread from 607.3 to 843.6 ps.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason
+   * - The fetch's port register loads whenever the registered RREADY is
+       high, without a gate
+     - RTL, commit 77219f7
+     - gate enable from ``m_axi_rvalid``, -322.2 ps
+   * - The merger's list entries load through their own enable, without
+       gates
+     - RTL, commit 77219f7
+     - compare against the whole list in the enable, -149.5 ps at the tree
+       stage
+   * - The skid buffer's free entry takes every beat, so its gate's enable
+       is registers only
+     - RTL, commit 77219f7
+     - enable through the head, credits and pop, -140.7 ps
+   * - The read data register is held at the spine's middle for global
+       placement
+     - ``flow/yt_engine/gpl_pre.tcl``
+     - 600 um from the fetch to slice 5, -175.3 ps
+   * - The tree's buffers (``clk*``) are marked do-not-touch before the
+       repair after the tree
+     - ``flow/yt_engine/cts_post.tcl``
+     - the repair's swaps moved groups of registers against the mean
+
+Marking the clock gates do-not-touch as well stopped ``repair_design`` with
+``RSZ-3006`` (it may not buffer an enable net in front of loads it may not
+touch), so the gates stay open to the repair.  A leaf-level trim of early
+leaf drivers was tried in a copy of the tree stage (run e7) and placed no
+buffer, since after the tap trims every leaf driver stood within half a
+trim stage of the mean.  It was taken out again.
+
+Placement
+---------
+
+On the fourth pass's netlist (run e6p, placement parasitics, ideal clocks)
+holding the register at the spine's middle moved it from x = 529 to 685 um
+to x = 304 to 344 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth pass
+     - Register held
+   * - Fill path into the register
+     - +116.0 ps
+     - +94.7 ps
+   * - Register to the farthest slice
+     - +82.8 ps
+     - +225.9 ps
+   * - Worst slack, total negative slack
+     - -103.5 ps, -2,243 ps
+     - -45.9 ps, -231 ps
+
+Tree stage
+----------
+
+.. code-block:: text
+
+   cts: 296 leaf buffers for 4727 ungated registers and 300 gates, under 8 register taps
+   cts: 72 register tap trims, 25 slice tap trims, slice pins 422.1 to 434.5 ps, register mean 678.4 ps, 244.0 ps apart against 250.9 ps
+   cts: 567 clock cells kept out of the repair
+   cts: clk_core registers 8215, slow arrival 657.8 to 713.8 ps, mean 680.2 ps, skew 56.0 ps
+   cts: 3435 cells added by the repair, 3319 hold buffers, 3319 of them delay cells
+   cts: 657 port registers, slow arrival 659.3 to 703.6 ps, 0 more than 44.4 ps from the mean
+
+The stage took 7 minutes against 32 in the fourth pass.
+
+Global route
+------------
+
+No layer overflows (M2 23.0%, M7 0.6%), 1,324,624 um of wire.  The stage's
+repair resized 67 cells, added 167 buffers on 127 nets for slew and 272 hold
+buffers, in 18 minutes.  Read again with global-route parasitics
+(``report_checks``, slow corner for setup, fast for hold):
+
+.. code-block:: text
+
+   worst slack max -85.79
+   worst slack min 5.70
+   tns max -907.04
+   setup violation count 27
+   hold violation count 0
+   max slew violation count 8
+   max cap violation count 0
+
+   scan_in -> u_slice3     1 worst -85.8 ps  scan_in[6] -> u_slice3/scan_in[0]
+   res_ready -> u_merger  25 worst -49.0 ps  res_ready -> u_merger/spare_word[12]/D
+   scan_in -> u_slice4     1 worst -12.5 ps  scan_in[9] -> u_slice4/scan_in[1]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Fourth pass (run e4)
+     - Fifth pass (run e6)
+   * - Worst setup slack
+     - -321.1 ps
+     - -85.8 ps
+   * - Failing setup endpoints, total negative slack
+     - 1,228, -59,405 ps
+     - 27, -907 ps
+   * - Hold
+     - 8 endpoints, -21.8 ps
+     - none, +5.7 ps
+   * - Slew misses
+     - 52
+     - 8
+   * - Register spread after the tree's repair
+     - 236.3 ps
+     - 56.0 ps
+   * - Port registers outside 44.4 ps of the mean
+     - 77 of 642
+     - 0 of 657
+   * - Hold cells from the tree's repair
+     - 5,406
+     - 3,319
+
+The scan inputs are timed here in neither mode, at the functional period,
+since the flow's constraints leave ``scan_en`` free so that shift paths get
+hold repair.  The 25 ``res_ready`` endpoints are the merger's output words,
+whose enable follows the ready input.
+
+.. image:: yt_engine_grt5.png
+   :alt: engine fifth pass after global routing, one color per unit, slices dark grey
+
+The read data register is the orange bar at the spine's middle, the merger
+(cyan) and the query unit (magenta) west of it, the fetch (blue) east.
+
+Not run or open
+---------------
+
+- Detailed routing started from this global route on ten threads; its
+  result and the sign-off run are recorded below when they exist.
+- The pass uses run s4's slice views.  The slice's fifth pass (run s5,
+  ``runs/slice_pass5.rst``) changes its insertion, which the engine's slice
+  taps are trimmed for.
