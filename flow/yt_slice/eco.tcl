@@ -44,8 +44,62 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # slew and capacitance
-# The gate split left each enable net driving up to 25 gate copies.
+# A driver whose load sees too slow a slew first goes to its SLVT twin, which
+# keeps every wire. The gate split left each enable net driving up to 25
+# gate copies, and what the swap does not fix is buffered.
+proc swap_faster {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_(R|L)$} $master {_SL} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    return 1
+}
+proc net_driver {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_swaps 0
+foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set driver [net_driver $pin]
+    if {$driver ne "" && [swap_faster $driver]} {
+        incr slew_swaps
+    }
+}
+puts "eco: $slew_swaps drivers of slow slews to SLVT"
 repair_design
+
+# clock pin slew
+# Sign-off allows 60 ps at the typical corner. The routed slice read 84.1 ps
+# at the slow corner where it read 61.4 ps at the typical one, so a leaf
+# driver whose registers see more than 75 ps at the slow corner goes to its
+# SLVT twin.
+set clock_swaps 0
+set swapped {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 75.0} continue
+    set driver [net_driver $pin]
+    if {$driver eq "" || [dict exists $swapped [$driver getName]]} continue
+    dict set swapped [$driver getName] 1
+    if {[swap_faster $driver]} {
+        incr clock_swaps
+    }
+}
+puts "eco: $clock_swaps leaf drivers to SLVT for clock pin slew"
 
 # setup
 # Every R and L cell on a failing path goes to its SLVT twin, which has the
@@ -94,7 +148,7 @@ for {set round 0} {$round < 3} {incr round} {
 # input port registers sit on the register tree, after the mean arrival that
 # the port budgets count from. Each such pin that misses hold gets delay cells
 # of its own beside it.
-set hold_trigger 5.0
+set hold_trigger 0.0
 set hold_target 10.0
 set port_registers {}
 foreach port [all_inputs -no_clocks] {
@@ -122,6 +176,26 @@ foreach pin [get_pins -hierarchical */D] {
     }
 }
 puts "eco: [llength $hold_pins] scan inputs and input port register D pins"
+
+# A pin that misses hold first has its driver moved to a slower flavor
+# (SLVT to LVT, LVT to RVT), which keeps every wire, where the setup through
+# it keeps its margin.
+set slower_swaps 0
+foreach pin $hold_pins {
+    if {[get_property $pin slack_min] >= 0} continue
+    set driver [net_driver $pin]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {[regsub {_SL$} $master {_L} twin] == 0 && [regsub {_L$} $master {_R} twin] == 0} continue
+    if {[$db findMaster $twin] eq "NULL"} continue
+    $driver swapMaster [$db findMaster $twin]
+    if {[get_property $pin slack_max] < $setup_margin} {
+        $driver swapMaster [$db findMaster $master]
+        continue
+    }
+    incr slower_swaps
+}
+puts "eco: $slower_swaps drivers of hold misses to a slower flavor"
 
 # The platform bars the HB delay cells, so the delay is built from chains of
 # the flow's own hold buffer, one cell a pin each round. A BUFx2 adds about
@@ -164,7 +238,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] cells added or resized, $swaps swapped to SLVT, $inserted hold cells"
 report_state "after the edits, on the parasitics read"
-if {[dict size $changed] == 0 && $swaps == 0} {
+if {[dict size $changed] == 0 && $swaps + $slew_swaps + $clock_swaps + $slower_swaps == 0} {
     puts "eco: nothing to do, 5_route.odb is left as it is"
     exit
 }
