@@ -96,13 +96,6 @@ set_input_delay {*}$ahb -max [expr {0.4 * $ahb_period}] [get_ports {scan_in[18]}
 set_input_delay {*}$ahb -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$ahb -max [expr {0.4 * $ahb_period}] [get_ports {scan_out[18]}]
 set_output_delay {*}$ahb -min 0 [get_ports {scan_out[18]}]
-# With scan_en held low no flop reads its scan input, so sign-off's
-# functional mode leaves the scan inputs' setup out. The bench drives
-# scan_in at random in every run and checks the results. Hold stays, as on
-# every clocked port, and the flow still times them.
-if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
-    set_false_path -setup -from [get_ports {scan_in[*]}]
-}
 
 # The flow times the free scan enable against the core clock. Its true
 # budget is that of the 10 ns shift clock, so there it gets the whole core
