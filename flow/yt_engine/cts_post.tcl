@@ -171,6 +171,9 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 # trim buffers to SLVT and so moved their registers against the mean
 # differently at each corner. The gates stay open to it, since repair cannot
 # buffer an enable net whose loads it may not touch (RSZ-3006).
+# global_connect passes over do-not-touch cells, so their supply pins are
+# tied first.
+global_connect
 set kept 0
 foreach inst [$block getInsts] {
     if {[string match clk* [$inst getName]]} {

@@ -21,3 +21,16 @@ foreach net [$block getNets] {
     }
 }
 puts "final: $renamed nets renamed apart from instances"
+
+# supply pins of the tree's cells
+# The tree's cells are kept out of the repair as do-not-touch, and
+# global_connect passes over them, so those added after the last tie (the
+# tree builder's buffers and the trims) are tied here.
+set untied 0
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 0
+    incr untied
+}
+global_connect
+puts "final: $untied do-not-touch cells released and tied to the supplies"
