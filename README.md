@@ -153,8 +153,9 @@ Each miss also stands in `signoff/pending` with its figure.
 
 ## Building and testing
 
-The test command is `bash .ci/run`.  It runs the targets of `make test` one by
-one and ends with a count of those that passed and failed.  They run the
+The test command is `bash .ci/run`.  It runs the targets of `make test` in
+two groups side by side, the testbench runs and the flow's chain, and ends
+with a count of those that passed and failed.  They run the
 reference model's self-checks, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the slice flow through global placement, the engine's
 synthesis, `signoff run --early` on both levels, the floorplan and scan check
