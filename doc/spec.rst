@@ -1048,8 +1048,12 @@ builder runs, a stand-in register takes the place of every leaf driver, so
 that gates and leaf buffers hang at one level.  The gate copies are
 ``ICGx8DC``, whose delay at the slow corner matches ``BUFx12``'s at the same
 load (44.6 against 43.6 ps at 24 fF), so gated and ungated registers arrive
-together.  Gate enables are buffered by the repair after the tree is built.  The
-slice builds its leaf stage the same way with its own sizes (Slice tree).
+together.  Gate enables are buffered by the repair after the tree is built.
+That repair leaves the trunk, taps, trims and leaf buffers as they were built,
+since a flavor swap there moves a whole group of registers against the mean
+by a different amount at each corner (fourth pass: registers spread 236.3 ps
+after the repair, fifth pass 56.0 ps).  The slice builds its leaf stage the
+same way with its own sizes (Slice tree).
 
 A gate's clock pin stands one leaf stage ahead of its registers, and
 ``ICGx8DC`` asks 97.9 ps of enable setup at the slow corner.  A register
