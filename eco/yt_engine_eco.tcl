@@ -254,6 +254,26 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# A blockage that reaches into the strip from the west is cut back to the
+# strip's edge. The one east of the north slices ends 13 nm inside it, since
+# the base's floorplan rounds only the strip to a site.
+set cut_blockages 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= $strip_west || [$box xMax] <= $strip_west || [$box yMax] <= $notch_south} continue
+    set soft [$blockage isSoft]
+    set density [$blockage getMaxDensity]
+    set rect [list [$box xMin] [$box yMin] $strip_west [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+    set blockage [odb::dbBlockage_create $block {*}$rect]
+    if {$soft} {
+        $blockage setSoft
+    }
+    $blockage setMaxDensity $density
+    incr cut_blockages
+}
+puts "eco: $cut_blockages placement blockages cut back to the strip's edge"
+
 # Each net that crossed the strip loses its wires. The routing step takes
 # the nets and the strip from the two lists written here.
 dict for {name net} $dirty {
