@@ -172,6 +172,58 @@ whose enable follows the ready input.
 The read data register is the orange bar at the spine's middle, the merger
 (cyan) and the query unit (magenta) west of it, the fetch (blue) east.
 
+Detailed route and finish
+-------------------------
+
+Detailed routing ran from the global route on ten threads in 58 minutes
+(24.8 GB at its peak; the third pass took 3 hours on eight) and ended with
+no violation, 1,223,331 um of wire and 598,222 vias.  The finish stage and
+the GDS merge used the slice of run s5e2 (``runs/slice_pass5.rst``), whose
+insertion is 247.7 ps at the slow corner against the 250.9 ps that the
+slice taps were trimmed for.
+
+A first whole sign-off run found two faults of this pass, both mended
+before the run recorded below:
+
+- ``grid`` failed on 492 supply pins.  ``global_connect`` passes over
+  do-not-touch cells, so the trims, dummy loads and builder's buffers that
+  the tree stage marked had no supply net in the database.  The tree stage
+  now ties them before it marks them, and the final report releases and
+  ties them again (commit f4c6e5f), which mended this layout's database.
+- ``crossings`` took the scan inputs as asynchronous into the slices, after
+  a setup exception on them in the functional mode; the exception was
+  withdrawn (commit 9545308).
+
+Late change on this base
+------------------------
+
+The late change (``eco/``) ran on this routed base in the work folder's
+``eco`` variant on three threads::
+
+   eco: strip 471.096 292.950 527.364 439.560, 56.268 um wide
+   eco: supply straps, 97 cut at the notch, 0 removed, 1161 vias removed
+   eco: 52 nets with wires in the strip
+   eco: 41 pins moved 56.268 um west
+   eco: 1 placement blockages cut back to the strip's edge
+   eco route: 52 nets routed
+   eco: 52 nets rerouted, 52 drivers, 25 cells swapped to SLVT, 0 drivers on paths failing hold
+
+The first try left one shape of the base in the strip: the soft blockage
+east of the north slices ends at x 471.109 um, 13 nm past the strip's west
+edge, which the own GDS check (``make -C checks/eco eco``) reported as one
+polygon on layer 31/0.  The ECO now cuts such a blockage back (commit
+9d8a6d5), and on the second try the own checks pass::
+
+   ok   strip: 0 signal nets with wires or vias
+   ok   strip: 0 fill shapes
+   ok   pins: 780 unchanged, 41 moved by the strip's width, 0 otherwise changed
+   PASS strip
+   PASS strip-gds
+   PASS slices
+
+The feed points of ``signoff/yt_engine_eco.toml`` were generated again from
+this ECO's DEF (commit 7f639f2).
+
 Not run or open
 ---------------
 

@@ -10,61 +10,49 @@ port, around eight copies of the hardened scoring slice `yt_slice` (eleven
 SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![yt_slice routed, one color per unit, SRAMs dark grey, fill light grey](runs/yt_slice_routed.png)
+![yt_slice fifth pass after its ECO, GDS, SRAMs along the south edge](runs/yt_slice_layout5.png)
 
-![yt_engine GDS with its eight slices and their SRAMs, notch at the north-east](runs/yt_engine_layout.png)
+![yt_engine fifth pass, GDS with its eight slices, notch at the north-east](runs/yt_engine_layout5.png)
 
-The design is **not signed off**.  The engine was routed to GDS in its third
-pass and the slice in its fourth, each with a whole `signoff run`, and both
-fail it: the slice on setup by 48.9 ps, hold, clock-pin and scan-enable slew
-and its share of the static drop, the engine on setup by 287 ps, hold, slew,
-port register skew, clock-pin slew, its share of the static drop and the
-slice's own failed run.  The fourth pass of both levels changes the clock
-plan (one trunk, gates as one stage of the leaf tree, a shallower slice
-tree), the engine's outline (1.6:1) and both power grids.  The engine's
-fourth pass has been run to global routing and not routed
-(`runs/engine_pass4.rst`), and the slice's is recorded in
-`runs/slice_pass4.rst`.  The misses are listed below and in
-`signoff/pending`.
+The design is **not signed off**.  In its fifth pass the slice (run s5e2,
+`runs/slice_pass5.rst`) fails its whole `signoff run` on nothing but the
+pending rows that its own fixes closed, which are now removed; a confirming
+run is recorded below.  The engine's fifth pass (run e6,
+`runs/engine_pass5.rst`) routes clean in 58 minutes and fails its whole
+`signoff run` on setup (-130.8 ps, 739 endpoints, mostly the spine's
+broadcasts into the slices), slew (195 pins at the slow corner) and other
+items listed below and in `signoff/pending`.  No scripted timing ECO has been
+run on the engine's routed database.  The late change has been applied to
+that base as an ECO.  `make signoff` has not been run from a clean checkout,
+so release 1.0 has not been made.
 
 ## Targets and results
 
+Figures name their run; runs e6, s5e2 and the late change on e6 are at commit
+9d8a6d5 or earlier as stated in their records.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, cycles per block fetched | at most 5.0 | 4.78 (14,685 / 3,072) | bench `+test=workload`, commit d7d3e20 |
-| Conflict-free block in one slice | 16 cycles | 16.0 | bench `+case=conflictfree`, commit d7d3e20 |
+| Sustained workload, cycles per block fetched | at most 5.0 | 4.78 (14,685 / 3,072) | bench `+test=workload`, unchanged through commit 77219f7 |
+| Conflict-free block in one slice | 16 cycles | 16.0 | bench `+case=conflictfree` |
 | Crossbar updates per cycle, random documents (R4) | at least 5.5 | 6.06 (model), 6.05 (RTL unit run) | `model/yt_model.py crossbar` |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff run --only lock,design,bench`, both levels, commit d7d3e20; engine 16 of 16 items, coverage and mutants pass again at commits 294f96e and 0a8893c |
-| Line and branch coverage, slice | 90% | 100% lines, 99.6% branches | `signoff run signoff/yt_slice.toml --only coverage`, commit d7d3e20 |
-| Mutants caught at the engine, all / control | 85% / 70% | 97% / 90% (29 / 18) | `--only mutants`, engine, commit 8f80674 |
-| Mutants caught at the slice, all / control | 85% / 70% | 86.7% / 75% | `--only mutants`, slice, commit d7d3e20 |
-| Slice setup at 888.8 ps, slow corner | WNS 0 | fourth pass: -48.9 ps (183 endpoints, 160 in `u_rangemax`), bank read path +63.3 ps; third pass after its ECO: -38.3 ps (82 endpoints, bank read path) | whole `signoff run` of run s4 (`runs/slice_pass4.rst`); third pass `signoff run --record` (`runs/slice_eco.rst`) |
-| Slice hold | 0 | fourth pass: -15.5 ps fast (164 endpoints, 138 input port registers); third pass after its ECO: -1.0 ps fast (1 endpoint) | same runs |
-| Slice slew and capacitance | 0 | fourth pass: 68 scan-enable pins of gate copies up to 0.50 ns; third pass after its ECO: 0 and 0 | same runs |
-| Slice static IR drop | 1% (slice share) | fourth pass: 1.04% VDD, 0.91% VSS at 116.2 mW; third pass: 1.14% VDD, 1.12% VSS at 119.4 mW | same runs |
-| Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 250.9 ps slow, 196.5 typical, 165.8 fast (third pass 292.5, 223.3, 183.7) | run s4 views |
-| Slice clock-pin slew, typical corner | 60 ps | 61.4 ps on three pins of one leaf buffer | whole `signoff run` of run s4 |
-| Slice routing, DRC, LVS, equivalence, RTL match, gate-level runs (24 of 24), structure, crossings, bench, coverage, mutants, power | sign-off | pass | whole `signoff run` of run s4 and of the third pass after its ECO |
-| Engine setup at 888.8 ps, slow corner | WNS 0 | -287.4 ps (1,812 of 21,274 endpoints); typical corner passes | `signoff run signoff/yt_engine.toml --record`, engine third pass, flow of commit 5b564db (`runs/engine_route.rst`) |
-| Engine hold | 0 | -32.9 ps slow, -39.8 ps fast (99 endpoints at the fast corner) | same run |
-| Engine slew | 0 | 184 pins at the slow corner, worst 536 ps | same run |
-| Engine clock insertion, clock pin to every register of both levels, slow corner | at most 700 ps (specification) | third pass, flat: top 597.4 to 949.5 ps, slices 622.1 to 817.0 ps (fails); fourth pass, tree stage: top 607.3 to 843.6 ps, mean 673.5 ps, slice pins at 375 to 405 ps, 268 to 298 ps ahead of the mean, for a slice of 293.2 ps | `make -C checks insertion` on the third pass; fourth pass tree-stage log (`runs/engine_pass4.rst`) |
-| Engine port register skew | 44.4 ps of the mean | 88.4 ps slow, 521 of 761 over | same run |
-| Engine clock-pin slew, typical corner | 60 ps | 230.9 ps, 71 of 8,045 pins | same run |
-| Engine static IR drop | 2% (top share) | 6.95% VDD, 7.15% VSS at 981.8 mW, fed at every M7 strap, worst at slice 4; own solve of the same grid: 6.94% with sign-off's attachment, 3.84% with each slice's current spread along its pins, 12.65% with the slice's own current map | `signoff run --only power,ir` on the third pass; `make -C checks ir-spread` |
-| Engine routing, DRC and LVS | clean | clean: no router violation, no marker in the deck's 625 of 3,124 windows, no short or open | same run |
-| Engine equivalence, RTL match, gate-level runs, structure, crossings, bench, coverage, mutants, sdc, constraints, exceptions, workload goal (4.78) | sign-off | pass | same run |
-| Flat timing across both levels, routed | WNS 0 | setup -403.2 ps (worst across a slice edge), hold -39.8 ps fast (-22.7 ps across slice edges); shift setup passes | `checks/timing/run.sh` on the engine's third pass and the slice after its ECO |
-| IR split, slice plus top | 3% per rail | 8.09% VDD, 8.26% VSS | `make -C checks targets` on the slice's whole run and the engine's power and drop run |
-| Scan shift through every chain | all chains | slice after its ECO: 2 x 4,605 pass; engine third pass: 19 chains, 81,720 flops pass | `make -C checks scan-shift` |
-| Slice utilization | 46% | 46.5% | `make -C checks floorplan`, commit ee92ecb |
-| Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan` on the fourth pass's placement (commit 0a8893c) |
+| Bench runs on RTL | all pass | engine 16 of 16, slice 15 of 15 | `signoff run --only lock,design,bench,coverage,mutants`, commit 7dddcdb |
+| Line and branch coverage | 90% | engine 100% lines, 99.6% branches; slice 100%, 99.6% | same runs |
+| Mutants caught, all / control | 85% / 70% | engine 27 of 30 / 18 of 20; slice 26 of 30 / 15 of 20 | same runs |
+| Slice whole sign-off | SIGNOFF PASS | all checks pass on run s5e2; the run failed only on the five pending rows that it closed (setup +2.2 ps, hold +3.0 ps, slew, clock-pin slew, static drop 0.92%) | `signoff run signoff/yt_slice.toml --record`, run s5e2 |
+| Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
+| Slice power, workload | none | 116.5 mW | run s5e2 |
+| Engine setup at 888.8 ps, slow corner | WNS 0 | -130.8 ps, 739 of 21,807 endpoints (worst `u_spine/slice_term_weight[4]` into slice 4); -85.8 ps over 27 endpoints at global route | whole `signoff run`, run e6 |
+| Engine hold | 0 | -33.2 ps at the slow corner on one scan input (`scan_in[17]`) | same run |
+| Engine slew | 0 | 195 pins at the slow corner, worst 446 ps; 4 at the typical corner | same run |
+| Engine register spread after the tree's repair | none | 56.0 ps at the tree stage (236.3 ps in the fourth pass), every port register within 44.4 ps of the mean | run e6 tree stage |
+| Engine routing | clean | no violation, 1,223,331 um | run e6 |
+| Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan`, fourth pass placement |
 | Channels between slices | at most 12 um | 11.916 um | same run |
-| SLVT share of cells | at most 25% | 18.2% slice after its ECO, 14.1% engine third pass | `make -C checks targets` on the final databases |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
-| Late change (`yt_engine_eco`): strip empty, slices identical, pins moved | own check | pass: 84 straps cut, 41 pins moved, 41 nets rerouted clean, no cell added, resized or moved; slices identical to the slice's GDS in both revisions | `make -C checks/eco eco` on the ECO's test on the third pass's routed base (`runs/engine_eco.rst`) |
-| Late change sign-off | sign-off | lock, design, placement, frozen, structure, equivalence, routing, LVS, macros, parasitics, grid and power pass; slack (-287.4 ps, the base's) and static drop (6.95%, the base's) fail; DRC, bench and the rest not run | `signoff run signoff/yt_engine_eco.toml --only ...` on that test |
+| Late change (`yt_engine_eco`): pins moved, nets rerouted | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, no cell added or moved, 25 cells to SLVT | ECO on run e6 |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
+| CI | about 20 minutes | 11 of 11 targets pass in 30.0 minutes | `bash .ci/run` in a clean clone, commit cb81329 |
 
 ## RTL freeze
 
@@ -88,61 +76,32 @@ and is listed here with it.
 
 Each miss also stands in `signoff/pending` with its figure.
 
-- The slice's fourth pass (`runs/slice_pass4.rst`, run s4) routed clean and
-  fails its whole sign-off run on setup (-48.9 ps, `u_rangemax`), hold
-  (-15.5 ps on input port registers), clock-pin slew (61.4 ps on three pins),
-  scan-enable slew on 68 gate copies and 1.04% of static drop on VDD, with no
-  ECO run.  Its routed insertion is 250.9 ps against the plan's 200 ps:
-  moving leaf drivers between tree nets piled up to 19 on one net, and
-  routing added 68% to the tree stage's figure.  An unrouted trial without
-  that move read 193.6 ps at global route.  Four of the eleven macros sit
-  outside the 40 to 50 ps window at the slow corner.
-- The engine's fourth pass (`runs/engine_pass4.rst`) has been run to global
-  routing, not routed or signed off.  The read data broadcast from one
-  register by the fetch misses by 175.3 ps into slice 5; a copy for each
-  slice missed by 311.4 ps and was reverted, and the register is to stand at
-  the spine's middle.  Its clock tree has one trunk, the top's
-  leaf stage built by hand with gates and leaf buffers at one level, and no
-  delay line at a root.  With the third pass's slice (293.2 ps of insertion)
-  the top's register taps carry about 140 ps of trim buffers to meet the
-  slices, and the engine's insertion is about 700 ps at the slow corner.
-  The slice's insertion decides the whole engine's.
-- Clock gates whose enables are combinational in the same cycle miss setup
-  at the engine's tree stage: the merger's list gates (-149.5 ps) and the
-  fetch's port gate (-146.1 ps, `m_axi_rvalid` with the registered RREADY).
-  `ICGx8DC`, chosen to match the leaf buffer's delay, asks 97.9 ps of enable
-  setup where `ICGx5` asks about 60 ps, but a try with `ICGx5` copies of ten
-  registers started at the same -145.7 ps, since the enable then reached 55
-  copies.  The enables' logic must be repeated per gate group from copies of
-  their registered inputs.  The spine's read data gate was removed for the
-  same cause (commit 0a8893c).
-- The tree stage's repair added 5,406 hold buffers and left the registers'
-  arrivals spread from 607 to 844 ps at the slow corner; 77 of 642 port
-  registers stand more than 44.4 ps from the mean.
-- The engine's static drop was 6.95% on VDD and 7.15% on VSS in the third
-  pass against its 2% share.  The fourth pass doubles the M7 straps and puts
-  a feed row 2 um inside each edge.  On an edited copy of the third pass's
-  grid with M7 pairs at 5.4 um and rows centred on the new outline, the own
-  solve read 1.96% (VDD) with each slice's current spread along its pins and
-  6.63% with the slice's own current map, most of it over the bank rows.
-  The edge rows have not been solved, and nothing has been run on the new
-  layout.
+- Engine setup (run e6): -130.8 ps over 739 endpoints at the slow corner
+  after routing, against -85.8 ps over 27 at global route.  The worst paths
+  are the spine's broadcasts into the slices (`slice_term_weight` into slice
+  4).  The slices were timed in the flow with run s4's views and signed off
+  with run s5e2's, whose insertion is 3.2 ps shorter.  No scripted timing
+  ECO has been run on the engine's routed database; the slice's swap ECO
+  (`flow/yt_slice/eco.tcl`) is the model for one.
+- Engine slew: 195 pins at the slow corner (worst 446 ps), long nets that
+  only routed parasitics show; hold: one scan input at -33.2 ps.
+- The engine's static drop, clock checks, DRC and the remaining checks of
+  run e6 are recorded in `runs/engine_pass5.rst` as far as the run got.
+- The engine's insertion bound (700 / 550 / 475 ps), the flat timing across
+  both levels, the IR split and the scan shift have not been run on the
+  fifth pass.
+- The late change on run e6 is recorded in `runs/engine_pass5.rst`; its own
+  strip check first found the base's blockage 13 nm inside the strip, and
+  the ECO now cuts it back (commit 9d8a6d5).
+- `make handoff` and `make signoff` from a clean checkout have not been run,
+  so release 1.0 has not been made.
 - The slice's minimum input delay for hold across the slice edge is not yet
   referenced to the capturing register's clock (review C6), and the other
   open rows of the clock plan review (C3, C5, C7, C8, C10, C12, C14, C15,
   C17, C18) stand in `doc/design_review.rst`.
-- Placement by query (the merger and term table at the spine's middle) is
-  not done; the merger and query logic are placed at the west end.
-- The late change (`eco/`, `runs/engine_eco.rst`) has been run only on the
-  third pass's routed base, where it routes clean, keeps the base's timing
-  and leaves the strip empty.  Its whole sign-off run, its DRC (stopped
-  after 65 of 625 windows) and `make handoff` in one go have not been run.
-  The abstract LEF of both revisions blocks the whole bounding box, notch
-  included, and describes no notch, so it would keep the HBM controller out
-  of the notch.  Additions to Yellowtail-SDE interface read from the RTL
-  (stream and AXI4 handshakes, unexpected IDs) are not yet written in.
-- `make signoff` has not been run from a clean checkout in its present
-  form.
+- Four of the slice's eleven macros stood outside the 40 to 50 ps window at
+  the slow corner in run s4; the window is not measured by sign-off and has
+  not been measured on run s5e2.
 - With a controller that reorders returns across IDs, the workload measured
   6.31 cycles a block: a beat for a slice whose landing buffer is full holds
   RREADY for every slice.  The sustained workload is defined with returns in
