@@ -11,12 +11,10 @@ on the routed base.  Both revisions have the same logic, ports, clock tree
 and slices.  Ports and registers are specified in Yellowtail-SDE interface,
 and the floorplan and clocking in Yellowtail-SDE specification.
 
-Figures of the third pass come from the engine's routed base and its whole
-sign-off run (run record Engine from placement to GDS, Third pass), and those
-of the ECO from its test on that base (run record ECO of the late change on
-the third pass).  Neither revision is signed off, and the outline grows to
-703.188 x 439.56 um in the next build of the base.  Figures that the final
-run replaces are marked so.
+Figures of the fifth pass come from the engine's routed base of run e6 and
+its whole sign-off run (run record Engine fifth pass), and those of the ECO
+from the late change on that base (same record).  Neither revision is signed
+off.  Figures still of the third pass are marked so.
 
 Hand-off views
 --------------
@@ -62,31 +60,31 @@ and rows (0.27 um).  The strip of the late change is 8% of the width
 (``NOTCH_STRIP``), rounded down to a site at its west edge, along the
 notch's west side for the notch's full depth.
 
-.. list-table:: Outline of the third pass (um)
+.. list-table:: Outline of the fifth pass (um)
    :header-rows: 1
 
    * - Item
      - Base
      - ECO
    * - Bounding box
-     - 703.188 x 434.43
-     - 703.188 x 434.43
+     - 703.188 x 439.56
+     - 703.188 x 439.56
    * - Notch's west side, x
      - 527.364
      - 471.096
    * - Notch's south side, y
-     - 289.44
-     - 289.44
+     - 292.95
+     - 292.95
    * - Notch
-     - 175.824 x 144.99
-     - 232.092 x 144.99
+     - 175.824 x 146.61
+     - 232.092 x 146.61
    * - Strip
-     - x 471.096 to 527.364, y 289.44 to 434.43 (56.268 x 144.99), kept
+     - x 471.096 to 527.364, y 292.95 to 439.56 (56.268 x 146.61), kept
        free of rows and cells
      - outside the die
    * - Die area, notch excluded
-     - 279,993 um\ :sup:`2`
-     - 271,835 um\ :sup:`2`
+     - 283,316 um\ :sup:`2`
+     - 275,066 um\ :sup:`2`
 
 In the base revision the strip holds no row, cell or slice.  Only the AR
 pins' wires and the top's supply straps on M5, M6 and M7 cross it.  The ECO
@@ -128,7 +126,7 @@ Neighbouring pins alternate between the two layers of their edge.
 
 West and south pins, and the R pins on the notch's south side, stand at the
 same places in both revisions.  The 41 pins of the notch's west side move
-west with that side by the strip's width (56.268 um in the third pass), each
+west with that side by the strip's width (56.268 um), each
 at its height and on its layer, so their order is unchanged.  The notch's
 south side grows west by the same width, and its R pins stay where they
 were.
@@ -304,22 +302,15 @@ polarities are those of the scan shift simulation on the third pass
 What is open
 ------------
 
-- Neither revision is signed off.  The third pass misses setup by 287.4 ps
-  and hold by 39.8 ps, port register skew and clock-pin slew, and its static
-  drop is 6.95% on VDD and 7.15% on VSS against the top's 2%
-  (``signoff/pending``).
-- The ECO has been run on the third pass only, and its whole sign-off run
-  has not been made.
-- The insertion delays above are the third pass's.  The final run's figures,
-  flat over both levels, are still to be filled in.
-- The outline grows to 703.188 x 439.56 um in the next build, which moves
-  the notch's south side and the feed rows.  The ECO derives its cut from the
-  database, and the feed points are generated again.
-- The LEF abstract states the bounding box as ``SIZE`` and obstructs it whole
-  on every layer from the wells to M9, the notch included, and carries no
-  ``OVERLAP`` outline.  M8 and M9 hold no shape of the engine but the notch's
-  system obstruction, which seems to mark every layer as occupied.  A placer
-  or router that reads the abstract keeps the HBM controller out of the notch
-  and the accelerator's M8 straps off the engine.  Until the abstract is
-  written without that obstruction, the outline is taken from the GDS (layer
-  235/0) or the DEF.
+- Neither revision is signed off.  The fifth pass's base (run e6) misses
+  setup by 130.8 ps at the slow corner over 739 endpoints, hold by 33.2 ps on
+  one scan input, the slew limit on 195 pins and the clock-pin slew on one
+  pin, and meets its 2% share of static drop (1.97% VDD, 1.84% VSS)
+  (``signoff/pending``).  The slice it holds (run s5e2) is signed off.
+- The insertion delays above are the third pass's.  The fifth pass's, and
+  the flat check over both levels, have not been measured.
+- The abstract's blockages now follow the die outline, so the notch stays
+  open (views written by ``flow/common/views.tcl``).  The hand-off views of
+  the fifth pass have not been written (``make handoff`` not run), so only
+  the GDS and DEF of run e6 state the outline so far.
+- The scan chain lengths above are the third pass's.
