@@ -61,8 +61,12 @@ for {set round 0} {$round < 3} {incr round} {
         foreach end [find_timing_paths -path_delay max -through $pin -group_path_count 50 \
             -endpoint_path_count 1 -slack_max 0] {
             set start [get_property $end startpoint]
+            # The path's pins run back from the endpoint through the startpoint
+            # into the launching clock's tree, which is frozen, so the walk
+            # stops at the startpoint.
             foreach path_pin [[$end path] pins] {
-                if {$path_pin eq $start || [get_property $path_pin direction] ne "output"} continue
+                if {$path_pin eq $start} break
+                if {[get_property $path_pin direction] ne "output"} continue
                 if {[catch {sta::sta_to_db_inst [$path_pin instance]} inst] || $inst eq "NULL"} continue
                 set master [[$inst getMaster] getName]
                 if {![regsub {_(R|L)$} $master {_SL} twin]} continue
