@@ -194,6 +194,45 @@ before the run recorded below:
   a setup exception on them in the functional mode; the exception was
   withdrawn (commit 9545308).
 
+Sign-off of the base
+--------------------
+
+The whole ``signoff run signoff/yt_engine.toml`` after the supply fix, with
+run s5e2's slice views and GDS (commit f4c6e5f and later)::
+
+   PASS  crossings    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   OPEN  electrical   9 of 13 items passed
+           fail slew/func/SS: 195 pins over; worst place17154/A 0.4461 ns (at most 0.32), place17223/A 0.446 ns (at most 0.32)
+           fail slew/func/TT: 4 pins over; worst u_merger/_30742_/B 0.3246 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed
+           fail setup/func/SS: -0.13083 ns (at least 0), u_spine/slice_term_weight[4]$_DFF_P_/QN to u_slice4/term_weight[4]; 739 of 21807 endpoints miss, by 13.31 ns in all
+           fail hold/func/SS: -0.03318 ns (at least 0), scan_in[17] to u_spine/clear_done[2]$_DFF_P_/SI; 1 of 21804 endpoints miss
+   PASS  grid         7 of 7 items passed
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 93.245 ps (at most 60), u_regport/u_ack_sync/meta_q$_DFF_P_/CLK; 1 of 8318 pins over
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row yt_engine:ir: remove the row
+   PASS  mutants      2 of 2 items passed
+
+The static drop meets the top's 2% share (1.97% on VDD, 1.84% on VSS, the
+power grid's own report), so its pending row is removed; the third pass had
+read 6.95% and 7.15%.  The port window passes (every port register within
+44.4 ps of the mean at every corner).  Bench, coverage, design, structure,
+placement, power, macros, sdc, constraints, exceptions, corners and
+parasitics pass as well.
+
+Setup grew from -85.8 ps over 27 endpoints at global route to -130.8 ps over
+739 once routed and extracted.  The worst endpoint is a spine broadcast
+into a slice (``slice_term_weight[4]`` into slice 4).  The 195 slew misses
+were 8 at global route, so the repair there, on estimated parasitics, did
+not see them; which nets they are was not read.  The flow repaired with run s4's slice views; the sign-off used
+run s5e2's (insertion 247.7 ps against 250.9 ps).  A swap and buffer ECO on
+the routed base, like the slice's, is the next step and was not run.
+
 Late change on this base
 ------------------------
 
@@ -227,8 +266,16 @@ this ECO's DEF (commit 7f639f2).
 Not run or open
 ---------------
 
-- Detailed routing started from this global route on ten threads; its
-  result and the sign-off run are recorded below when they exist.
-- The pass uses run s4's slice views.  The slice's fifth pass (run s5,
-  ``runs/slice_pass5.rst``) changes its insertion, which the engine's slice
-  taps are trimmed for.
+- No timing ECO on the routed base: setup, hold, slew and the one clock pin
+  stay open.
+- The engine's insertion bound, flat timing over both levels, IR split and
+  scan shift (the project's own checks on final layouts) were not run on
+  this pass.
+- ``make handoff`` and ``make signoff`` from a clean checkout were not run.
+- The layout was built by ORFS ``do-`` targets in ``build/e6`` from
+  synthesis, with the flow's scripts as committed at f081054 and c566b10 for
+  the tree stage and f4c6e5f for the final report; the finish stage and the
+  GDS were run again after the supply fix and the change of slice.
+
+.. image:: yt_engine_layout5.png
+   :alt: engine of run e6 from its GDS, eight slices, notch at the north-east
