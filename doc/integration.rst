@@ -166,32 +166,38 @@ engine's registers are clocked with the chip's.  ``clk_ahb`` comes from the
 fabric and is asynchronous to ``clk_core``.  Its port budget counts from its
 own registers' mean in the same way.
 
-.. list-table:: Insertion delay, clock pin to the registers' mean arrival (third
-   pass, to be replaced by the final run's figures)
+.. list-table:: Insertion delay, clock pin to the registers' arrival, ``clk_core``, fifth pass (run e6 with the slice of run s5e2)
    :header-rows: 1
 
    * - Corner
-     - ``clk_core``
-     - ``clk_ahb``
+     - Top's registers, mean
+     - Top's registers, earliest to latest
+     - Slices' registers, mean
+     - Slices' registers, earliest to latest
    * - Slow (SS, 0.63 V, 100 C)
-     - 676.7 ps
-     - 202.3 ps
+     - 705.9 ps
+     - 665.0 to 762.7 ps
+     - 675.3 ps
+     - 606.7 to 729.1 ps
    * - Typical
-     - 529.0 ps
-     - 161.8 ps
+     - 554.2 ps
+     - 515.1 to 608.4 ps
+     - 538.1 ps
+     - 482.8 to 585.2 ps
    * - Fast
-     - 446.5 ps
-     - 138.9 ps
+     - 466.2 ps
+     - 426.7 to 519.2 ps
+     - 458.3 ps
+     - 402.6 to 506.3 ps
 
-The figures are the mean clock arrivals that the third pass's whole sign-off
-run measured at the top's registers in the functional mode, which are the
-reference of its port budgets.  The slices' registers are not among them.  A
-slice's own tree adds 293.2 ps (slow), 223.8 ps (typical) and 184.1 ps (fast)
-after its clock pin, and in the third pass the slice pins were not yet
-balanced to the top's mean.  The final run's figures replace this table,
-together with the flat insertion check over both levels.  The ECO leaves the
-tree as it is, and its timing views state the base's mean register arrival
-at every corner.
+The figures come from the project's flat insertion check (``make -C checks
+insertion``) on sign-off's netlists and extraction of both levels.  The
+top's mean is the reference of the port budgets, so the chip's tree must
+reach ``clk_core`` early by it.  The specification bounds the latest
+register at 700, 550 and 475 ps; the fifth pass exceeds each bound, by
+62.7, 58.4 and 44.2 ps.  ``clk_ahb``'s insertion was measured last on the
+third pass (202.3 ps slow, 161.8 ps typical, 138.9 ps fast) and its tree is
+built the same way.  The ECO leaves the tree as it is.
 
 Port budgets
 ------------
@@ -307,8 +313,8 @@ What is open
   one scan input, the slew limit on 195 pins and the clock-pin slew on one
   pin, and meets its 2% share of static drop (1.97% VDD, 1.84% VSS)
   (``signoff/pending``).  The slice it holds (run s5e2) is signed off.
-- The insertion delays above are the third pass's.  The fifth pass's, and
-  the flat check over both levels, have not been measured.
+- The fifth pass's insertion exceeds the specification's bound at every
+  corner (762.7 ps latest at the slow corner against 700 ps).
 - The abstract's blockages now follow the die outline, so the notch stays
   open (views written by ``flow/common/views.tcl``).  The hand-off views of
   the fifth pass have not been written (``make handoff`` not run), so only
