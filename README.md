@@ -47,10 +47,15 @@ Figures name their run; runs e6, s5e2 and the late change on e6 are at commit
 | Engine slew | 0 | 195 pins at the slow corner, worst 446 ps; 4 at the typical corner | same run |
 | Engine register spread after the tree's repair | none | 56.0 ps at the tree stage (236.3 ps in the fourth pass), every port register within 44.4 ps of the mean | run e6 tree stage |
 | Engine routing | clean | no violation, 1,223,331 um | run e6 |
+| Engine static IR drop | 2% (top share) | 1.97% VDD, 1.84% VSS (third pass 6.95%, 7.15%) | whole `signoff run`, run e6 |
+| Engine port registers | within 44.4 ps of the mean | pass at every corner | same run |
+| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | 762.7 / 608.4 / 519.2 ps (third pass 949.5 ps slow); top's mean 705.9 ps, slices' 675.3 ps at the slow corner | `make -C checks insertion` on run e6 with slice run s5e2 |
+| Engine LVS, gate-level runs, equivalence, crossings, grid, bench, coverage, mutants | sign-off | pass | whole `signoff run`, run e6 |
 | Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan`, fourth pass placement |
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
-| Late change (`yt_engine_eco`): pins moved, nets rerouted | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, no cell added or moved, 25 cells to SLVT | ECO on run e6 |
+| Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, no cell added or moved, 6 cells to SLVT; strip, strip GDS and slice checks pass | ECO on run e6, `make -C checks/eco eco` |
+| Late change sign-off | sign-off | frozen (logic, clock tree, placement, pins), equivalence, crossings, grid, bench, coverage pass; the base's setup, hold and slew misses remain | whole `signoff run signoff/yt_engine_eco.toml` on run e6's ECO |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
 | CI | about 20 minutes | 11 of 11 targets pass in 30.0 minutes | `bash .ci/run` in a clean clone, commit cb81329 |
 
@@ -85,11 +90,12 @@ Each miss also stands in `signoff/pending` with its figure.
   (`flow/yt_slice/eco.tcl`) is the model for one.
 - Engine slew: 195 pins at the slow corner (worst 446 ps), long nets that
   only routed parasitics show; hold: one scan input at -33.2 ps.
-- The engine's static drop, clock checks, DRC and the remaining checks of
-  run e6 are recorded in `runs/engine_pass5.rst` as far as the run got.
-- The engine's insertion bound (700 / 550 / 475 ps), the flat timing across
-  both levels, the IR split and the scan shift have not been run on the
-  fifth pass.
+- One clock pin of the engine (`u_regport/u_ack_sync/meta_q`) sees 93.2 ps
+  of slew at the typical corner against 60 ps.
+- The engine's insertion exceeds the specification's bound at every corner
+  (762.7 ps latest against 700 ps at the slow corner).  The flat timing
+  across both levels, the IR split and the scan shift have not been run on
+  the fifth pass.
 - The late change on run e6 is recorded in `runs/engine_pass5.rst`; its own
   strip check first found the base's blockage 13 nm inside the strip, and
   the ECO now cuts it back (commit 9d8a6d5).
