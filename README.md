@@ -105,9 +105,10 @@ Each miss also stands in `signoff/pending` with its figure.
   referenced to the capturing register's clock (review C6), and the other
   open rows of the clock plan review (C3, C5, C7, C8, C10, C12, C14, C15,
   C17, C18) stand in `doc/design_review.rst`.
-- Four of the slice's eleven macros stood outside the 40 to 50 ps window at
-  the slow corner in run s4; the window is not measured by sign-off and has
-  not been measured on run s5e2.
+- Five of the slice's eleven macros stand outside the 40 to 50 ps window at
+  the slow corner on run s5e2 (banks 1 to 5 lead by 54.2 to 68.5 ps, read
+  with sign-off's extraction by a script of the session, not a committed
+  check).  Sign-off does not measure the window, and the slice passes it.
 - With a controller that reorders returns across IDs, the workload measured
   6.31 cycles a block: a beat for a slice whose landing buffer is full holds
   RREADY for every slice.  The sustained workload is defined with returns in
