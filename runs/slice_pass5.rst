@@ -148,7 +148,10 @@ Not run or open
 ---------------
 
 - The macro window (40 to 50 ps) was judged at the routing stage's start
-  on placement parasitics and has not been measured on the routed layout.
+  on placement parasitics.  Read on run s5e2's layout with sign-off's slow
+  extraction (``macro_lead`` of ``flow/common/clock_taps.tcl`` in a session
+  of its own), banks 0, 6 and 7 and the three other macros lead by 41.0 to
+  47.4 ps and banks 1 to 5 by 54.2 to 68.5 ps.
 - The slice's flow from a clean checkout, with one ECO pass where this run
   took two, has not been run, so its figures may differ.
 
