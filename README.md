@@ -19,9 +19,10 @@ The design is **not signed off**.  In its fifth pass the slice (run s5e2,
 pending rows that its own fixes closed, which are now removed; a confirming
 run is recorded below.  The engine's fifth pass (run e6,
 `runs/engine_pass5.rst`) routes clean in 58 minutes and fails its whole
-`signoff run` on setup (-130.8 ps, 739 endpoints, mostly the spine's
-broadcasts into the slices), slew (195 pins at the slow corner) and other
-items listed below and in `signoff/pending`.  No scripted timing ECO has been
+`signoff run` (SIGNOFF FAIL, 23 passed) on setup (-130.8 ps, 739
+endpoints), hold (one scan input), slew (195 pins at the slow corner), one
+clock pin, one DRC marker, the levels check and the record, as listed below
+and in `signoff/pending`; its static drop now meets the top's share.  No scripted timing ECO has been
 run on the engine's routed database.  The late change has been applied to
 that base as an ECO.  `make signoff` has not been run from a clean checkout,
 so release 1.0 has not been made.
@@ -46,7 +47,7 @@ Figures name their run; runs e6, s5e2 and the late change on e6 are at commit
 | Engine hold | 0 | -33.2 ps at the slow corner on one scan input (`scan_in[17]`) | same run |
 | Engine slew | 0 | 195 pins at the slow corner, worst 446 ps; 4 at the typical corner | same run |
 | Engine register spread after the tree's repair | none | 56.0 ps at the tree stage (236.3 ps in the fourth pass), every port register within 44.4 ps of the mean | run e6 tree stage |
-| Engine routing | clean | no violation, 1,223,331 um | run e6 |
+| Engine routing | clean | no router violation, 1,223,331 um; sign-off's DRC finds one V1.S.2 marker at (134.46, 239.39) um | run e6, whole `signoff run` |
 | Engine static IR drop | 2% (top share) | 1.97% VDD, 1.84% VSS (third pass 6.95%, 7.15%) | whole `signoff run`, run e6 |
 | Engine port registers | within 44.4 ps of the mean | pass at every corner | same run |
 | Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | 762.7 / 608.4 / 519.2 ps (third pass 949.5 ps slow); top's mean 705.9 ps, slices' 675.3 ps at the slow corner | `make -C checks insertion` on run e6 with slice run s5e2 |
@@ -92,6 +93,13 @@ Each miss also stands in `signoff/pending` with its figure.
   only routed parasitics show; hold: one scan input at -33.2 ps.
 - One clock pin of the engine (`u_regport/u_ack_sync/meta_q`) sees 93.2 ps
   of slew at the typical corner against 60 ps.
+- The engine's DRC finds one V1 corner-to-corner spacing marker (V1.S.2) at
+  (134.46, 239.39) um, not yet mended.
+- The engine's levels check reports that no run of the slice judged the
+  GDS it holds, although the slice's own whole run on that GDS passes; the
+  two runs were made in different work folders, and the cause was not
+  investigated.  The engine's `record` fails because its figures moved from
+  the third pass, and it has not been recorded again.
 - The engine's insertion exceeds the specification's bound at every corner
   (762.7 ps latest against 700 ps at the slow corner).  The flat timing
   across both levels, the IR split and the scan shift have not been run on
