@@ -217,6 +217,19 @@ run s5e2's slice views and GDS (commit f4c6e5f and later)::
    FAIL  ir           2 of 3 items passed
            fail pending/*: nothing fails under the pending row yt_engine:ir: remove the row
    PASS  mutants      2 of 2 items passed
+   FAIL  drc          3 of 4 items passed, 6193 s
+           fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (134.46, 239.39) in yt_engine; stock blocks have none
+   OPEN  levels       0 of 1 items passed
+           fail yt_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       14 of 19 items passed
+   SIGNOFF FAIL yt_engine (not signed off): 23 passed; failed: ir, drc, record; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+``ir`` failed only because its pending row was still in place.  The levels
+check did not find the slice's passing run (run s5e2, made in another work
+folder and reached here through a link); why was not investigated.
+``record`` fails because the figures moved from the third pass (power 33.1
+against 26.6 mW, wire 1,223,300 against 1,092,900 um, 35,496 synthesized
+cells against 31,386).
 
 The static drop meets the top's 2% share (1.97% on VDD, 1.84% on VSS, the
 power grid's own report), so its pending row is removed; the third pass had
