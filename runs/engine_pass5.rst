@@ -276,6 +276,29 @@ polygon on layer 31/0.  The ECO now cuts such a blockage back (commit
 The feed points of ``signoff/yt_engine_eco.toml`` were generated again from
 this ECO's DEF (commit 7f639f2).
 
+Sign-off's frozen check on the second try found 19 clock tree cells swapped
+to SLVT by the ECO's timing step, whose swap loop went on past a path's
+startpoint into the launching clock's tree.  With the loop stopping there
+(commit 5481308) the timing step swapped 6 cells, and the whole
+``signoff run signoff/yt_engine_eco.toml`` reads, as far as it had got when
+this record was written::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  electrical   9 of 13 items passed   (196 slew misses at SS, the base's and one more)
+   OPEN  slack        29 of 36 items passed  (the base's -130.8 ps setup and -33.2 ps hold)
+   FAIL  clocks       14 of 16 items passed  (the base's one clock pin)
+   PASS  gatesim      24 of 24 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VSS: 4.0281 % (at most 2), 28.2 mV at u_slice1 (212.596, 94.411)
+           fail drop/VDD: 4.0566 % (at most 2), 28.4 mV at u_slice7 (353.14, 344.786)
+
+The drop doubles against the base's 1.97%, at slices far from the strip;
+the cause was not investigated.  Its DRC and the checks after it had not
+ended.
+
 Not run or open
 ---------------
 

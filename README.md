@@ -56,7 +56,7 @@ Figures name their run; runs e6, s5e2 and the late change on e6 are at commit
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
 | Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, no cell added or moved, 6 cells to SLVT; strip, strip GDS and slice checks pass | ECO on run e6, `make -C checks/eco eco` |
-| Late change sign-off | sign-off | frozen (logic, clock tree, placement, pins), equivalence, crossings, grid, bench, coverage pass; the base's setup, hold and slew misses remain | whole `signoff run signoff/yt_engine_eco.toml` on run e6's ECO |
+| Late change sign-off | sign-off | frozen (logic, clock tree, placement, pins), equivalence, crossings, grid, bench, coverage, gate-level runs pass; the base's setup, hold, slew and clock-pin misses remain; static drop 4.06% VDD, 4.03% VSS against 2% (the base 1.97%); DRC and the last checks had not ended when this was written | whole `signoff run signoff/yt_engine_eco.toml` on run e6's ECO |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
 | CI | about 20 minutes | 11 of 11 targets pass in 30.0 minutes | `bash .ci/run` in a clean clone, commit cb81329 |
 
@@ -104,9 +104,11 @@ Each miss also stands in `signoff/pending` with its figure.
   (762.7 ps latest against 700 ps at the slow corner).  The flat timing
   across both levels, the IR split and the scan shift have not been run on
   the fifth pass.
-- The late change on run e6 is recorded in `runs/engine_pass5.rst`; its own
-  strip check first found the base's blockage 13 nm inside the strip, and
-  the ECO now cuts it back (commit 9d8a6d5).
+- The late change on run e6 (`runs/engine_pass5.rst`) doubles the static
+  drop to 4.06% (VDD) at slices 1 and 7, away from the strip, for a cause not
+  yet found.  Its own strip check first found the base's blockage 13 nm
+  inside the strip, and sign-off's frozen check found its timing step
+  swapping clock cells; both are mended (commits 9d8a6d5, 5481308).
 - `make handoff` and `make signoff` from a clean checkout have not been run,
   so release 1.0 has not been made.
 - The slice's minimum input delay for hold across the slice edge is not yet
