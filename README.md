@@ -117,7 +117,7 @@ Each miss also stands in `signoff/pending` with its figure.
   C17, C18) stand in `doc/design_review.rst`.
 - Five of the slice's eleven macros stand outside the 40 to 50 ps window at
   the slow corner on run s5e2 (banks 1 to 5 lead by 54.2 to 68.5 ps, read
-  with sign-off's extraction by a script of the session, not a committed
+  with sign-off's extraction by an uncommitted script, not a project
   check).  Sign-off does not measure the window, and the slice passes it.
 - With a controller that reorders returns across IDs, the workload measured
   6.31 cycles a block: a beat for a slice whose landing buffer is full holds
