@@ -1,3 +1,36 @@
+# Timing ECO on a routed database, between the route and finish stages
+# Both levels run it. The settings below default to the slice's ECO; the
+# engine's flow/Makefile entry sets its own.
+#   ECO_SLVT_SHARE   the share of cells up to which setup swaps go to SLVT
+#                    (the specification allows 25%)
+#   ECO_SETUP_REPAIR 1: setup misses that the swaps leave are repaired by
+#                    sizing and buffering (repair_timing), 0: swaps alone
+#   ECO_HOLD_ALL     1: every endpoint that misses hold gets delay cells,
+#                    0: only scan inputs and input port registers
+#   ECO_CLOCK_SIZE   1: a leaf driver whose registers still see too slow a
+#                    clock slew after its swap is sized up
+#   ECO_REROUTE_AT   x y pairs in um: nets with a via or wire within 0.5 um
+#                    of a point are routed again (a DRC marker that the
+#                    router does not see)
+#   ECO_EARLY_CLOCK  pattern and advance pairs: the registers that match a
+#                    pattern get a leaf buffer of their own, fed from a stage
+#                    of their tree early enough to clock them about that
+#                    many ps sooner at the slow corner (useful skew for
+#                    registers whose inputs have the slack and whose outputs
+#                    do not)
+proc eco_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set slvt_share [eco_setting ECO_SLVT_SHARE 0.22]
+set setup_repair [eco_setting ECO_SETUP_REPAIR 0]
+set hold_all [eco_setting ECO_HOLD_ALL 0]
+set clock_size [eco_setting ECO_CLOCK_SIZE 0]
+set reroute_at [eco_setting ECO_REROUTE_AT {}]
+set early_clock [eco_setting ECO_EARLY_CLOCK {}]
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -29,6 +62,7 @@ proc report_state {label} {
 }
 report_state "before"
 
+
 # Every cell that stays as it is keeps its place and its wires. Vt flavors
 # share one footprint, so a swap between them counts as unchanged.
 proc footprint {master} {
@@ -47,12 +81,25 @@ global_route -start_incremental
 # A driver whose load sees too slow a slew first goes to its SLVT twin, which
 # keeps every wire. The gate split left each enable net driving up to 25
 # gate copies, and what the swap does not fix is buffered.
+# The engine's flow marks its clock cells dont_touch until the finish stage,
+# so that timing repair leaves the tree alone. A swap by this script lifts
+# the mark for the swap alone.
+proc swap_master {inst master} {
+    set held [$inst isDoNotTouch]
+    if {$held} {
+        $inst setDoNotTouch 0
+    }
+    $inst swapMaster $master
+    if {$held} {
+        $inst setDoNotTouch 1
+    }
+}
 proc swap_faster {inst} {
     set master [[$inst getMaster] getName]
     if {![regsub {_(R|L)$} $master {_SL} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} {
         return 0
     }
-    $inst swapMaster [[ord::get_db] findMaster $twin]
+    swap_master $inst [[ord::get_db] findMaster $twin]
     return 1
 }
 proc net_driver {pin} {
@@ -83,6 +130,101 @@ foreach line [split $text \n] {
 puts "eco: $slew_swaps drivers of slow slews to SLVT"
 repair_design
 
+# useful skew
+# Each leaf net that clocks registers of a listed group gives those
+# registers a new leaf buffer beside them. Its input is the net of the
+# latest stage upstream of the old leaf whose driver's output arrives early
+# enough that the old leaf's own delay after it gives the advance asked for.
+# The wires of the new nets are unknown until they are routed, which makes
+# the advance that is reached smaller, never larger, than the estimate.
+proc pin_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+set early_buffers {}
+set early_nets {}
+set early_index 0
+foreach {pattern advance} $early_clock {
+    set leaves {}
+    foreach cell [get_cells -hierarchical $pattern] {
+        set inst [sta::sta_to_db_inst $cell]
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        dict lappend leaves [[$clock getNet] getName] $clock
+    }
+    if {[dict size $leaves] == 0} {
+        error "eco: no register matches $pattern"
+    }
+    dict for {name clocks} $leaves {
+        set net [$block findNet $name]
+        set leaf [net_driver [sta::find_pin [[lindex $clocks 0] getName /]]]
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+            puts "eco: $name is not driven by a buffer, its registers keep their clock"
+            continue
+        }
+        set leaf_delay [expr {[pin_arrival [sta::find_pin [$leaf getName]/Y]] - [pin_arrival [sta::find_pin [$leaf getName]/A]]}]
+        set now 0.0
+        foreach clock $clocks {
+            set now [expr {max($now, [pin_arrival [sta::find_pin [$clock getName /]]])}]
+        }
+        # upstream through buffers only, never through a clock gate
+        set source ""
+        set stage $leaf
+        while {1} {
+            set input [[$stage findITerm A] getNet]
+            if {$input eq "NULL"} break
+            set driver ""
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set at [pin_arrival [sta::find_pin [$driver getName]/Y]]
+            if {$at + $leaf_delay <= $now - $advance} {
+                set source $input
+                break
+            }
+            set stage $driver
+        }
+        if {$source eq ""} {
+            puts "eco: no stage upstream of [$leaf getName] is early enough for $pattern"
+            continue
+        }
+        set x 0
+        set y 0
+        foreach clock $clocks {
+            lassign [[$clock getInst] getLocation] cx cy
+            incr x $cx
+            incr y $cy
+        }
+        set x [expr {$x / [llength $clocks]}]
+        set y [expr {$y / [llength $clocks]}]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] eco_early_$early_index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block eco_early_net_$early_index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $output
+        foreach clock $clocks {
+            $clock disconnect
+            $clock connect $output
+        }
+        lappend early_nets $net
+        incr early_index
+        lappend early_buffers $buffer
+        puts "eco: [llength $clocks] registers of $pattern from $name to [$buffer getName], fed by [$source getName] (arrival [format %.1f $now] ps, [format %.1f $leaf_delay] ps leaf)"
+    }
+}
+if {$early_buffers ne {}} {
+    global_connect
+    foreach buffer $early_buffers {
+        set pin [sta::find_pin [$buffer getName]/Y]
+        puts "eco: [$buffer getName] output arrives at [format %.1f [pin_arrival $pin]] ps before routing"
+    }
+    report_state "after the early clocks"
+}
+
 # clock pin slew
 # Sign-off allows 60 ps at the typical corner. The routed slice read 84.1 ps
 # at the slow corner where it read 61.4 ps at the typical one, so a leaf
@@ -101,6 +243,45 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $clock_swaps leaf drivers to SLVT for clock pin slew"
 
+# A driver that the swap leaves too slow for its registers is sized up a
+# buffer at a time, in its own flavor.
+set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set clock_resized 0
+if {$clock_size} {
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= 75.0} continue
+        set driver [net_driver $pin]
+        if {$driver ne ""} {
+            dict set slow [$driver getName] $driver
+        }
+    }
+    dict for {name driver} $slow {
+        set net [[$driver findITerm Y] getNet]
+        while {1} {
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [sta::find_pin [$iterm getName /]]
+                if {$pin eq "NULL" || $pin eq ""} {
+                    error "eco: no timing pin for [$iterm getName /]"
+                }
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst <= 75.0} break
+            set master [[$driver getMaster] getName]
+            if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master match size flavor]} break
+            set next [lsearch -exact $buffer_sizes $size]
+            if {$next < 0 || $next + 1 >= [llength $buffer_sizes]} break
+            set bigger [$db findMaster [lindex $buffer_sizes [expr {$next + 1}]]_ASAP7_75t_$flavor]
+            if {$bigger eq "NULL"} break
+            swap_master $driver $bigger
+            incr clock_resized
+        }
+        puts "eco: clock driver $name is [[$driver getMaster] getName], worst register clock slew [format %.1f $worst] ps"
+    }
+}
+
 # setup
 # Every R and L cell on a failing path goes to its SLVT twin, which has the
 # same footprint and pins, so neither placement nor routing changes. Clock
@@ -117,7 +298,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set slvt_limit [expr {int(0.22 * $cells)}]
+set slvt_limit [expr {int($slvt_share * $cells)}]
 set swaps 0
 for {set round 0} {$round < 3} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
@@ -127,12 +308,12 @@ for {set round 0} {$round < 3} {incr round} {
         set start [get_property $end startpoint]
         foreach pin [[$end path] pins] {
             if {$pin eq $start} break
-            if {[get_property $pin direction] ne "output"} continue
+            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
             set inst [sta::sta_to_db_inst [$pin instance]]
             set master [[$inst getMaster] getName]
             if {![regsub {_(R|L)$} $master {_SL} twin]} continue
             if {[string match ICG* $master] || $slvt >= $slvt_limit} continue
-            $inst swapMaster [$db findMaster $twin]
+            swap_master $inst [$db findMaster $twin]
             incr slvt
             incr count
         }
@@ -140,6 +321,13 @@ for {set round 0} {$round < 3} {incr round} {
     puts "eco: setup round $round, [llength $ends] endpoints below $setup_margin ps, $count cells to SLVT"
     incr swaps $count
     if {$count == 0} break
+}
+puts "eco: $slvt of $cells cells SLVT"
+
+# What the swaps leave is sized and buffered. Clock nets are not touched.
+if {$setup_repair && [sta::worst_slack_cmd max] < $setup_margin} {
+    report_state "before setup repair"
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -max_passes 10
 }
 
 # hold
@@ -175,6 +363,22 @@ foreach pin [get_pins -hierarchical */D] {
         lappend hold_pins $pin
     }
 }
+# Any other endpoint that misses hold joins them.
+if {$hold_all} {
+    set listed {}
+    foreach pin $hold_pins {
+        dict set listed [get_full_name $pin] 1
+    }
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set names [lmap end $ends {get_full_name [get_property $end endpoint]}]
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && ![dict exists $listed $name]} {
+            lappend hold_pins $pin
+            dict set listed $name 1
+        }
+    }
+}
 puts "eco: [llength $hold_pins] scan inputs and input port register D pins"
 
 # A pin that misses hold first has its driver moved to a slower flavor
@@ -188,9 +392,9 @@ foreach pin $hold_pins {
     set master [[$driver getMaster] getName]
     if {[regsub {_SL$} $master {_L} twin] == 0 && [regsub {_L$} $master {_R} twin] == 0} continue
     if {[$db findMaster $twin] eq "NULL"} continue
-    $driver swapMaster [$db findMaster $twin]
+    swap_master $driver [$db findMaster $twin]
     if {[get_property $pin slack_max] < $setup_margin} {
-        $driver swapMaster [$db findMaster $master]
+        swap_master $driver [$db findMaster $master]
         continue
     }
     incr slower_swaps
@@ -236,16 +440,16 @@ foreach inst [$block getInsts] {
         dict set changed $name 1
     }
 }
-puts "eco: [dict size $changed] cells added or resized, $swaps swapped to SLVT, $inserted hold cells"
+puts "eco: [dict size $changed] cells added or resized ($clock_resized clock drivers), $swaps swapped to SLVT, $inserted hold cells"
 report_state "after the edits, on the parasitics read"
-if {[dict size $changed] == 0 && $swaps + $slew_swaps + $clock_swaps + $slower_swaps == 0} {
+if {[dict size $changed] == 0 && $swaps + $slew_swaps + $clock_swaps + $slower_swaps == 0 && $reroute_at eq {}} {
     puts "eco: nothing to do, 5_route.odb is left as it is"
     exit
 }
 
-# Swaps alone keep every wire, so only cells that were added or resized
-# send the layout through placement and routing again.
-if {[dict size $changed] > 0} {
+# Swaps alone keep every wire, so only cells that were added or resized,
+# or nets at a listed point, send the layout through routing again.
+if {[dict size $changed] > 0 || $reroute_at ne {}} {
     # legalization
     set locked {}
     foreach inst [$block getInsts] {
@@ -277,7 +481,56 @@ if {[dict size $changed] > 0} {
             odb::dbWire_destroy $wire
         }
     }
+    # The old leaf nets of registers clocked early keep branches to pins
+    # that left them.
+    foreach net $early_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        dict set dirty [$net getName] $net
+    }
     puts "eco: [dict size $dirty] nets to route again"
+
+    # nets at the listed points
+    set dbu [$block getDbUnitsPerMicron]
+    set near [expr {round(0.5 * $dbu)}]
+    set boxes {}
+    foreach {x y} $reroute_at {
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        lappend boxes [list [expr {$x - $near}] [expr {$y - $near}] [expr {$x + $near}] [expr {$y + $near}]]
+    }
+    set marked 0
+    if {$boxes ne {}} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [dict exists $dirty [$net getName]] || [$net getWire] eq "NULL"} continue
+            set hit 0
+            set decoder [odb::dbWireDecoder]
+            $decoder begin [$net getWire]
+            while {!$hit} {
+                set opcode [$decoder next]
+                if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+                if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+                lassign [$decoder getPoint] px py
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+                        set hit 1
+                    }
+                }
+            }
+            if {$hit} {
+                puts "eco: net [$net getName] at a listed point is routed again"
+                odb::dbWire_destroy [$net getWire]
+                dict set dirty [$net getName] $net
+                incr marked
+            }
+        }
+        if {$marked == 0} {
+            error "eco: no net at the points $reroute_at"
+        }
+    }
 
     # wires that touch an M2 pin away from its access point
     # An M2 pin can be joined anywhere along its shape, and the route kept
