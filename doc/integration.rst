@@ -311,8 +311,11 @@ What is open
 - Neither revision is signed off.  The fifth pass's base (run e6) misses
   setup by 130.8 ps at the slow corner over 739 endpoints, hold by 33.2 ps on
   one scan input, the slew limit on 195 pins and the clock-pin slew on one
-  pin, and meets its 2% share of static drop (1.97% VDD, 1.84% VSS)
-  (``signoff/pending``).  The slice it holds (run s5e2) is signed off.
+  pin, and misses its 2% share of static drop: 4.06% VDD and 4.03% VSS in
+  sign-off with each slice's 116.5 mW at its centre, 4.84% and 4.75% in the
+  project's own solve with the slices' current spread over their supply
+  pins (``signoff/pending``; an earlier reading of 1.97% counted no slice
+  current).  The slice it holds (run s5e2) is signed off.
 - The fifth pass's insertion exceeds the specification's bound at every
   corner (762.7 ps latest at the slow corner against 700 ps).
 - The abstract's blockages now follow the die outline, so the notch stays

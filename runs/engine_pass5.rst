@@ -231,9 +231,20 @@ folder and reached here through a link); why was not investigated.
 against 26.6 mW, wire 1,223,300 against 1,092,900 um, 35,496 synthesized
 cells against 31,386).
 
-The static drop meets the top's 2% share (1.97% on VDD, 1.84% on VSS, the
-power grid's own report), so its pending row is removed; the third pass had
-read 6.95% and 7.15%.  The port window passes (every port register within
+The static drop read 1.97% on VDD and 1.84% on VSS (the third pass had
+read 6.95% and 7.15%), and its pending row was removed on that figure.
+That figure is wrong: the run's power check counted 33.1 mW, the top's cells
+alone, with no slice power (macro power 0.0 mW), so the solve put no slice
+current on the grid.  The run had been started before the slice's passing
+run was linked into its work folder, which is also what its levels check
+reports.  The late change's run, started after the link, counted each slice
+with the 116.5 mW of its own run (965 mW in all) and read 4.06% and 4.03%,
+each slice's current at one node at its centre.  The project's own solve
+(``make -C checks ir-spread``), which spreads each slice's current over its
+supply pin shapes by the slice's own current map, reads 4.84% on VDD and
+4.75% on VSS on this run's database, over slices 2 and 1 midway between the
+feed rows at 2.0 and 56.45 um.  The top's grid therefore misses its 2% share,
+and the row is back in ``signoff/pending``.  The port window passes (every port register within
 44.4 ps of the mean at every corner).  Bench, coverage, design, structure,
 placement, power, macros, sdc, constraints, exceptions, corners and
 parasitics pass as well.

@@ -280,6 +280,21 @@ if {$clock_size} {
         }
         puts "eco: clock driver $name is [[$driver getMaster] getName], worst register clock slew [format %.1f $worst] ps"
     }
+
+    # A register that the largest driver still leaves too slow gets a leaf
+    # buffer of its own beside it, on the same net.
+    set clock_buffers 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= 75.0} continue
+        set name [get_full_name $pin]
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
+        incr clock_buffers
+        puts "eco: $name gets a leaf buffer of its own, clock slew now [format %.1f [get_property $pin slew_max]] ps"
+    }
 }
 
 # setup
