@@ -33,6 +33,10 @@ set early_clock [eco_setting ECO_EARLY_CLOCK {}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# The flow's stages bar these cells in their own scripts, and loading a
+# database does not: without this, repair_design in run e9 buffered a long
+# net with the delay cell HB1xp67 (516 ps of slew once routed).
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
