@@ -166,7 +166,7 @@ engine's registers are clocked with the chip's.  ``clk_ahb`` comes from the
 fabric and is asynchronous to ``clk_core``.  Its port budget counts from its
 own registers' mean in the same way.
 
-.. list-table:: Insertion delay, clock pin to the registers' arrival, ``clk_core``, fifth pass (run e6 with the slice of run s5e2)
+.. list-table:: Insertion delay, clock pin to the registers' arrival, ``clk_core``, fifth pass after its timing ECO (run e9 with the slice of run s5e2)
    :header-rows: 1
 
    * - Corner
@@ -175,29 +175,32 @@ own registers' mean in the same way.
      - Slices' registers, mean
      - Slices' registers, earliest to latest
    * - Slow (SS, 0.63 V, 100 C)
-     - 705.9 ps
-     - 665.0 to 762.7 ps
+     - 711.3 ps
+     - 592.7 to 780.3 ps
      - 675.3 ps
-     - 606.7 to 729.1 ps
+     - 606.6 to 728.8 ps
    * - Typical
-     - 554.2 ps
-     - 515.1 to 608.4 ps
-     - 538.1 ps
-     - 482.8 to 585.2 ps
+     - 558.6 ps
+     - 459.4 to 621.1 ps
+     - 538.0 ps
+     - 483.0 to 585.1 ps
    * - Fast
-     - 466.2 ps
-     - 426.7 to 519.2 ps
-     - 458.3 ps
-     - 402.6 to 506.3 ps
+     - 470.1 ps
+     - 382.1 to 529.1 ps
+     - 458.2 ps
+     - 402.7 to 506.2 ps
 
 The figures come from the project's flat insertion check (``make -C checks
 insertion``) on sign-off's netlists and extraction of both levels.  The
 top's mean is the reference of the port budgets, so the chip's tree must
 reach ``clk_core`` early by it.  The specification bounds the latest
-register at 700, 550 and 475 ps; the fifth pass exceeds each bound, by
-62.7, 58.4 and 44.2 ps.  ``clk_ahb``'s insertion was measured last on the
-third pass (202.3 ps slow, 161.8 ps typical, 138.9 ps fast) and its tree is
-built the same way.  The ECO leaves the tree as it is.
+register at 700, 550 and 475 ps; run e9 exceeds each bound, by 80.3, 71.1
+and 54.1 ps (run e6, before the ECO: 62.7, 58.4 and 44.2 ps).  The
+earliest top registers are the 43 term broadcast registers that the ECO
+clocks early on leaf buffers of their own.  ``clk_ahb``'s insertion was
+measured last on the third pass (202.3 ps slow, 161.8 ps typical, 138.9 ps
+fast) and its tree is built the same way.  The late change leaves the tree
+as it is.
 
 Port budgets
 ------------
@@ -308,18 +311,22 @@ polarities are those of the scan shift simulation on the third pass
 What is open
 ------------
 
-- Neither revision is signed off.  The fifth pass's base (run e6) misses
-  setup by 130.8 ps at the slow corner over 739 endpoints, hold by 33.2 ps on
-  one scan input, the slew limit on 195 pins and the clock-pin slew on one
-  pin, and misses its 2% share of static drop: 4.06% VDD and 4.03% VSS in
-  sign-off with each slice's 116.5 mW at its centre, 4.84% and 4.75% in the
-  project's own solve with the slices' current spread over their supply
-  pins (``signoff/pending``; an earlier reading of 1.97% counted no slice
-  current).  The slice it holds (run s5e2) is signed off.
-- The fifth pass's insertion exceeds the specification's bound at every
-  corner (762.7 ps latest at the slow corner against 700 ps).
+- Neither revision is signed off.  The fifth pass's base after its timing
+  ECO (run e9) misses setup by 73.4 ps at the slow corner over 39
+  endpoints, hold by 7.8 ps at the fast corner over 17, the slew limit on
+  24 pins and the capacitance limit on 2, and the clock-pin slew on one
+  pin; before the ECO (run e6) it missed setup by 130.8 ps over 739
+  endpoints.  It misses its 2% share of static drop: 4.06% VDD and 4.03% VSS
+  in sign-off with each slice's 116.5 mW at its centre, 4.84% and 4.75% in
+  the project's own solve with the slices' current spread over their supply
+  pins (runs e6 and e9; ``signoff/pending``; an earlier reading of 1.97% counted no
+  slice current).  The slice it holds (run s5e2) is signed off.
+- The insertion exceeds the specification's bound at every corner (780.3
+  ps latest at the slow corner against 700 ps on run e9).
 - The abstract's blockages now follow the die outline, so the notch stays
   open (views written by ``flow/common/views.tcl``).  The hand-off views of
-  the fifth pass have not been written (``make handoff`` not run), so only
-  the GDS and DEF of run e6 state the outline so far.
+  run e9 and its late change, with the slice of run s5e2, were written by
+  ``make handoff`` with the layout targets taken as built (``make -o
+  layout-slice -o layout-engine -o layout-eco handoff``), not from a clean
+  checkout.
 - The scan chain lengths above are the third pass's.

@@ -252,3 +252,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after detailed routing
      - not kept
      - slice_pass4.rst
+   * - yt_engine
+     - routed fifth pass (run e6) after the scripted timing ECO, run e9 (whole sign-off run)
+     - -73.4
+     - -671
+     - -7.8 (17 endpoints)
+     - incremental
+     - 0 after seven passes
+     - 228 cells added or resized, 916 swapped to SLVT
+     - engine_pass6.rst
