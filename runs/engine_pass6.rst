@@ -240,6 +240,11 @@ passing run s5e2:
        slices' M6 supply pins over slices 2 and 1 midway between the feed
        rows at 2.0 and 56.45 um
 
+``make -C checks targets`` on runs e9 and s5e2: the Vt mix passes (engine
+6,882 of 44,667 standard cells SLVT, 15.4%; slice 9,317 of 53,534, 17.4%),
+and the static drop of both levels together fails (VDD 0.92% + 4.06% =
+4.97%, VSS 0.86% + 4.03% = 4.89%, against 3% a rail).
+
 Flat timing reads the path into slice 4's landing register 110 ps worse
 than the top's own run with the slice's timing model (-183.1 against
 -73.4 ps).  Why the model is that much more optimistic on this path was not

@@ -58,7 +58,8 @@ sign-off, late change, own checks and hand-off views at a70ef52.
 | Engine scan shift | every chain shifts | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_engine` on run e9 |
 | Engine DRC | clean | one V1.S.2 marker at (134.46, 239.39) um, the same as run e6's; routing the 11 nets there again did not remove it | whole `signoff run`, run e9 |
 | Engine LVS, gate-level runs, equivalence, crossings, grid, routing, power, bench, coverage, mutants | sign-off | pass; levels now finds the slice's passing run; verdict `SIGNOFF FAIL, 23 passed; failed: ir, levels; open: drc, slack, clocks, electrical`, where ir and levels failed on the pending file of that commit (no ir row, a stale levels row), both mended since | same run |
-| Engine SLVT share | at most 25% | 6,886 of 44,430 cells (15.5%) before the late change | run e9's ECO log |
+| SLVT share | at most 25% | engine 6,882 of 44,667 standard cells (15.4%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run e9 and run s5e2 |
+| Static drop, slice plus top | at most 3% per rail | VDD 0.92% + 4.06% = 4.97%, VSS 0.86% + 4.03% = 4.89% | same run |
 | Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan`, fourth pass placement |
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
