@@ -146,7 +146,13 @@ only on its stale pending row.  Both rows are mended.  LVS, gate-level runs
 coverage, mutants, structure, placement, macros, sdc, constraints,
 exceptions, corners, parasitics and goals pass.  The V1.S.2 marker is the
 one run e6 had: the ECO routed the 11 nets with wires within 0.5 um of it
-again, and it stayed, so it does not come from those nets' wires.
+again, and it stayed.  The marker sits on the V1 (134.469, 239.409 um)
+that joins ``clknet_3_0_0_clkregtap_1_net`` to the clock gate
+``u_query/g_entry[20].u_gate/u_icg_split2``, an ``ICGx8DC_ASAP7_75t_R``,
+read from the database with an OpenDB script.  The kit's layout of that
+cell holds 19 V1 and 6 M2 shapes of its own, so the other V1 of the pair is
+likely inside the cell, where the router does not look; this was not
+confirmed shape by shape.
 ``--record`` wrote the run's figures to ``runs/signoff.csv``.
 
 What the ECO bought and what it cost

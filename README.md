@@ -56,7 +56,7 @@ sign-off, late change, own checks and hand-off views at a70ef52.
 | Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | 780.3 / 621.1 / 529.1 ps (run e6: 762.7 / 608.4 / 519.2); top's mean 711.3 ps, slices' 675.3 ps at the slow corner | `make -C checks insertion` on run e9 with slice run s5e2 |
 | Engine flat timing across both levels | sign-off | functional mode: setup -183.1 ps at the slow corner (250 endpoints, worst `slice_beat_data[381]` into slice 4's landing register), hold -12.2 ps at the fast corner (90 endpoints); shift mode: setup passes, hold -12.2 ps (third pass: -403.2 ps, -39.8 ps) | `make -C checks flat-timing` on run e9 with slice run s5e2 |
 | Engine scan shift | every chain shifts | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_engine` on run e9 |
-| Engine DRC | clean | one V1.S.2 marker at (134.46, 239.39) um, the same as run e6's; routing the 11 nets there again did not remove it | whole `signoff run`, run e9 |
+| Engine DRC | clean | one V1.S.2 marker at (134.46, 239.39) um, the same as run e6's; routing the 11 nets there again did not remove it; it sits on a clock net's V1 over an ICGx8DC, whose own layout holds V1 shapes | whole `signoff run`, run e9 |
 | Engine LVS, gate-level runs, equivalence, crossings, grid, routing, power, bench, coverage, mutants | sign-off | pass; levels now finds the slice's passing run; verdict `SIGNOFF FAIL, 23 passed; failed: ir, levels; open: drc, slack, clocks, electrical`, where ir and levels failed on the pending file of that commit (no ir row, a stale levels row), both mended since | same run |
 | SLVT share | at most 25% | engine 6,882 of 44,667 standard cells (15.4%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run e9 and run s5e2 |
 | Static drop, slice plus top | at most 3% per rail | VDD 0.92% + 4.06% = 4.97%, VSS 0.86% + 4.03% = 4.89% | same run |
