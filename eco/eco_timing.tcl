@@ -4,13 +4,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc report_state {label} {
-    puts "eco: $label"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-}
+source [file join [file dirname [info script]] .. flow common eco_util.tcl]
 
 # timing on the new wires
 # The base's figures came from the finish stage's extraction, and these are
@@ -39,16 +33,7 @@ foreach name $names {
 # cells to their SLVT twins, which keep footprint and pins, so that no wire
 # moves. Clock gates and registers keep their flavor, and the swaps stop at
 # 22% SLVT.
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
-        incr cells
-        if {[string match *_SL [[$inst getMaster] getName]]} {
-            incr slvt
-        }
-    }
-}
+lassign [slvt_census $block] slvt cells
 set slvt_limit [expr {int(0.22 * $cells)}]
 set swaps 0
 set swapped {}

@@ -17,13 +17,7 @@ proc overlaps {box x0 y0 x1 y1} {
 # The finish stage's extraction of the base is read for every corner, and the
 # ECO's own extraction later in the same way, so that the two compare.
 read_spef $base/6_final.spef
-proc report_state {label} {
-    puts "eco: $label"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-}
+source [file join [file dirname [info script]] .. flow common eco_util.tcl]
 report_state "base"
 
 # outline

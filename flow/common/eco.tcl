@@ -57,13 +57,7 @@ foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner $spef
 }
 
-proc report_state {label} {
-    puts "eco: $label"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-}
+source [file join [file dirname [info script]] eco_util.tcl]
 report_state "before"
 
 
@@ -307,16 +301,7 @@ if {$clock_size} {
 # cells and registers keep their flavor. The swaps stop at 22% SLVT, below the
 # specification's 25%.
 set setup_margin 5.0
-set slvt 0
-set cells 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
-        incr cells
-        if {[string match *_SL [[$inst getMaster] getName]]} {
-            incr slvt
-        }
-    }
-}
+lassign [slvt_census $block] slvt cells
 set slvt_limit [expr {int($slvt_share * $cells)}]
 set swaps 0
 for {set round 0} {$round < 3} {incr round} {
@@ -357,25 +342,7 @@ if {$setup_repair && [sta::worst_slack_cmd max] < $setup_margin} {
 # of its own beside it.
 set hold_trigger 0.0
 set hold_target 10.0
-set port_registers {}
-foreach port [all_inputs -no_clocks] {
-    set net [$block findNet [get_full_name $port]]
-    if {$net eq "NULL"} continue
-    set nets [list $net]
-    while {$nets ne {}} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-                dict set port_registers [$inst getName] 1
-            } elseif {[regexp {^(BUF|HB)} $master]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-}
+set port_registers [input_port_registers $block {^(BUF|HB)}]
 set hold_pins [get_pins -hierarchical */SI]
 foreach pin [get_pins -hierarchical */D] {
     if {[dict exists $port_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {

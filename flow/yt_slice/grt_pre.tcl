@@ -75,25 +75,8 @@ repair_timing_helper -max_iterations 400
 # 10 ps each at the fast corner, where the setup slack through the pin keeps
 # room for 2.5 times that.
 set block [ord::get_db_block]
-set port_registers {}
-foreach port [all_inputs -no_clocks] {
-    set net [$block findNet [get_full_name $port]]
-    if {$net eq "NULL"} continue
-    set nets [list $net]
-    while {$nets ne {}} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-                dict set port_registers [$inst getName] 1
-            } elseif {[string match BUF* $master]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-}
+source [file join [file dirname [info script]] .. common eco_util.tcl]
+set port_registers [input_port_registers $block {^BUF}]
 set hold_pins [get_pins -hierarchical */SI]
 foreach pin [get_pins -hierarchical */D] {
     if {[dict exists $port_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
