@@ -169,7 +169,7 @@ What the ECO bought and what it cost
      - -73.4 ps, 39 endpoints, -671 ps in all
    * - Hold
      - -33.2 ps (slow corner), one scan input
-     - -7.8 ps (fast corner), 17 SI pins
+     - -7.8 ps (fast corner), 17 endpoints
    * - Slew misses, slow corner
      - 195 (worst 446 ps)
      - 24 (worst 547.7 ps)

@@ -48,7 +48,7 @@ sign-off, late change, own checks and hand-off views at a70ef52.
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
 | Slice power, workload | none | 116.5 mW | run s5e2 |
 | Engine setup at 888.8 ps, slow corner | WNS 0 | -73.4 ps, 39 of 21,807 endpoints, -671 ps in all (worst `u_spine/slice_beat_data[381]` into slice 4 through an HB1xp67 that the ECO inserted); run e6 before the ECO: -130.8 ps, 739 endpoints | whole `signoff run`, run e9 |
-| Engine hold | 0 | -7.8 ps at the fast corner, 17 endpoints (SI pins of `u_fetch/port_data`); run e6: -33.2 ps on one scan input | same run |
+| Engine hold | 0 | -7.8 ps at the fast corner, 17 endpoints (worst an SI pin of `u_fetch/port_data`); run e6: -33.2 ps on one scan input | same run |
 | Engine slew and capacitance | 0 | 24 pins at the slow corner (worst 547.7 ps), 3 at the typical, 5 at the fast (321 ps against 320); 2 capacitance misses, both on HB1xp67 cells; run e6: 195 slew misses | same run |
 | Engine clock-pin slew | 60 ps at the typical corner | one pin, `u_regport/u_ack_sync/meta_q`, 92.5 ps (its driver is already the largest buffer, now SLVT) | same run |
 | Engine port registers | within 44.4 ps of the mean | pass at every corner | same run |
@@ -64,7 +64,7 @@ sign-off, late change, own checks and hand-off views at a70ef52.
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
 | Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, no cell added, moved or swapped; strip, strip GDS and slice checks pass (the slice GDS identical in both revisions, 532,980 polygons) | ECO on run e9, `make -C checks/eco eco` |
-| Late change sign-off | sign-off | frozen (logic, clock tree, placement, pins), equivalence, crossings, grid, LVS, routing, power, bench, coverage, gate-level runs and mutants pass; the base's setup, hold, slew, capacitance and clock-pin misses remain (one more slew miss on a rerouted net); static drop 4.06% VDD, 4.03% VSS, the base's; its DRC (625 windows, about 1.5 hours) had not ended when this was written, and its verdict is not known | whole `signoff run signoff/yt_engine_eco.toml` on run e9's ECO |
+| Late change sign-off | sign-off | frozen (logic, clock tree, placement, pins), equivalence, crossings, grid, LVS, routing, power, bench, coverage, gate-level runs and mutants pass; the base's setup, hold, capacitance and clock-pin misses remain, with 25 slew misses against the base's 24; static drop 4.06% VDD, 4.03% VSS, the base's; its DRC (625 windows, about 1.5 hours) had not ended when this was written, and its verdict is not known | whole `signoff run signoff/yt_engine_eco.toml` on run e9's ECO |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
 | CI | about 20 minutes | 11 of 11 targets pass in 30.0 minutes | `bash .ci/run` in a clean clone, commit cb81329 |
 
@@ -101,18 +101,19 @@ Each miss also stands in `signoff/pending` with its figure.
   into the merger's `spare_word` and 9 are the term broadcast into slice 4
   (worst -39.7 ps), whose early clock reached less than its estimate once
   routed.
-- Engine hold (run e9): -7.8 ps at the fast corner on 17 SI pins of
-  `u_fetch/port_data`, where a delay cell would cost setup; the ECO left 12
-  pins below its 10 ps target for that reason.
+- Engine hold (run e9): -7.8 ps at the fast corner over 17 endpoints, SI
+  and D pins in `u_fetch` and `u_query` and two paths from slice 3 into the
+  spine; the ECO declines a delay cell where it would cost setup, and left
+  12 pins below its 10 ps target for that reason.
 - One clock pin of the engine (`u_regport/u_ack_sync/meta_q`) sees 92.5 ps
   of slew at the typical corner against 60 ps.  Its driver is a BUFx24,
   now SLVT; the ECO script now gives such a register a leaf buffer of its
   own, not yet run.
 - The engine's static drop misses the top's 2% share (4.06% in sign-off,
-  4.84% in the own solve, run e9).
-  The own solve's worst drop lies on the slices' M6 supply pins over slices
-  2 and 1, midway between the feed rows at 2.0 and 56.45 um.  An earlier reading
-  of 1.97% (run e6) counted no slice current and is withdrawn
+  4.84% in the own solve, run e9).  The own solve's worst drop lies on the
+  slices' M6 supply pins over slices 2 and 1, midway between the feed rows
+  at 2.0 and 56.45 um.  An earlier reading of 1.97% (run e6) counted no
+  slice current and is withdrawn
   (`runs/engine_pass5.rst`).  A stronger grid needs a new engine run.
 - The engine's insertion exceeds the specification's bound at every
   corner (780.3 ps latest at the slow corner against 700 ps, run e9), and
@@ -122,8 +123,10 @@ Each miss also stands in `signoff/pending` with its figure.
   there was not read.
 - The late change inherits the base's misses: the same setup, hold,
   clock-pin and static drop figures, 25 slew misses against the base's 24.
-- `make handoff` and `make signoff` from a clean checkout have not been run,
-  so release 1.0 has not been made.
+- `make handoff` was run with the layout targets taken as built (`make -o
+  layout-slice -o layout-engine -o layout-eco handoff`, run e9), not from a
+  clean checkout; `make signoff` from a clean checkout has not been run, so
+  release 1.0 has not been made.
 - The slice's minimum input delay for hold across the slice edge is not yet
   referenced to the capturing register's clock (review C6), and the other
   open rows of the clock plan review (C3, C5, C7, C8, C10, C12, C14, C15,
