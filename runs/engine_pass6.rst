@@ -205,10 +205,11 @@ The 39 setup misses at the slow corner, read from sign-off's
 -39.7 ps), 4 from ``qry_data`` into ``u_query/in_data``, 3 of
 ``slice_beat_data[381]`` into slices 4, 5 and 0 (the HB1xp67 net), and 2
 scan inputs into slices 4 and 5.  The early clock of the term registers
-therefore reached less than its estimate once its wires were routed.  The
-input port paths had met setup before the ECO; whether the ECO's hold
+therefore reached less than its estimate once its wires were routed.  Run e6
+already missed setup at 10 endpoints of ``u_merger/spare_word`` (read with
+its extraction as above, start points not read); whether the ECO's hold
 cells on input port registers, placed on setup slack read before routing,
-took it from them was not read.
+added to the ``res_ready`` and ``qry_data`` misses was not read.
 
 The 17 hold misses at the fast corner are SI and D pins in ``u_fetch``
 and ``u_query`` and two paths from slice 3 into the spine
