@@ -1,5 +1,5 @@
 Engine fifth pass: gate enables, read data register, tree kept out of repair
-===========================================================================
+============================================================================
 
 The fifth pass keeps the fourth pass's outline, grid and clock structure and
 changes three things that the fourth pass's global route pointed to.  It ran
