@@ -282,5 +282,5 @@ equivalence, crossings, grid, LVS, routing, power, bench, coverage,
 gate-level runs and mutants pass.  Slack, clocks and the static drop read
 the base's figures (setup -73.4 ps, hold -7.8 ps, clock-pin slew 92.5 ps,
 4.06% and 4.03%), with 25 slew misses at the slow corner against the base's
-24.  Its DRC had reached 223 of 625 windows when this record was written,
-and the run's verdict is not known.
+24.  Its DRC had checked 297 of 625 windows when the run was stopped to free
+the machine for a second ECO round, so the run's verdict is not known.
