@@ -284,3 +284,48 @@ the base's figures (setup -73.4 ps, hold -7.8 ps, clock-pin slew 92.5 ps,
 4.06% and 4.03%), with 25 slew misses at the slow corner against the base's
 24.  Its DRC had checked 297 of 625 windows when the run was stopped to free
 the machine for a second ECO round, so the run's verdict is not known.
+
+A second round (run e10), stopped
+---------------------------------
+
+Run e10 took run e9's routed database through ``flow/common/eco.tcl`` again
+at commit e1e1170 (barred cells applied, no early clock, no reroute point),
+timing with run e9's sign-off extraction.  Its figures before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it did
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+   * - start
+     -
+     - -68.1 / -512.7
+     - -8.9
+   * - slew
+     - ``repair_design``: 3 resized, 5 buffers; 2 slew misses left
+     -
+     -
+   * - clock pin slew
+     - ``u_regport/u_ack_sync/meta_q`` on a BUFx4f leaf of its own: 7.7 ps
+       before routing
+     -
+     -
+   * - setup swaps and repair
+     - 116 cells to SLVT (6,996 of 44,627), 4 resized
+     - -47.1 / -47.1, one endpoint (``u_slice4/scan_in[1]`` from
+       ``scan_in[9]``)
+     -
+   * - hold
+     - 6 drivers to a slower flavor, 27 delay cells
+     -
+     - +0.2
+
+The one setup endpoint left is a scan input of slice 4 timed in the
+functional mode through the slice's timing model, which carries the arc
+from ``scan_in`` to the scan flops' SI pins whatever ``scan_en`` holds; the
+flat check times the same path with the slice's own netlist and finds
+shift-mode setup met.  Detailed routing of 1,266 nets was in its first pass
+at half way when the session's time ran out, and the run was stopped; it
+has no sign-off.
