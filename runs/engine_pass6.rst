@@ -323,9 +323,9 @@ timing with run e9's sign-off extraction.  Its figures before routing:
      - +0.2
 
 The one setup endpoint left is a scan input of slice 4 timed in the
-functional mode through the slice's timing model, which carries the arc
-from ``scan_in`` to the scan flops' SI pins whatever ``scan_en`` holds; the
-flat check times the same path with the slice's own netlist and finds
-shift-mode setup met.  Detailed routing of 1,266 nets was in its first pass
+functional mode through the slice's timing model, which likely carries the
+arc from ``scan_in`` to the scan flops' SI pins whatever ``scan_en`` holds
+(the model was not read for it); the flat check finds shift-mode setup
+met.  Detailed routing of 1,266 nets was in its first pass
 at half way when the session's time ran out, and the run was stopped; it
 has no sign-off.

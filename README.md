@@ -96,8 +96,11 @@ Each miss also stands in `signoff/pending` with its figure.
   nets with seven HB1xp67 delay cells (`wire26898` drives 31.3 fF with
   517 ps of slew once routed), which make the worst path
   (`slice_beat_data[381]` into slice 4) and the worst slew misses.
-  `flow/common/eco.tcl` now applies `DONT_USE_CELLS`; it has not been run
-  again.  Of the 39 setup misses, 21 run from the input port `res_ready`
+  `flow/common/eco.tcl` now applies `DONT_USE_CELLS`.  A second round with
+  the mended script on run e9 (run e10) read, before routing, setup -47.1 ps
+  at one endpoint (a scan input of slice 4 in the functional mode), no hold
+  miss, 2 slew misses and the clock pin at 7.7 ps; it was stopped in
+  detailed routing when the session's time ran out and has no sign-off.  Of the 39 setup misses, 21 run from the input port `res_ready`
   into the merger's `spare_word` and 9 are the term broadcast into slice 4
   (worst -39.7 ps), whose early clock reached less than its estimate once
   routed.
