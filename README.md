@@ -66,7 +66,7 @@ sign-off, late change, own checks and hand-off views at a70ef52.
 | Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, no cell added, moved or swapped; strip, strip GDS and slice checks pass (the slice GDS identical in both revisions, 532,980 polygons) | ECO on run e9, `make -C checks/eco eco` |
 | Late change sign-off | sign-off | frozen (logic, clock tree, placement, pins), equivalence, crossings, grid, LVS, routing, power, bench, coverage, gate-level runs and mutants pass; the base's setup, hold, capacitance and clock-pin misses remain, with 25 slew misses against the base's 24; static drop 4.06% VDD, 4.03% VSS, the base's; its DRC had checked 297 of 625 windows when the run was stopped to free the machine, so its verdict is not known | whole `signoff run signoff/yt_engine_eco.toml` on run e9's ECO |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| CI | about 20 minutes | 11 of 11 targets pass in 30.0 minutes | `bash .ci/run` in a clean clone, commit cb81329 |
+| CI | about 20 minutes | 11 of 11 targets pass in 21.5 minutes, with no other run on the machine after its first minute (30.0 minutes at commit cb81329) | `bash .ci/run` in a clean clone with no HOME, commit 89ddc50 |
 
 ## RTL freeze
 
