@@ -142,13 +142,13 @@ ECO's strip as well.  Below
 M7 the top has the kit's mesh on M1, M2, M5 and M6 over its own rows, and
 each slice's grid ends in M6 straps under the M7 straps.
 
-The accelerator's M8 straps run east-west over the engine in nine rows, the
+The accelerator's M8 straps run east-west over the engine in 21 rows, the
 first and last 2 um inside its south and north edges and the rest evenly
-between (54.445 um apart on the 439.56 um outline), and each drops vias onto
-every M7 strap that it crosses.  A row at each edge leaves no strap end fed
-from one side, and the slices' bank rows, which draw most of a slice's
-current, lie next to the edge rows.  The third pass was fed by rows every
-54 um from 27 um.
+between (21.778 um apart on the 439.56 um outline), and each drops vias onto
+every M7 strap that it crosses.  A VDD and a VSS strap of 1.6 um in each row
+take 15% of M8 over the engine.  A row at each edge leaves no strap end fed
+from one side.  With rows 54.4 um apart the top's drop was 4.84%, against
+its 2% share (specification, Power and IR drop).
 Those crossings are the feed points that sign-off's static drop analysis
 takes.  Above the notch's south side the ECO's straps end at the notch's new
 west side, so the feed rows there stop at that side.  The lists are

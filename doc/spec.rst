@@ -965,9 +965,9 @@ Layers and power grid
 Signals route on M1 to M6 in the slice and on M1 to M7 at the top.  The slice
 grid ends on M6 with its supply pins there.  The top's M7 straps, a VDD and
 VSS pair every 5.4 um, run over the slices, connect to those pins, and are
-fed by the accelerator's M8 straps.  These run east-west in nine rows, the
+fed by the accelerator's M8 straps.  These run east-west in 21 rows, the
 first and last 2 um inside the engine's south and north edges and the rest
-evenly between, 54.445 um apart, and each feeds every M7 strap that it
+evenly between, 21.778 um apart, and each feeds every M7 strap that it
 crosses, VDD and VSS alike.  The integration notes ask the accelerator for
 these rows.
 
@@ -1397,14 +1397,48 @@ about 171 mA (119.4 mW) over 128.6 x 186.0 um, so with a VDD strap every
 0.401 ohm a square is 0.737 ohm a micron, and between feed rows 54 um apart
 it drops r i L\ :sup:`2` / 8, about 20.7 mV or 2.95%.  A pair every 5.4 um
 halves that to about 1.5%.  An end fed from one side only drops four times
-as much over its length, so the third pass's band of 28 um beyond the last
-feed row read 3.26% at 10.8 um pitch.  With a row 2 um inside each edge no
-strap end is fed from one side, and the slices' bank rows, which draw about
-62% of a slice's current through the pin rows over them, lie next to the
-edge rows.  The third pass's drop read 6.95% in sign-off, which attaches a
-slice's whole current at the slice's centre column, 3.84% with the current
-spread evenly along the pins, and 12.65% with the slice's own current map,
-the last two from the own solve of the top's grid (``checks/power``).
+as much over its length, so a row 2 um inside each edge leaves no strap end
+fed from one side.
+
+The even load underestimates the drop, because the bank rows draw about 62%
+of a slice's current over the third of its height next to its far edge.
+With each slice's own current map laid on its M6 pins, the own solve of the
+top's grid (``checks/power``) read 4.84% on VDD with feed rows 54.4 um apart
+(run e9), on the layout with straps every 5.4 um.  The drop falls with the
+square of the row pitch while the load is spread, so the rows were brought
+closer until the solve had a quarter of the share to spare.
+
+.. list-table:: Top's static drop on VDD against the feed-row pitch (run e9's layout, own solve)
+   :header-rows: 1
+
+   * - Feed rows
+     - Pitch (um)
+     - Slice current map
+     - Slice current at its centre
+   * - 9
+     - 54.4
+     - 4.84%
+     - 4.23%
+   * - 17
+     - 27.2
+     - 1.90%
+     - 2.85%
+   * - 21
+     - 21.8
+     - 1.40%
+     - 2.50%
+   * - 25
+     - 18.1
+     - 1.17%
+     - 2.41%
+
+The engine asks for 21 rows.  A VDD and a VSS strap of 1.6 um in each row
+take 15% of the accelerator's M8 over the engine.  Sign-off attaches a
+slice's whole current at one node in the slice's centre column, and from
+there the current crowds into the few M7 straps nearest that column, whatever
+the row pitch, as the last column shows.  That figure is a property of the
+point load, not of the grid, and the own solve with the slice's current map
+stands for the top's share (README, Sign-off).
 
 Throughput
 ----------

@@ -52,20 +52,24 @@ ECO_yt_slice_1 = $(call orfs,yt_slice) finish && $(call orfs,yt_slice) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS)
 ECO_yt_slice_0 = true
 ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
-# The engine's ECO clocks the spine's term broadcast registers about 90 ps
-# early (their inputs had 184 ps of setup slack and 21 ps of hold slack on
-# run e6, and their broadcast into slice 4 missed setup by 130.8 ps), and
-# also sizes and buffers what the swaps leave of setup,
-# delays every endpoint that misses hold, and sizes up or splits a clock
-# driver whose registers still see too slow a slew. Run e9 also routed again
-# the nets at run e6's one V1.S.2 marker (ECO_REROUTE_AT="134.46 239.39"),
-# and the marker stayed, so that setting is no longer given.
+# The engine's ECO runs in two rounds. The first clocks the spine's term
+# broadcast registers about 90 ps early (their inputs had 184 ps of setup
+# slack and 21 ps of hold slack on run e6, and their broadcast into slice 4
+# missed setup by 130.8 ps), and also sizes and buffers what the swaps leave
+# of setup, delays every endpoint that misses hold, and sizes up or splits a
+# clock driver whose registers still see too slow a slew. The second repeats
+# the repairs on the first round's routed parasitics and moves the clock gate
+# under run e6's one V1.S.2 marker by a site. Routing the nets there again
+# (run e9) left the marker in place.
 ENGINE_ECO ?= 1
 ENGINE_ECO_PARASITICS ?= $(BUILD)/signoff/yt_engine/parasitics
+ENGINE_ECO_REPAIRS = ECO_SLVT_SHARE=0.22 ECO_SETUP_REPAIR=1 ECO_HOLD_ALL=1 ECO_CLOCK_SIZE=1
 ECO_yt_engine_1 = $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    ECO_SLVT_SHARE=0.22 ECO_SETUP_REPAIR=1 ECO_HOLD_ALL=1 ECO_CLOCK_SIZE=1 \
-    ECO_EARLY_CLOCK="u_spine/slice_term_* 90"
+    $(ENGINE_ECO_REPAIRS) ECO_EARLY_CLOCK="u_spine/slice_term_* 90" && \
+    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
+    $(ENGINE_ECO_REPAIRS) ECO_MOVE_AT="134.46 239.39"
 ECO_yt_engine_0 = true
 ECO_yt_engine = $(ECO_yt_engine_$(ENGINE_ECO))
 $(foreach level,$(LEVELS),$(level)-final):

@@ -12,6 +12,10 @@
 #   ECO_REROUTE_AT   x y pairs in um: nets with a via or wire within 0.5 um
 #                    of a point are routed again (a DRC marker that the
 #                    router does not see)
+#   ECO_MOVE_AT      x y pairs in um: a standard cell under a point moves one
+#                    site east, so that the vertical tracks meet its pins
+#                    half a pitch away from before, and its nets are routed
+#                    again (a DRC marker against the cell's own cuts)
 #   ECO_EARLY_CLOCK  pattern and advance pairs: the registers that match a
 #                    pattern get a leaf buffer of their own, fed from a stage
 #                    of their tree early enough to clock them about that
@@ -30,6 +34,7 @@ set hold_all [eco_setting ECO_HOLD_ALL 0]
 set clock_size [eco_setting ECO_CLOCK_SIZE 0]
 set reroute_at [eco_setting ECO_REROUTE_AT {}]
 set early_clock [eco_setting ECO_EARLY_CLOCK {}]
+set move_at [eco_setting ECO_MOVE_AT {}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -427,6 +432,33 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [dict size $changed] cells added or resized ($clock_resized clock drivers), $swaps swapped to SLVT, $inserted hold cells"
+
+# cells at the listed points
+# A site is 1.5 pitches of the vertical tracks, so a move of one site puts
+# every pin access of the cell on the other half of the track grid.
+set dbu [$block getDbUnitsPerMicron]
+set moved {}
+foreach {x y} $move_at {
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set found 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        set site [[$master getSite] getWidth]
+        lassign [$inst getLocation] cell_x cell_y
+        $inst setLocation [expr {$cell_x + $site}] $cell_y
+        dict set changed [$inst getName] 1
+        puts "eco: [$inst getName] ([$master getName]) moves one site east"
+        incr found
+        lappend moved [$inst getName]
+    }
+    if {$found == 0} {
+        error "eco: no cell at the point $x $y"
+    }
+}
 report_state "after the edits, on the parasitics read"
 if {[dict size $changed] == 0 && $swaps + $slew_swaps + $clock_swaps + $slower_swaps == 0 && $reroute_at eq {}} {
     puts "eco: nothing to do, 5_route.odb is left as it is"
@@ -447,6 +479,10 @@ if {[dict size $changed] > 0 || $reroute_at ne {}} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach name $moved {
+        set inst [$block findInst $name]
+        puts "eco: $name placed at [$inst getLocation], was [lindex [dict get $before $name] 1]"
     }
 
     # Nets of cells that were added, resized or moved lose their wires.

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Writes the [power] feed points of signoff/yt_engine.toml.
 
-The accelerator's M8 straps run east-west over the engine in nine rows, the
+The accelerator's M8 straps run east-west over the engine in 21 rows, the
 first and last 2 um inside its south and north edges and the rest evenly
-between, about 54.4 um apart, and drop vias onto every M7 strap that they
+between, about 21.8 um apart, and drop vias onto every M7 strap that they
 cross. One feed point is taken at each such crossing, on the VDD and the VSS
 strap of every pair. With a row at each edge no strap end is fed from one
 side only, and the slices' bank rows, which draw most of their current, lie
@@ -29,7 +29,7 @@ notch_south = die_height - snap(die_height / 3, row)
 
 strap_pitch = 5.4
 strap_offset = {"VDD": 3.72, "VSS": 3.08}
-rows = 9
+rows = 21
 edge = 2.0
 row_pitch = (die_height - 2 * edge) / (rows - 1)
 feed_rows = [round(edge + row_pitch * index, 3) for index in range(rows)]
