@@ -60,7 +60,10 @@ ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
 # clock driver whose registers still see too slow a slew. The second repeats
 # the repairs on the first round's routed parasitics and moves the clock gate
 # under run e6's one V1.S.2 marker by a site. Routing the nets there again
-# (run e9) left the marker in place.
+# (run e9) left the marker in place. The third moves the repeater that the
+# flow's repair_design placed at the die's south-east corner, on the path
+# from scan_in[9] to slice 4 (-47.9 ps in run e11's sign-off), to the spine
+# at the mouth of the port's channel, and repeats the repairs once more.
 ENGINE_ECO ?= 1
 ENGINE_ECO_PARASITICS ?= $(BUILD)/signoff/yt_engine/parasitics
 ENGINE_ECO_REPAIRS = ECO_SLVT_SHARE=0.22 ECO_SETUP_REPAIR=1 ECO_HOLD_ALL=1 ECO_CLOCK_SIZE=1
@@ -69,7 +72,10 @@ ECO_yt_engine_1 = $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     $(ENGINE_ECO_REPAIRS) ECO_EARLY_CLOCK="u_spine/slice_term_* 90" && \
     $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_MOVE_AT="134.46 239.39"
+    $(ENGINE_ECO_REPAIRS) ECO_MOVE_AT="134.46 239.39" && \
+    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
+    $(ENGINE_ECO_REPAIRS) ECO_PLACE="wire5878 562.3 188.19"
 ECO_yt_engine_0 = true
 ECO_yt_engine = $(ECO_yt_engine_$(ENGINE_ECO))
 $(foreach level,$(LEVELS),$(level)-final):

@@ -16,6 +16,9 @@
 #                    site east, so that the vertical tracks meet its pins
 #                    half a pitch away from before, and its nets are routed
 #                    again (a DRC marker against the cell's own cuts)
+#   ECO_PLACE        name x y triples in um: a cell is moved near a point
+#                    (a repeater that a repair left far from its long wire's
+#                    path), and its nets are routed again
 #   ECO_EARLY_CLOCK  pattern and advance pairs: the registers that match a
 #                    pattern get a leaf buffer of their own, fed from a stage
 #                    of their tree early enough to clock them about that
@@ -35,6 +38,7 @@ set clock_size [eco_setting ECO_CLOCK_SIZE 0]
 set reroute_at [eco_setting ECO_REROUTE_AT {}]
 set early_clock [eco_setting ECO_EARLY_CLOCK {}]
 set move_at [eco_setting ECO_MOVE_AT {}]
+set place [eco_setting ECO_PLACE {}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -458,6 +462,16 @@ foreach {x y} $move_at {
     if {$found == 0} {
         error "eco: no cell at the point $x $y"
     }
+}
+foreach {name x y} $place {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name to place"
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    dict set changed $name 1
+    lappend moved $name
+    puts "eco: $name ([[$inst getMaster] getName]) moves to $x $y"
 }
 report_state "after the edits, on the parasitics read"
 if {[dict size $changed] == 0 && $swaps + $slew_swaps + $clock_swaps + $slower_swaps == 0 && $reroute_at eq {}} {
