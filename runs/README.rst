@@ -261,3 +261,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after seven passes
      - 228 cells added or resized, 916 swapped to SLVT
      - engine_pass6.rst
+   * - yt_engine
+     - run e9 after two more ECO rounds, runs e11 and e12 (whole sign-off run of run e12)
+     - -1.75
+     - -1.75
+     - -1.35 (4 endpoints)
+     - incremental
+     - 0 after six passes (run e12)
+     - run e11: 38 added or resized, 116 swapped to SLVT, one gate moved; run e12: 4 added, 9 swapped, one repeater moved
+     - engine_pass7.rst

@@ -12,28 +12,29 @@ SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 
 ![yt_slice fifth pass after its ECO, GDS, SRAMs along the south edge](runs/yt_slice_layout5.png)
 
-![yt_engine fifth pass after its timing ECO (run e9), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout6.png)
+![yt_engine after its three ECO rounds (run e12), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout7.png)
 
 The design is **not signed off**.  The slice (run s5e2,
 `runs/slice_pass5.rst`) passes its whole `signoff run`.  The engine's fifth
-pass (run e6, `runs/engine_pass5.rst`) went through a scripted timing ECO on
-its routed database (run e9, `runs/engine_pass6.rst`): setup improved from
--130.8 ps over 739 endpoints to -73.4 ps over 39, hold from -33.2 ps to
--7.8 ps (17 endpoints at the fast corner), slew misses from 195 to 24.
-The ECO's own repair inserted seven HB1xp67 delay cells as buffers, since
-its session did not apply the flow's list of barred cells; they cause the
-worst setup path and the worst slew misses, and the script now applies the
-list (not yet run).  The engine's static drop misses the top's
-2% share: 4.1% in sign-off and 4.8% in the project's own solve, where an
-earlier 1.97% had counted no slice current.  The late change has been
-applied to run e9 as an ECO.  `make signoff` has not been run from a clean
-checkout, so release 1.0 has not been made.
+pass (run e6, `runs/engine_pass5.rst`) went through three rounds of a
+scripted timing ECO on its routed database (runs e9, e11 and e12,
+`runs/engine_pass6.rst` and `runs/engine_pass7.rst`).  Run e12's sign-off
+reads setup -1.75 ps at one endpoint, hold -1.35 ps at four and one slew
+miss (337.5 ps against 320), where run e6 read -130.8 ps over 739
+endpoints, -33.2 ps and 195 slew misses.  The engine now asks the
+accelerator for M8 feed rows every 21.8 um, with which the project's own
+solve of the top's static drop reads 1.40% against its 2% share; sign-off
+reads 2.42%, since it puts each slice's whole current at one node, and the
+row `yt_engine:ir` gives that as the tool's reason.  The late change has
+been applied to run e12 as an ECO.  `make signoff` has not been run from a
+clean checkout, so release 1.0 has not been made.
 
 ## Targets and results
 
 Figures name their run.  Run s5e2 is at commit f48fb15 and run e6 as its
-record states; run e9 (the ECO on run e6) is at commit f297412, and its
-sign-off, late change, own checks and hand-off views at a70ef52.
+record states; run e9 (the ECO on run e6) is at commit f297412, run e11 at
+7acfa4a and run e12 at 6816fc5, whose sign-off, late change, own checks and
+hand-off views are at commits 6816fc5 to c20eee7 (`runs/engine_pass7.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,26 +48,26 @@ sign-off, late change, own checks and hand-off views at a70ef52.
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
 | Slice power, workload | none | 116.5 mW | run s5e2 |
-| Engine setup at 888.8 ps, slow corner | WNS 0 | -73.4 ps, 39 of 21,807 endpoints, -671 ps in all (worst `u_spine/slice_beat_data[381]` into slice 4 through an HB1xp67 that the ECO inserted); run e6 before the ECO: -130.8 ps, 739 endpoints | whole `signoff run`, run e9 |
-| Engine hold | 0 | -7.8 ps at the fast corner, 17 endpoints (worst an SI pin of `u_fetch/port_data`); run e6: -33.2 ps on one scan input | same run |
-| Engine slew and capacitance | 0 | 24 pins at the slow corner (worst 547.7 ps), 3 at the typical, 5 at the fast (321 ps against 320); 2 capacitance misses, both on HB1xp67 cells; run e6: 195 slew misses | same run |
-| Engine clock-pin slew | 60 ps at the typical corner | one pin, `u_regport/u_ack_sync/meta_q`, 92.5 ps (its driver is already the largest buffer, now SLVT) | same run |
+| Engine setup at 888.8 ps, slow corner | WNS 0 | -1.75 ps at 1 of 21,807 endpoints (`u_spine/slice_term_suffix[20]` into slice 4); run e11: -47.9 ps, run e9: -73.4 ps over 39, run e6 before the ECO: -130.8 ps over 739 | whole `signoff run`, run e12 |
+| Engine hold | 0 | -1.35 ps at the fast corner, 4 endpoints (worst `u_slice3/score_done` into the spine); run e9: -7.8 ps over 17, run e6: -33.2 ps | same run |
+| Engine slew and capacitance | 0 | one pin at the slow corner, `place17774/Y` 337.5 ps against 320; no capacitance miss; run e9: 24 slew and 2 capacitance misses, run e6: 195 slew misses | same run |
+| Engine clock-pin slew | 60 ps at the typical corner | pass (run e9: 92.5 ps at `u_regport/u_ack_sync/meta_q`, which now has a leaf buffer of its own) | same run |
 | Engine port registers | within 44.4 ps of the mean | pass at every corner | same run |
-| Engine static IR drop | 2% (top share) | 4.06% VDD, 4.03% VSS (each slice's 116.5 mW at its centre); own solve with the slices' current spread over their supply pins 4.84%, 4.75%; an earlier 1.97% (run e6) counted no slice current | whole `signoff run`, run e9; `make -C checks ir-spread` on run e9 |
-| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | 780.3 / 621.1 / 529.1 ps (run e6: 762.7 / 608.4 / 519.2); top's mean 711.3 ps, slices' 675.3 ps at the slow corner | `make -C checks insertion` on run e9 with slice run s5e2 |
-| Engine flat timing across both levels | sign-off | functional mode: setup -183.1 ps at the slow corner (250 endpoints, worst `slice_beat_data[381]` into slice 4's landing register), hold -12.2 ps at the fast corner (90 endpoints); shift mode: setup passes, hold -12.2 ps (third pass: -403.2 ps, -39.8 ps) | `make -C checks flat-timing` on run e9 with slice run s5e2 |
+| Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS (run e12) | whole `signoff run`, run e12; `make -C checks ir-spread` on run e12 |
+| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | 781.3 / 622.1 / 530.1 ps (run e6: 762.7 / 608.4 / 519.2); top's mean 711.4 ps, slices' 675.3 ps at the slow corner | `make -C checks insertion` on run e12 with slice run s5e2 |
+| Engine flat timing across both levels | sign-off | functional mode: setup -170.1 ps at the slow corner (241 endpoints, worst the read data broadcast into slice 4's landing register), hold -12.1 ps at the fast corner (84 endpoints); shift mode: setup passes, hold -12.1 ps (run e9: -183.1 ps, -12.2 ps) | `make -C checks flat-timing` on run e12 with slice run s5e2 |
 | Engine scan shift | every chain shifts | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_engine` on run e9 |
-| Engine DRC | clean | one V1.S.2 marker at (134.46, 239.39) um, the same as run e6's; routing the 11 nets there again did not remove it; it sits on a clock net's V1 over an ICGx8DC, whose own layout holds V1 shapes | whole `signoff run`, run e9 |
-| Engine LVS, gate-level runs, equivalence, crossings, grid, routing, power, bench, coverage, mutants | sign-off | pass; levels now finds the slice's passing run; verdict `SIGNOFF FAIL, 23 passed; failed: ir, levels; open: drc, slack, clocks, electrical`, where ir and levels failed on the pending file of that commit (no ir row, a stale levels row), both mended since | same run |
-| SLVT share | at most 25% | engine 6,882 of 44,667 standard cells (15.4%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run e9 and run s5e2 |
-| Static drop, slice plus top | at most 3% per rail | VDD 0.92% + 4.06% = 4.97%, VSS 0.86% + 4.03% = 4.89% | same run |
+| Engine DRC | clean | clean; run e9's V1.S.2 marker went when the ECO moved the clock gate under it by a site (the check failed only on its stale pending row) | whole `signoff run`, run e12 |
+| Engine LVS, gate-level runs, equivalence, crossings, grid, routing, power, bench, coverage, mutants, levels | sign-off | pass; verdict `SIGNOFF FAIL, 24 passed; failed: drc, clocks; open: ir, slack, electrical`, where drc and clocks failed only on pending rows that nothing failed under any more, removed since | same run |
+| SLVT share | at most 25% | engine 6,998 of 44,704 standard cells (15.7%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run e12 and run s5e2 |
+| Static drop, slice plus top | at most 3% per rail | with sign-off's engine figure VDD 0.92% + 2.42% = 3.34%, VSS 0.86% + 2.41% = 3.27%; with the own solve's 1.40% and 1.37%, 2.32% and 2.23% | same run |
 | Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan`, fourth pass placement |
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
-| Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, no cell added, moved or swapped; strip, strip GDS and slice checks pass (the slice GDS identical in both revisions, 532,980 polygons) | ECO on run e9, `make -C checks/eco eco` |
-| Late change sign-off | sign-off | frozen (logic, clock tree, placement, pins), equivalence, crossings, grid, LVS, routing, power, bench, coverage, gate-level runs and mutants pass; the base's setup, hold, capacitance and clock-pin misses remain, with 25 slew misses against the base's 24; static drop 4.06% VDD, 4.03% VSS, the base's; its DRC had checked 297 of 625 windows when the run was stopped to free the machine, so its verdict is not known | whole `signoff run signoff/yt_engine_eco.toml` on run e9's ECO |
+| Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, no cell added, moved or swapped; strip, strip GDS and slice checks pass | ECO on run e12, `make -C checks/eco eco` |
+| Late change sign-off | sign-off | run without DRC (`--only` every other check, so no sign-off): 26 checks pass, among them frozen, equivalence, LVS, routing, clocks, gate-level runs and mutants; the base's setup and hold misses and static drop, and 2 slew misses at the slow corner (the base's and `u_fetch/_07745_/A`, 350 ps, on a rerouted net) | `signoff run signoff/yt_engine_eco.toml --only ...` on run e12's ECO, commit 2f8cb27 |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| CI | about 20 minutes | 11 of 11 targets pass in 21.5 minutes, with no other run on the machine after its first minute (30.0 minutes at commit cb81329) | `bash .ci/run` in a clean clone with no HOME, commit 89ddc50 |
+| CI | about 20 minutes | 11 of 11 targets pass in 28 minutes beside an engine routing run on ten threads (21.5 minutes alone at commit 89ddc50) | `bash .ci/run` in a clean clone with an empty HOME, commit 6816fc5 |
 
 ## RTL freeze
 
@@ -90,44 +91,38 @@ and is listed here with it.
 
 Each miss also stands in `signoff/pending` with its figure.
 
-- Engine setup, slew and capacitance (run e9): -73.4 ps over 39 endpoints,
-  24 slew and 2 capacitance misses at the slow corner.  The ECO's
-  `repair_design` ran without the flow's barred cells and buffered long
-  nets with seven HB1xp67 delay cells (`wire26898` drives 31.3 fF with
-  517 ps of slew once routed), which make the worst path
-  (`slice_beat_data[381]` into slice 4) and the worst slew misses.
-  `flow/common/eco.tcl` now applies `DONT_USE_CELLS`.  A second round with
-  the mended script on run e9 (run e10) read, before routing, setup -47.1 ps
-  at one endpoint (a scan input of slice 4 in the functional mode), no hold
-  miss, 2 slew misses and the clock pin at 7.7 ps; it was stopped in
-  detailed routing when the session's time ran out and has no sign-off.  Of the 39 setup misses, 21 run from the input port `res_ready`
-  into the merger's `spare_word` and 9 are the term broadcast into slice 4
-  (worst -39.7 ps), whose early clock reached less than its estimate once
-  routed.
-- Engine hold (run e9): -7.8 ps at the fast corner over 17 endpoints, SI
-  and D pins in `u_fetch` and `u_query` and two paths from slice 3 into the
-  spine; the ECO declines a delay cell where it would cost setup, and left
-  12 pins below its 10 ps target for that reason.
-- One clock pin of the engine (`u_regport/u_ack_sync/meta_q`) sees 92.5 ps
-  of slew at the typical corner against 60 ps.  Its driver is a BUFx24,
-  now SLVT; the ECO script now gives such a register a leaf buffer of its
-  own, not yet run.
-- The engine's static drop misses the top's 2% share (4.06% in sign-off,
-  4.84% in the own solve, run e9).  The own solve's worst drop lies on the
-  slices' M6 supply pins over slices 2 and 1, midway between the feed rows
-  at 2.0 and 56.45 um.  An earlier reading of 1.97% (run e6) counted no
-  slice current and is withdrawn
-  (`runs/engine_pass5.rst`).  A stronger grid needs a new engine run.
+- Engine timing after three ECO rounds (run e12): setup -1.75 ps at
+  `u_spine/slice_term_suffix[20]` into slice 4, hold -1.35 ps at four
+  endpoints, and one slew miss (`place17774/Y`, 337.5 ps).  Each round
+  routes again every net whose wire joins an M2 pin away from its access
+  point (about 1,200), and that routing leaves a few ps of new misses.  The
+  ECO's `repair_design` works from wire-load models once sign-off's
+  extraction is read (EST-0027), so it did not see the slew miss.  No fourth
+  round was run.
+- The engine's static drop in sign-off (2.42% against the top's 2% share)
+  comes from its model of a slice as one current source at the slice's
+  centre; with each slice's current map the own solve reads 1.40% on VDD and 1.37% on VSS (run e12), and
+  the row gives the tool as the reason.  The engine now asks for 21 feed
+  rows of the accelerator's M8, 21.8 um apart, where nine 54.4 um apart read
+  4.84% in the own solve.
 - The engine's insertion exceeds the specification's bound at every
-  corner (780.3 ps latest at the slow corner against 700 ps, run e9), and
-  flat timing across both levels reads 110 ps worse than the top's own
-  run with the slice's timing model on the same path (-183.1 ps against
-  -73.4 ps into slice 4's landing register); why the model is optimistic
-  there was not read.
-- The late change inherits the base's misses: the same setup, hold,
-  clock-pin and static drop figures, 25 slew misses against the base's 24.
+  corner (781.3 ps latest at the slow corner against 700 ps, run e12), and flat timing across both levels reads worse than
+  the top's own run with the slice's timing model (functional setup -170.1 ps
+  at the slow corner into slice 4's landing registers, hold -12.1 ps at the
+  fast corner, run e12, where sign-off with the model reads -1.75 and
+  -1.35 ps).  The slice's
+  model is optimistic across its edge: `write_timing_model` computes its
+  setup and hold arcs at zero input slew and leaves out the 5% derate
+  inside the slice, and its input pins carry no `max_transition`, so
+  sign-off does not check the slew at a slice's pin (`runs/engine_pass7.rst`).
+- The late change inherits the base's setup, hold and static drop figures
+  and adds one slew miss on a rerouted net (`u_fetch/_07745_/A`, 350 ps),
+  since it repairs by swaps only.  Its sign-off ran without DRC, because the
+  base's DRC alone took 110 minutes of the session.
+- The engine's IR split (slice plus top at most 3%) fails with sign-off's
+  figure for the top (3.34%) and passes with the own solve's (2.32%).
 - `make handoff` was run with the layout targets taken as built (`make -o
-  layout-slice -o layout-engine -o layout-eco handoff`, run e9), not from a
+  layout-slice -o layout-engine -o layout-eco handoff`, run e12), not from a
   clean checkout; `make signoff` from a clean checkout has not been run, so
   release 1.0 has not been made.
 - The slice's minimum input delay for hold across the slice edge is not yet
@@ -148,7 +143,12 @@ Each miss also stands in `signoff/pending` with its figure.
 - Editing a flow script while a run reads it changes that run: OpenROAD
   reads a script as it goes, and run e9's ECO stopped with an error after it
   had written its routed database, on lines added while it routed.  The
-  database was written before the error and is the one signed off.
+  database was written before the error and is the one signed off.  The ECO
+  rounds since run from a frozen copy of the scripts.
+- Sign-off's own process holds about 9 GB and its routing tiles about
+  10 GB each, so two sign-off runs beside an ECO's routing and the flat
+  timing check ran the 47 GB machine out of memory: run e11's sign-off lost
+  its routing check and was stopped.
 
 ## Building and testing
 
