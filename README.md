@@ -56,7 +56,7 @@ hand-off views are at commits 6816fc5 to c20eee7 (`runs/engine_pass7.rst`).
 | Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS (run e12) | whole `signoff run`, run e12; `make -C checks ir-spread` on run e12 |
 | Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | 781.3 / 622.1 / 530.1 ps (run e6: 762.7 / 608.4 / 519.2); top's mean 711.4 ps, slices' 675.3 ps at the slow corner | `make -C checks insertion` on run e12 with slice run s5e2 |
 | Engine flat timing across both levels | sign-off | functional mode: setup -170.1 ps at the slow corner (241 endpoints, worst the read data broadcast into slice 4's landing register), hold -12.1 ps at the fast corner (84 endpoints); shift mode: setup passes, hold -12.1 ps (run e9: -183.1 ps, -12.2 ps) | `make -C checks flat-timing` on run e12 with slice run s5e2 |
-| Engine scan shift | every chain shifts | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_engine` on run e9 |
+| Engine scan shift | every chain shifts | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_engine` on run e12 |
 | Engine DRC | clean | clean; run e9's V1.S.2 marker went when the ECO moved the clock gate under it by a site (the check failed only on its stale pending row) | whole `signoff run`, run e12 |
 | Engine LVS, gate-level runs, equivalence, crossings, grid, routing, power, bench, coverage, mutants, levels | sign-off | pass; verdict `SIGNOFF FAIL, 24 passed; failed: drc, clocks; open: ir, slack, electrical`, where drc and clocks failed only on pending rows that nothing failed under any more, removed since | same run |
 | SLVT share | at most 25% | engine 6,998 of 44,704 standard cells (15.7%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run e12 and run s5e2 |
