@@ -21,8 +21,11 @@ scripted timing ECO on its routed database (runs e9, e11 and e12,
 `runs/engine_pass6.rst` and `runs/engine_pass7.rst`).  Run e12's sign-off
 reads setup -1.75 ps at one endpoint, hold -1.35 ps at four and one slew
 miss (337.5 ps against 320), where run e6 read -130.8 ps over 739
-endpoints, -33.2 ps and 195 slew misses.  The engine now asks the
-accelerator for M8 feed rows every 21.8 um, with which the project's own
+endpoints, -33.2 ps and 195 slew misses.  Flat timing across both
+levels, which judges paths across the slice edge better than the slice's
+timing model, still fails setup by 170.1 ps and hold by 12.1 ps.  The
+engine now asks the accelerator for M8 feed rows every 21.8 um, with
+which the project's own
 solve of the top's static drop reads 1.40% against its 2% share; sign-off
 reads 2.42%, since it puts each slice's whole current at one node, and the
 row `yt_engine:ir` gives that as the tool's reason.  The late change has
