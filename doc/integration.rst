@@ -327,7 +327,7 @@ What is open
   ps latest at the slow corner against 700 ps on run e12).
 - The abstract's blockages now follow the die outline, so the notch stays
   open (views written by ``flow/common/views.tcl``).  The hand-off views of
-  run e9 and its late change, with the slice of run s5e2, were written by
+  run e12 and its late change, with the slice of run s5e2, were written by
   ``make handoff`` with the layout targets taken as built (``make -o
   layout-slice -o layout-engine -o layout-eco handoff``), not from a clean
   checkout.
