@@ -70,7 +70,7 @@ hand-off views are at commits 6816fc5 to c20eee7 (`runs/engine_pass7.rst`).
 | Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, no cell added, moved or swapped; strip, strip GDS and slice checks pass | ECO on run e12, `make -C checks/eco eco` |
 | Late change sign-off | sign-off | run without DRC (`--only` every other check, so no sign-off): 26 checks pass, among them frozen, equivalence, LVS, routing, clocks, gate-level runs and mutants; the base's setup and hold misses and static drop, and 2 slew misses at the slow corner (the base's and `u_fetch/_07745_/A`, 350 ps, on a rerouted net) | `signoff run signoff/yt_engine_eco.toml --only ...` on run e12's ECO, commit 2f8cb27 |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| CI | about 20 minutes | 11 of 11 targets pass in 28 minutes beside an engine routing run on ten threads (21.5 minutes alone at commit 89ddc50) | `bash .ci/run` in a clean clone with an empty HOME, commit 6816fc5 |
+| CI | about 20 minutes | 11 of 11 targets pass in 21.6 minutes with no other run on the machine (28 minutes at commit 6816fc5 beside an engine routing run) | `bash .ci/run` in a clean clone with an empty HOME, commit a3ee5ba |
 
 ## RTL freeze
 
