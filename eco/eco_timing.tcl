@@ -68,6 +68,35 @@ for {set round 0} {$round < 3} {incr round} {
     if {$count == 0} break
 }
 
+# slew
+# A rerouted net that is longer than before can give its pins too slow a
+# slew (u_fetch/_07745_/A read 350 ps against 320 ps at the slow corner on
+# run e12's late change). Its driver goes to its SLVT twin, which keeps the
+# footprint and every wire. A miss that the swap leaves stays in the report.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_swaps 0
+foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regsub {_(R|L)$} $master {_SL} twin] || [$db findMaster $twin] eq "NULL"} continue
+        if {[string match ICG* $master] || [string match *DF* $master]} continue
+        $inst swapMaster [$db findMaster $twin]
+        lappend swapped [$inst getName] $twin
+        incr slew_swaps
+        puts "eco: [$inst getName] to $twin for the slew at $name"
+    }
+}
+puts "eco: $slew_swaps drivers of slow slews to SLVT"
+
 # what the change did
 set hold_failing 0
 foreach pin $drivers {

@@ -52,7 +52,7 @@ ECO_yt_slice_1 = $(call orfs,yt_slice) finish && $(call orfs,yt_slice) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS)
 ECO_yt_slice_0 = true
 ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
-# The engine's ECO runs in two rounds. The first clocks the spine's term
+# The engine's ECO runs in four rounds. The first clocks the spine's term
 # broadcast registers about 90 ps early (their inputs had 184 ps of setup
 # slack and 21 ps of hold slack on run e6, and their broadcast into slice 4
 # missed setup by 130.8 ps), and also sizes and buffers what the swaps leave
@@ -64,6 +64,14 @@ ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
 # flow's repair_design placed at the die's south-east corner, on the path
 # from scan_in[9] to slice 4 (-47.9 ps in run e11's sign-off), to the spine
 # at the mouth of the port's channel, and repeats the repairs once more.
+# The fourth takes what the third left in run e12's sign-off: a setup margin
+# of 15 ps in place of 5 (the last endpoint at -1.75 ps had been above the
+# margin before the reroute), delay cells for every hold pin below 5 ps of
+# slack (four pins that had been just above zero read -1.35 ps at the fast
+# corner), and drivers sized up until their nets' cell pins see at most 300
+# ps of slew at the slow corner (place17774/Y read 337.5 ps against 320 ps;
+# 74 nets were above 300 ps on run e12). Its setup repair inserts no buffer,
+# since with the larger margin a buffer move stopped the run (RSZ-0074).
 ENGINE_ECO ?= 1
 ENGINE_ECO_PARASITICS ?= $(BUILD)/signoff/yt_engine/parasitics
 ENGINE_ECO_REPAIRS = ECO_SLVT_SHARE=0.22 ECO_SETUP_REPAIR=1 ECO_HOLD_ALL=1 ECO_CLOCK_SIZE=1
@@ -75,7 +83,10 @@ ECO_yt_engine_1 = $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     $(ENGINE_ECO_REPAIRS) ECO_MOVE_AT="134.46 239.39" && \
     $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_PLACE="wire5878 562.3 188.19"
+    $(ENGINE_ECO_REPAIRS) ECO_PLACE="wire5878 562.3 188.19" && \
+    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
+    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=15 ECO_SETUP_BUFFERS=0 ECO_HOLD_TRIGGER=5 ECO_SLEW_TARGET=300
 ECO_yt_engine_0 = true
 ECO_yt_engine = $(ECO_yt_engine_$(ENGINE_ECO))
 $(foreach level,$(LEVELS),$(level)-final):

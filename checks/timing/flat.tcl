@@ -203,6 +203,14 @@ if {$clock_limit ne ""} {
         $mode $corner $worst_slew $worst_pin $clock_over $clock_pins $clock_limit]
 }
 
+# data slew
+# The slices' timing views set no slew limit on their input pins, so a slow
+# edge that the top delivers to a slice shows only here, at the cells inside
+# the slice that the pin drives.
+set slew_over [sta::max_slew_violation_count]
+report_check_types -max_slew -violators -digits 1 > $base.slew.rpt
+puts [format "flat %s %s: %d pins over their slew limit" $mode $corner $slew_over]
+
 # summary
 set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
@@ -215,6 +223,6 @@ puts "flat $mode $corner: clocks [expr {$::clock_tree_built ? "propagated" : "id
 if {[llength $reference]} {
     puts "flat $mode $corner: port budgets count from [join $reference {, }]"
 }
-set ok [expr {$slack >= 0.0 && $unconstrained == 0 && $unannotated == 0 && $clock_over == 0}]
-puts [format "%s flat %s %s %s: worst slack %.1f ps, across slice edges %.1f ps, TNS %.1f ps, %d violating, %d unconstrained endpoints, %d loaded nets without parasitics" \
-    [expr {$ok ? "ok" : "fail"}] $mode $corner $check $slack $edge_slack $tns $violations $unconstrained $unannotated]
+set ok [expr {$slack >= 0.0 && $unconstrained == 0 && $unannotated == 0 && $clock_over == 0 && $slew_over == 0}]
+puts [format "%s flat %s %s %s: worst slack %.1f ps, across slice edges %.1f ps, TNS %.1f ps, %d violating, %d unconstrained endpoints, %d loaded nets without parasitics, %d slew misses" \
+    [expr {$ok ? "ok" : "fail"}] $mode $corner $check $slack $edge_slack $tns $violations $unconstrained $unannotated $slew_over]

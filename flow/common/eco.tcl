@@ -19,6 +19,15 @@
 #   ECO_PLACE        name x y triples in um: a cell is moved near a point
 #                    (a repeater that a repair left far from its long wire's
 #                    path), and its nets are routed again
+#   ECO_SETUP_MARGIN setup slack in ps below which an endpoint's path is
+#                    swapped and repaired (default 5)
+#   ECO_HOLD_TRIGGER hold slack in ps below which a pin gets delay cells,
+#                    up to 10 ps of slack (default 0)
+#   ECO_SETUP_BUFFERS 0: the setup repair sizes and swaps cells, and
+#                    neither inserts nor removes buffers (default 1)
+#   ECO_SLEW_TARGET  slew in ps at the slow corner: the buffer or inverter
+#                    driving a net whose pins see more is sized up a step at
+#                    a time in its flavor (default: no sizing)
 #   ECO_EARLY_CLOCK  pattern and advance pairs: the registers that match a
 #                    pattern get a leaf buffer of their own, fed from a stage
 #                    of their tree early enough to clock them about that
@@ -39,6 +48,10 @@ set reroute_at [eco_setting ECO_REROUTE_AT {}]
 set early_clock [eco_setting ECO_EARLY_CLOCK {}]
 set move_at [eco_setting ECO_MOVE_AT {}]
 set place [eco_setting ECO_PLACE {}]
+set setup_margin [eco_setting ECO_SETUP_MARGIN 5.0]
+set hold_trigger [eco_setting ECO_HOLD_TRIGGER 0.0]
+set slew_target [eco_setting ECO_SLEW_TARGET {}]
+set setup_buffers [eco_setting ECO_SETUP_BUFFERS 1]
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -49,6 +62,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# net names as the finish stage writes them
+# The finish stage renames each net that shares its name with an instance,
+# and the extraction read below names them so. Read under the old names, the
+# clock trim nets had no parasitics here, and on run e12 the ECO saw 4.7 ps
+# of setup slack where sign-off read -1.75 ps.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+    }
+}
 
 # routed parasitics
 # Sign-off's extraction of the finished layout is read where there is one,
@@ -136,6 +161,70 @@ foreach line [split $text \n] {
 }
 puts "eco: $slew_swaps drivers of slow slews to SLVT"
 repair_design
+
+# slew by sizing
+# Once sign-off's extraction is read, repair_design judges the nets that it
+# would repair from wire-load models (EST-0027): on run e12 it reported a
+# BUFx3 repaired and left it at 337.5 ps against 320 ps. With a target set,
+# each net whose pins see a slower slew at the slow corner has its driver
+# moved to its SLVT twin and then, for a buffer or inverter, sized up a step
+# at a time in its flavor. The net keeps its extracted wires, so the slew
+# read after each step is the one that the layout will have, less the small
+# change of the reroute after legalization.
+set slew_sized 0
+set slew_nets 0
+if {$slew_target ne {}} {
+    set sizes {
+        BUF {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+        INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    }
+    # A slice's input pins are left out: its timing view sets no slew limit
+    # on them, and a slow edge there needs buffers along the net, which this
+    # sizing does not place.
+    proc net_worst_slew {net} {
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            set pin [sta::find_pin [$iterm getName /]]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "eco: no timing pin for [$iterm getName /]"
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        return $worst
+    }
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+        if {[net_worst_slew $net] > $slew_target} {
+            lappend slow_nets $net $driver
+        }
+    }
+    foreach {net driver} $slow_nets {
+        incr slew_nets
+        swap_faster $driver
+        while {[net_worst_slew $net] > $slew_target} {
+            set master [[$driver getMaster] getName]
+            if {![regexp {^((BUF|INV)x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master match size kind flavor]} break
+            set list [dict get $sizes $kind]
+            set next [lsearch -exact $list $size]
+            if {$next < 0 || $next + 1 >= [llength $list]} break
+            set bigger [$db findMaster [lindex $list [expr {$next + 1}]]_ASAP7_75t_$flavor]
+            if {$bigger eq "NULL"} break
+            swap_master $driver $bigger
+            incr slew_sized
+        }
+        puts "eco: [$net getName] driven by [$driver getName] ([[$driver getMaster] getName]), worst slew [format %.1f [net_worst_slew $net]] ps"
+    }
+    puts "eco: $slew_nets nets over $slew_target ps of slew, $slew_sized size steps"
+}
 
 # useful skew
 # Each leaf net that clocks registers of a listed group gives those
@@ -309,7 +398,6 @@ if {$clock_size} {
 # same footprint and pins, so neither placement nor routing changes. Clock
 # cells and registers keep their flavor. The swaps stop at 22% SLVT, below the
 # specification's 25%.
-set setup_margin 5.0
 lassign [slvt_census $block] slvt cells
 set slvt_limit [expr {int($slvt_share * $cells)}]
 set swaps 0
@@ -340,7 +428,10 @@ puts "eco: $slvt of $cells cells SLVT"
 # What the swaps leave is sized and buffered. Clock nets are not touched.
 if {$setup_repair && [sta::worst_slack_cmd max] < $setup_margin} {
     report_state "before setup repair"
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -max_passes 10
+    # On the partial routes of an incremental global route, a buffer move
+    # can stop the run (RSZ-0074, a route that reaches one of six pins).
+    set skip [expr {$setup_buffers ? {} : {-skip_buffering -skip_buffer_removal}}]
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -max_passes 10 {*}$skip
 }
 
 # hold
@@ -349,7 +440,6 @@ if {$setup_repair && [sta::worst_slack_cmd max] < $setup_margin} {
 # input port registers sit on the register tree, after the mean arrival that
 # the port budgets count from. Each such pin that misses hold gets delay cells
 # of its own beside it.
-set hold_trigger 0.0
 set hold_target 10.0
 set port_registers [input_port_registers $block {^(BUF|HB)}]
 set hold_pins [get_pins -hierarchical */SI]
@@ -358,13 +448,13 @@ foreach pin [get_pins -hierarchical */D] {
         lappend hold_pins $pin
     }
 }
-# Any other endpoint that misses hold joins them.
+# Any other endpoint below the trigger joins them.
 if {$hold_all} {
     set listed {}
     foreach pin $hold_pins {
         dict set listed [get_full_name $pin] 1
     }
-    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_trigger]
     set names [lmap end $ends {get_full_name [get_property $end endpoint]}]
     foreach name $names {
         set pin [get_pins -quiet $name]
