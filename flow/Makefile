@@ -112,6 +112,25 @@ $(foreach level,$(LEVELS),$(level)-views):
 	        CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(VIEW_DIR_$(@:-views=)) || exit 1; \
 	done
 
+# Slice views whose setup and hold checks follow the slew at the pin, merged
+# from runs at several input slews, with the budget as each loaded input's
+# max_transition. The plain views take every check at zero slew and set no
+# limit, so the engine's timing with them misses slow edges at slice pins.
+SLEW_VIEW_SLEWS ?= 0 40 80 150 320 640
+SLEW_VIEW_BUDGET ?= 150
+SLEW_VIEW_DIR ?= $(BUILD)/yt_slice/slew_views
+.PHONY: yt_slice-slew-views
+yt_slice-slew-views:
+	for corner in slow fast typ; do \
+	    for slew in $(SLEW_VIEW_SLEWS); do \
+	        $(call orfs,yt_slice) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$slew \
+	            CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) INPUT_SLEW=$$slew VIEW_DIR=$(SLEW_VIEW_DIR)/slew_$$slew || exit 1; \
+	    done; \
+	    python3 $(PROJECT_ROOT)/flow/common/slew_views.py --budget $(SLEW_VIEW_BUDGET) --out $(SLEW_VIEW_DIR)/yt_slice_$$corner.lib \
+	        $(foreach slew,$(SLEW_VIEW_SLEWS),$(slew)=$(SLEW_VIEW_DIR)/slew_$(slew)/yt_slice_$$corner.lib) || exit 1; \
+	done
+	cp $(SLEW_VIEW_DIR)/slew_0/yt_slice.lef $(SLEW_VIEW_DIR)/yt_slice.lef
+
 # placed timing at the slow corner and hold at the fast one
 .PHONY: $(foreach level,$(LEVELS),$(level)-report)
 $(foreach level,$(LEVELS),$(level)-report):

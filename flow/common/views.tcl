@@ -38,6 +38,15 @@ if {$tree} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# input slew
+# write_timing_model takes each setup and hold check at the slew set on the
+# inputs, zero by default. Runs at several slews are merged into tables on
+# the pin's slew by slew_views.py.
+set input_slew [expr {[info exists ::env(INPUT_SLEW)] ? $::env(INPUT_SLEW) : 0}]
+if {$input_slew > 0} {
+    set_input_transition $input_slew [all_inputs -no_clocks]
+}
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 

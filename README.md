@@ -174,6 +174,7 @@ Other targets:
 | `make -f flow/Makefile LEVEL-place` | a level through placement in `build/LEVEL/` |
 | `make -f flow/Makefile LEVEL-cts`, `-grt`, `-final` | clock tree, global route, and routing to GDS |
 | `make -f flow/Makefile LEVEL-views` | timing and abstract views (`VIEW_SOURCE` names the stage) |
+| `make -f flow/Makefile yt_slice-slew-views` | slice views whose setup and hold checks are tables on the pin's slew, merged from runs at `SLEW_VIEW_SLEWS`, with `max_transition` of `SLEW_VIEW_BUDGET` on each loaded input (`flow/common/slew_views.py`); at zero slew the runs equal the plain views |
 | `make -f flow/Makefile LEVEL-report`, `-picture`, `-layout` | placed timing, placement picture, layout picture |
 | `make -C checks scan-shift`, `flat-timing`, `targets` | the project's own checks on the finished layouts (`checks/README.rst`) |
 
