@@ -1221,6 +1221,20 @@ input needs only its pin buffer and wire, about 15 ps, to meet the 8 ps hold
 uncertainty at the fast corner, because the ``SDFHx1`` hold time is close to
 zero or negative there.
 
+The top delivers at most 150 ps of slew at the slow corner to every slice
+input that the slice loads.  The slice's own constraints drive each input
+from a ``BUFx2``, and its timing view takes each setup and hold check at the
+slew that the view's session sets on the inputs.  At 150 ps, setup inside
+the slice grows by 38.5 ps and hold falls by as much, on average, against
+25.2 ps at 80 ps (run s5e2's views).  A budget of 80 ps needed 5,239
+repeaters on run e12's top and 150 ps needed 3,122, nearly all in the spine,
+and flat setup after them read -51.1 ps at 150 ps against -83.5 ps at 80 ps,
+the extra repeaters' delay outweighing the sharper edges
+(``runs/engine_pass8.rst``).  The views that the top is timed with carry the
+budget as each loaded input's ``max_transition``, and their checks as tables
+on the pin's slew (``yt_slice-slew-views``), so that the top's repair buffers
+the long nets into the slices and its timing sees the edges it delivers.
+
 Timing budgets
 --------------
 

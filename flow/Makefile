@@ -129,7 +129,7 @@ yt_slice-slew-views:
 	    python3 $(PROJECT_ROOT)/flow/common/slew_views.py --budget $(SLEW_VIEW_BUDGET) --out $(SLEW_VIEW_DIR)/yt_slice_$$corner.lib \
 	        $(foreach slew,$(SLEW_VIEW_SLEWS),$(slew)=$(SLEW_VIEW_DIR)/slew_$(slew)/yt_slice_$$corner.lib) || exit 1; \
 	done
-	cp $(SLEW_VIEW_DIR)/slew_0/yt_slice.lef $(SLEW_VIEW_DIR)/yt_slice.lef
+	cp $(SLEW_VIEW_DIR)/slew_0/yt_slice.lef $(SLEW_VIEW_DIR)/slew_0/insertion*.txt $(SLEW_VIEW_DIR)/
 
 # placed timing at the slow corner and hold at the fast one
 .PHONY: $(foreach level,$(LEVELS),$(level)-report)

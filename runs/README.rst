@@ -270,3 +270,21 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after six passes (run e12)
      - run e11: 38 added or resized, 116 swapped to SLVT, one gate moved; run e12: 4 added, 9 swapped, one repeater moved
      - engine_pass7.rst
+   * - yt_engine
+     - run e12 after a fourth ECO round, run e13 (whole sign-off run)
+     - +11.8
+     - 0
+     - +4.9
+     - incremental
+     - 0 after five passes
+     - 93 added or resized (69 of them hold cells), 173 swapped to SLVT
+     - engine_pass8.rst
+   * - yt_engine
+     - fifth pass's floorplan to global routing with the slice's views on the pin's slew (run p9, not routed)
+     - -185.8
+     - -1,803
+     -
+     - 0
+     -
+     - 466 buffers at placement, 373 at global routing
+     - engine_pass8.rst

@@ -12,32 +12,33 @@ SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 
 ![yt_slice fifth pass after its ECO, GDS, SRAMs along the south edge](runs/yt_slice_layout5.png)
 
-![yt_engine after its three ECO rounds (run e12), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout7.png)
+![yt_engine after its four ECO rounds (run e13), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout8.png)
 
 The design is **not signed off**.  The slice (run s5e2,
 `runs/slice_pass5.rst`) passes its whole `signoff run`.  The engine's fifth
-pass (run e6, `runs/engine_pass5.rst`) went through three rounds of a
-scripted timing ECO on its routed database (runs e9, e11 and e12,
-`runs/engine_pass6.rst` and `runs/engine_pass7.rst`).  Run e12's sign-off
-reads setup -1.75 ps at one endpoint, hold -1.35 ps at four and one slew
-miss (337.5 ps against 320), where run e6 read -130.8 ps over 739
-endpoints, -33.2 ps and 195 slew misses.  Flat timing across both
-levels, which judges paths across the slice edge better than the slice's
-timing model, still fails setup by 170.1 ps and hold by 12.1 ps.  The
-engine now asks the accelerator for M8 feed rows every 21.8 um, with
-which the project's own
-solve of the top's static drop reads 1.40% against its 2% share; sign-off
-reads 2.42%, since it puts each slice's whole current at one node, and the
-row `yt_engine:ir` gives that as the tool's reason.  The late change has
-been applied to run e12 as an ECO.  `make signoff` has not been run from a
-clean checkout, so release 1.0 has not been made.
+pass (run e6, `runs/engine_pass5.rst`) went through four rounds of a
+scripted timing ECO on its routed database (runs e9, e11, e12 and e13,
+`runs/engine_pass6.rst` to `runs/engine_pass8.rst`).  Run e13's whole
+sign-off ends `SIGNOFF OPEN`: setup (+11.8 ps), hold (+4.9 ps), clocks,
+DRC, LVS and every other check pass, and two stand open on
+`signoff/pending`, 18 slew misses (worst 328.0 ps against 320) and the
+static drop, where sign-off reads 2.42% against the top's 2% share since it
+puts each slice's whole current at one node; the project's own solve with
+each slice's current map reads 1.40%, and the row gives the tool's model as
+the reason.  Flat timing across both levels fails: the top drives 899 nets
+into slice pins with more than 320 ps of slew (up to 3.3 ns, counted on run
+e12), which the
+slice's timing views neither limit nor time, since they take every check at
+zero input slew.  The late change has been applied to run e13 as an ECO.
+`make signoff` has not been run from a clean checkout, so release 1.0 has
+not been made.
 
 ## Targets and results
 
 Figures name their run.  Run s5e2 is at commit f48fb15 and run e6 as its
 record states; run e9 (the ECO on run e6) is at commit f297412, run e11 at
-7acfa4a and run e12 at 6816fc5, whose sign-off, late change, own checks and
-hand-off views are at commits 6816fc5 to c20eee7 (`runs/engine_pass7.rst`).
+7acfa4a, run e12 at 6816fc5 and run e13 at 6d90e06, whose sign-off ran at
+ed3aa94 and its late change's at 163566c (`runs/engine_pass8.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,24 +52,24 @@ hand-off views are at commits 6816fc5 to c20eee7 (`runs/engine_pass7.rst`).
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
 | Slice power, workload | none | 116.5 mW | run s5e2 |
-| Engine setup at 888.8 ps, slow corner | WNS 0 | -1.75 ps at 1 of 21,807 endpoints (`u_spine/slice_term_suffix[20]` into slice 4); run e11: -47.9 ps, run e9: -73.4 ps over 39, run e6 before the ECO: -130.8 ps over 739 | whole `signoff run`, run e12 |
-| Engine hold | 0 | -1.35 ps at the fast corner, 4 endpoints (worst `u_slice3/score_done` into the spine); run e9: -7.8 ps over 17, run e6: -33.2 ps | same run |
-| Engine slew and capacitance | 0 | one pin at the slow corner, `place17774/Y` 337.5 ps against 320; no capacitance miss; run e9: 24 slew and 2 capacitance misses, run e6: 195 slew misses | same run |
-| Engine clock-pin slew | 60 ps at the typical corner | pass (run e9: 92.5 ps at `u_regport/u_ack_sync/meta_q`, which now has a leaf buffer of its own) | same run |
-| Engine port registers | within 44.4 ps of the mean | pass at every corner | same run |
-| Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS (run e12) | whole `signoff run`, run e12; `make -C checks ir-spread` on run e12 |
-| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | 781.3 / 622.1 / 530.1 ps (run e6: 762.7 / 608.4 / 519.2); top's mean 711.4 ps, slices' 675.3 ps at the slow corner | `make -C checks insertion` on run e12 with slice run s5e2 |
-| Engine flat timing across both levels | sign-off | functional mode: setup -170.1 ps at the slow corner (241 endpoints, worst the read data broadcast into slice 4's landing register), hold -12.1 ps at the fast corner (84 endpoints); shift mode: setup passes, hold -12.1 ps (run e9: -183.1 ps, -12.2 ps) | `make -C checks flat-timing` on run e12 with slice run s5e2 |
-| Engine scan shift | every chain shifts | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_engine` on run e12 |
-| Engine DRC | clean | clean; run e9's V1.S.2 marker went when the ECO moved the clock gate under it by a site (the check failed only on its stale pending row) | whole `signoff run`, run e12 |
-| Engine LVS, gate-level runs, equivalence, crossings, grid, routing, power, bench, coverage, mutants, levels | sign-off | pass; verdict `SIGNOFF FAIL, 24 passed; failed: drc, clocks; open: ir, slack, electrical`, where drc and clocks failed only on pending rows that nothing failed under any more, removed since | same run |
-| SLVT share | at most 25% | engine 6,998 of 44,704 standard cells (15.7%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run e12 and run s5e2 |
+| Engine setup at 888.8 ps, slow corner | WNS 0 | +11.8 ps; run e12: -1.75 ps at 1 endpoint, run e9: -73.4 ps over 39, run e6 before the ECO: -130.8 ps over 739 | whole `signoff run`, run e13 |
+| Engine hold | 0 | +4.9 ps at the fast corner, +11.5 ps typical; run e12: -1.35 ps at 4 endpoints, run e6: -33.2 ps | same run |
+| Engine slew and capacitance | 0 | 18 pins at the slow corner and 16 at the fast one, worst `u_fetch/_09781_/A2` 328.0 ps against 320, 16 of them on one 70-load net that the fourth round routed again; no capacitance miss; run e12: one pin (337.5 ps), run e6: 195 | same run |
+| Engine clock-pin slew | 60 ps at the typical corner | 57.6 ps, pass (run e9: 92.5 ps at `u_regport/u_ack_sync/meta_q`, which now has a leaf buffer of its own) | same run |
+| Engine port registers | within 44.4 ps of the mean | 35.8 ps, pass at every corner | same run |
+| Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS, with each slice's current at its centre 2.50% and 2.49% | whole `signoff run`, run e13; `make -C checks ir-spread` on run e13 |
+| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | 780.3 / 620.9 / 528.8 ps (run e6: 762.7 / 608.4 / 519.2); top's mean 711.2 ps, slices' 675.2 ps at the slow corner | `make -C checks insertion` on run e13 with slice run s5e2 |
+| Engine flat timing across both levels | sign-off | functional mode: setup -163.5 ps at the slow corner (231 endpoints across slice edges), hold -8.2 ps at the fast corner (74 endpoints); 1,848 pins inside the slices over their slew limit at the slow corner, 1,422 at the fast one, in both modes; shift mode setup passes (run e12: -170.1 ps, -12.1 ps) | `make -C checks flat-timing` on run e13 with slice run s5e2 |
+| Engine scan shift | every chain shifts | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_engine` on run e13 |
+| Engine DRC | clean | clean (625 of the die's 3,124 windows, sign-off's draw); run e9's V1.S.2 marker went when the ECO moved the clock gate under it by a site | whole `signoff run`, run e13 |
+| Engine LVS, gate-level runs, equivalence, crossings, grid, routing, power, bench, coverage, mutants, levels | sign-off | pass; verdict `SIGNOFF OPEN yt_engine (not signed off): 27 passed; open: ir, electrical` | same run |
+| SLVT share | at most 25% | engine 7,231 of 44,773 standard cells (16.2%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run e13 and run s5e2 |
 | Static drop, slice plus top | at most 3% per rail | with sign-off's engine figure VDD 0.92% + 2.42% = 3.34%, VSS 0.86% + 2.41% = 3.27%; with the own solve's 1.40% and 1.37%, 2.32% and 2.23% | same run |
 | Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan`, fourth pass placement |
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
-| Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, no cell added, moved or swapped; strip, strip GDS and slice checks pass | ECO on run e12, `make -C checks/eco eco` |
-| Late change sign-off | sign-off | run without DRC (`--only` every other check, so no sign-off): 26 checks pass, among them frozen, equivalence, LVS, routing, clocks, gate-level runs and mutants; the base's setup and hold misses and static drop, and 2 slew misses at the slow corner (the base's and `u_fetch/_07745_/A`, 350 ps, on a rerouted net) | `signoff run signoff/yt_engine_eco.toml --only ...` on run e12's ECO, commit 2f8cb27 |
+| Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, one driver swapped to SLVT, no cell added or moved; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | ECO on run e13, `make -C checks/eco eco` |
+| Late change sign-off | sign-off | whole run: 28 checks pass, among them setup, hold, DRC, LVS, frozen, equivalence, routing, clocks, gate-level runs and mutants; open: the static drop and 19 slew misses (the base's 18 and `u_fetch/_07745_/A`, 337.5 ps, on a rerouted net); failed: `record`, since `runs/signoff.csv` had no row for the revision (written since) | `signoff run signoff/yt_engine_eco.toml` on run e13's ECO, commit 163566c |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
 | CI | about 20 minutes | 11 of 11 targets pass in 21.6 minutes with no other run on the machine (28 minutes at commit 6816fc5 beside an engine routing run) | `bash .ci/run` in a clean clone with an empty HOME, commit a3ee5ba |
 
@@ -94,14 +95,15 @@ and is listed here with it.
 
 Each miss also stands in `signoff/pending` with its figure.
 
-- Engine timing after three ECO rounds (run e12): setup -1.75 ps at
-  `u_spine/slice_term_suffix[20]` into slice 4, hold -1.35 ps at four
-  endpoints, and one slew miss (`place17774/Y`, 337.5 ps).  Each round
-  routes again every net whose wire joins an M2 pin away from its access
-  point (about 1,200), and that routing leaves a few ps of new misses.  The
-  ECO's `repair_design` works from wire-load models once sign-off's
-  extraction is read (EST-0027), so it did not see the slew miss.  No fourth
-  round was run.
+- Engine slew after four ECO rounds (run e13): 18 pins over 320 ps at the
+  slow corner (worst 328.0 ps), 16 of them on one 70-load net that the
+  round routed again.  Each round routes again every net whose wire joins
+  an M2 pin away from its access point (about 1,200), and that routing has
+  turned a few nets near a limit into misses of a few ps each time.  The
+  third round had missed its last setup and hold endpoints because it read
+  sign-off's extraction under net names from before the finish stage, which
+  left 93 clock trim nets without parasitics; the script now renames them
+  first (`runs/engine_pass8.rst`).
 - The engine's static drop in sign-off (2.42% against the top's 2% share)
   comes from its model of a slice as one current source at the slice's
   centre; with each slice's current map the own solve reads 1.40% on VDD and 1.37% on VSS (run e12), and
@@ -109,23 +111,27 @@ Each miss also stands in `signoff/pending` with its figure.
   rows of the accelerator's M8, 21.8 um apart, where nine 54.4 um apart read
   4.84% in the own solve.
 - The engine's insertion exceeds the specification's bound at every
-  corner (781.3 ps latest at the slow corner against 700 ps, run e12), and flat timing across both levels reads worse than
-  the top's own run with the slice's timing model (functional setup -170.1 ps
-  at the slow corner into slice 4's landing registers, hold -12.1 ps at the
-  fast corner, run e12, where sign-off with the model reads -1.75 and
-  -1.35 ps).  The slice's
-  model is optimistic across its edge: `write_timing_model` computes its
-  setup and hold arcs at zero input slew and leaves out the 5% derate
-  inside the slice, and its input pins carry no `max_transition`, so
-  sign-off does not check the slew at a slice's pin (`runs/engine_pass7.rst`).
-- The late change inherits the base's setup, hold and static drop figures
-  and adds one slew miss on a rerouted net (`u_fetch/_07745_/A`, 350 ps),
-  since it repairs by swaps only.  Its sign-off ran without DRC, because the
-  base's DRC alone took 110 minutes of the session.
+  corner (780.3 ps latest at the slow corner against 700 ps, run e13).
+- Flat timing across both levels fails (setup -163.5 ps, hold -8.2 ps, 1,848
+  pins inside the slices over their slew limit, run e13) where sign-off with
+  the slice's timing model passes.  The model takes every setup and hold
+  check at zero input slew, leaves out the 5% derate inside the slice and
+  sets no slew limit on inputs, and the top drives 899 nets into slice pins
+  with more than 320 ps of slew (up to 3.3 ns, counted on run e12).  The specification now
+  budgets 150 ps at each loaded slice input, and `yt_slice-slew-views`
+  writes views that carry the budget and time each check at the pin's slew.
+  Run again with them from the floorplan to global routing (run p9, not
+  routed), the engine's repair buffered those nets and reads setup
+  -185.8 ps, mostly on the slices' `scan_in` pins; the flow and sign-off
+  still use the plain views (`runs/engine_pass8.rst`).
+- The late change inherits the base's figures and adds one slew miss on a
+  rerouted net (`u_fetch/_07745_/A`, 337.5 ps after its driver's swap),
+  since it repairs by swaps only.  Its whole sign-off run also failed
+  `record`, as the revision had no row in `runs/signoff.csv` yet.
 - The engine's IR split (slice plus top at most 3%) fails with sign-off's
   figure for the top (3.34%) and passes with the own solve's (2.32%).
 - `make handoff` was run with the layout targets taken as built (`make -o
-  layout-slice -o layout-engine -o layout-eco handoff`, run e12), not from a
+  layout-slice -o layout-engine -o layout-eco handoff`, run e13), not from a
   clean checkout; `make signoff` from a clean checkout has not been run, so
   release 1.0 has not been made.
 - The slice's minimum input delay for hold across the slice edge is not yet
@@ -151,7 +157,9 @@ Each miss also stands in `signoff/pending` with its figure.
 - Sign-off's own process holds about 9 GB and its routing tiles about
   10 GB each, so two sign-off runs beside an ECO's routing and the flat
   timing check ran the 47 GB machine out of memory: run e11's sign-off lost
-  its routing check and was stopped.
+  its routing check and was stopped.  Run e13's two whole sign-off runs
+  overlapped once only the first one's DRC was left, and the machine's use
+  peaked at 38.9 GB with a global route beside them.
 
 ## Building and testing
 
