@@ -71,7 +71,7 @@ ed3aa94 and its late change's at 163566c (`runs/engine_pass8.rst`).
 | Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, one driver swapped to SLVT, no cell added or moved; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | ECO on run e13, `make -C checks/eco eco` |
 | Late change sign-off | sign-off | whole run: 28 checks pass, among them setup, hold, DRC, LVS, frozen, equivalence, routing, clocks, gate-level runs and mutants; open: the static drop and 19 slew misses (the base's 18 and `u_fetch/_07745_/A`, 337.5 ps, on a rerouted net); failed: `record`, since `runs/signoff.csv` had no row for the revision (written since) | `signoff run signoff/yt_engine_eco.toml` on run e13's ECO, commit 163566c |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| CI | about 20 minutes | 11 of 11 targets pass in 21.6 minutes with no other run on the machine (28 minutes at commit 6816fc5 beside an engine routing run) | `bash .ci/run` in a clean clone with an empty HOME, commit a3ee5ba |
+| CI | about 20 minutes | 11 of 11 targets pass in 26.4 minutes with no other run on the machine (21.6 minutes at commit a3ee5ba) | `bash .ci/run` in a clean clone with an empty HOME, commit f56d891 |
 
 ## RTL freeze
 
