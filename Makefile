@@ -30,15 +30,19 @@ place-slice:
 views-slice: place-slice
 	$(MAKE) -f flow/Makefile yt_slice-views
 
+# CI synthesizes the engine on the placed slice's plain views.
 synth-engine: views-slice
-	$(MAKE) -f flow/Makefile yt_engine-synth
+	$(MAKE) -f flow/Makefile yt_engine-synth ENGINE_SLICE_VIEWS=$(CURDIR)/build/yt_slice/views
 
 # constraints and taps before routing
 early-slice: place-slice
 	$(SIGNOFF) run signoff/yt_slice.toml --early build/yt_slice/placed.odb -j $(JOBS) --out $(OUT)/yt_slice_early
 
+# The early run reads the placed slice's plain views: the views on the
+# pin's slew take six runs a corner, and the early checks judge the top's
+# constraints and taps, not timing at the slice pins.
 early-engine: synth-engine
-	$(SIGNOFF) run signoff/yt_engine.toml --early build/yt_engine/results/asap7/yt_engine/base/1_2_yosys.v -j $(JOBS) --out $(OUT)/yt_engine_early
+	$(SIGNOFF) run signoff/yt_engine.toml --early build/yt_engine/results/asap7/yt_engine/base/1_2_yosys.v -D slice_views=build/yt_slice/views -j $(JOBS) --out $(OUT)/yt_engine_early
 
 # the project's own checks
 floorplan: place-slice
@@ -69,7 +73,9 @@ layout-slice:
 	rm -f $(FAILED)
 	$(MAKE) -f flow/Makefile yt_slice-final
 	$(MAKE) -f flow/Makefile yt_slice-views VIEW_SOURCE=6_final
+	$(MAKE) -f flow/Makefile yt_slice-slew-views VIEW_SOURCE=6_final
 
+# The engine is built and signed off on the slice's views on the pin's slew.
 layout-engine: layout-slice
 	$(MAKE) -f flow/Makefile yt_engine-final
 
@@ -93,7 +99,7 @@ checks-final: signoff-slice signoff-engine
 # of each mode with the clock references resolved. The views are written one
 # corner a session.
 HANDOFF := build/handoff
-HANDOFF_LEVELS := yt_slice:yt_slice:base:build/yt_slice/views \
+HANDOFF_LEVELS := yt_slice:yt_slice:base:build/yt_slice/slew_views \
     yt_engine:yt_engine:base:build/yt_engine/views \
     yt_engine_eco:yt_engine:eco:build/yt_engine/views_eco
 handoff: layout-engine layout-eco

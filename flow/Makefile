@@ -7,9 +7,14 @@ BUILD ?= $(PROJECT_ROOT)/build
 NUM_CORES := 8
 
 LEVELS := yt_slice yt_engine
+# The slice's plain views (checks at zero input slew) are written to
+# SLICE_VIEWS, its views on the pin's slew to SLEW_VIEW_DIR. The engine is
+# built on the second (ENGINE_SLICE_VIEWS).
 SLICE_VIEWS ?= $(BUILD)/yt_slice/views
+SLEW_VIEW_DIR ?= $(BUILD)/yt_slice/slew_views
+ENGINE_SLICE_VIEWS ?= $(SLEW_VIEW_DIR)
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
-    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) SLICE_VIEWS=$(SLICE_VIEWS)
+    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) SLICE_VIEWS=$(ENGINE_SLICE_VIEWS)
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-clean)
 
@@ -118,7 +123,6 @@ $(foreach level,$(LEVELS),$(level)-views):
 # limit, so the engine's timing with them misses slow edges at slice pins.
 SLEW_VIEW_SLEWS ?= 0 40 80 150 320 640
 SLEW_VIEW_BUDGET ?= 150
-SLEW_VIEW_DIR ?= $(BUILD)/yt_slice/slew_views
 .PHONY: yt_slice-slew-views
 yt_slice-slew-views:
 	for corner in slow fast typ; do \

@@ -8,7 +8,9 @@ PROJECT_ROOT := $(abspath $(LEVEL_DIR)/../..)
 # Its LEF and timing views come from the slice's own run. Until the timing
 # views exist, synthesis keeps the slice as a black box. The slice's RTL is
 # read whole for its ports, so its SRAMs are named by their Liberty there.
-SLICE_VIEWS ?= $(PROJECT_ROOT)/build/yt_slice/views
+# The views are those whose checks follow the slew at the slice's pin, with
+# the specification's budget as each loaded input's max_transition.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/yt_slice/slew_views
 SLICE_SLOW_LIB := $(wildcard $(SLICE_VIEWS)/yt_slice_slow.lib)
 SLICE_FAST_LIB := $(wildcard $(SLICE_VIEWS)/yt_slice_fast.lib)
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/yt_slice.lef

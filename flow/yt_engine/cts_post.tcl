@@ -184,7 +184,10 @@ foreach inst [$block getInsts] {
 puts "cts: $kept clock cells kept out of the repair"
 
 # The gate split leaves each enable and scan-enable net driving up to 32
-# gate copies along the spine, unbuffered until repair_design runs.
+# gate copies along the spine, unbuffered until repair_design runs. The
+# parasitics are estimated again first: with the slew views, repair_design
+# otherwise stopped on the tree's new nets (EST-0104, run p9).
+estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 detailed_placement

@@ -81,20 +81,33 @@ set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # scan
 # Chains 0 to 17 are in the core domain and chain 18 in the AHB-Lite slave.
-# Each pin takes 40% of its clock's period in every mode.
+# In sign-off's modes each pin takes 40% of its clock's period. Scan data
+# moves only in shift, whose 10 ns cycle sign-off times in its own mode. The
+# flow names no mode and times these pins at the functional period, where
+# 40% of 888.8 ps left a slice's scan input 200 ps to come up from its south
+# channel pin to the slice's pin at the spine (run p9, -185.8 ps at global
+# routing). The flow gives them the whole core cycle instead, which is still
+# stricter than shift's 6 ns.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set scan_core_budget [expr {0.4 * $core_period}]
+    set scan_ahb_budget [expr {0.4 * $ahb_period}]
+} else {
+    set scan_core_budget 0
+    set scan_ahb_budget 0
+}
 set scan_core_inputs {}
 set scan_core_outputs {}
 for {set chain 0} {$chain < 18} {incr chain} {
     lappend scan_core_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend scan_core_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max [expr {0.4 * $core_period}] $scan_core_inputs
+set_input_delay {*}$core -max $scan_core_budget $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
-set_output_delay {*}$core -max [expr {0.4 * $core_period}] $scan_core_outputs
+set_output_delay {*}$core -max $scan_core_budget $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
-set_input_delay {*}$ahb -max [expr {0.4 * $ahb_period}] [get_ports {scan_in[18]}]
+set_input_delay {*}$ahb -max $scan_ahb_budget [get_ports {scan_in[18]}]
 set_input_delay {*}$ahb -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$ahb -max [expr {0.4 * $ahb_period}] [get_ports {scan_out[18]}]
+set_output_delay {*}$ahb -max $scan_ahb_budget [get_ports {scan_out[18]}]
 set_output_delay {*}$ahb -min 0 [get_ports {scan_out[18]}]
 
 # The flow times the free scan enable against the core clock. Its true
