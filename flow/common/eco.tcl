@@ -28,6 +28,8 @@
 #   ECO_SLEW_TARGET  slew in ps at the slow corner: the buffer or inverter
 #                    driving a net whose pins see more is sized up a step at
 #                    a time in its flavor (default: no sizing)
+#   ECO_SLICE_SLEW_TARGET  the same for a slice's input pins, with
+#                    ECO_SLEW_TARGET set (default: slice pins left out)
 #   ECO_EARLY_CLOCK  pattern and advance pairs: the registers that match a
 #                    pattern get a leaf buffer of their own, fed from a stage
 #                    of their tree early enough to clock them about that
@@ -178,18 +180,26 @@ if {$slew_target ne {}} {
         BUF {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
         INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
     }
-    # A slice's input pins are left out: its timing view sets no slew limit
-    # on them, and a slow edge there needs buffers along the net, which this
-    # sizing does not place.
-    proc net_worst_slew {net} {
-        set worst 0.0
+    # A slice's input pins are judged against ECO_SLICE_SLEW_TARGET, below
+    # the budget that the slice's views set as their max_transition. Without
+    # it they are left out, as for views that set no limit.
+    set ::slice_slew_target [eco_setting ECO_SLICE_SLEW_TARGET {}]
+    set ::cell_slew_target $slew_target
+    # the largest excess of a net's pins over their targets, in ps
+    proc net_worst_excess {net} {
+        set worst -1e9
         foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                if {$::slice_slew_target eq {} || ![$iterm isInputSignal]} continue
+                set target $::slice_slew_target
+            } else {
+                set target $::cell_slew_target
+            }
             set pin [sta::find_pin [$iterm getName /]]
             if {$pin eq "NULL" || $pin eq ""} {
                 error "eco: no timing pin for [$iterm getName /]"
             }
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            set worst [expr {max($worst, [get_property $pin slew_max] - $target)}]
         }
         return $worst
     }
@@ -203,14 +213,14 @@ if {$slew_target ne {}} {
             }
         }
         if {$driver eq "" || [[$driver getMaster] isBlock]} continue
-        if {[net_worst_slew $net] > $slew_target} {
+        if {[net_worst_excess $net] > 0} {
             lappend slow_nets $net $driver
         }
     }
     foreach {net driver} $slow_nets {
         incr slew_nets
         swap_faster $driver
-        while {[net_worst_slew $net] > $slew_target} {
+        while {[net_worst_excess $net] > 0} {
             set master [[$driver getMaster] getName]
             if {![regexp {^((BUF|INV)x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master match size kind flavor]} break
             set list [dict get $sizes $kind]
@@ -221,9 +231,9 @@ if {$slew_target ne {}} {
             swap_master $driver $bigger
             incr slew_sized
         }
-        puts "eco: [$net getName] driven by [$driver getName] ([[$driver getMaster] getName]), worst slew [format %.1f [net_worst_slew $net]] ps"
+        puts "eco: [$net getName] driven by [$driver getName] ([[$driver getMaster] getName]), [format %.1f [net_worst_excess $net]] ps over its target"
     }
-    puts "eco: $slew_nets nets over $slew_target ps of slew, $slew_sized size steps"
+    puts "eco: $slew_nets nets over $slew_target ps of slew (slice inputs: [expr {$::slice_slew_target eq {} ? {left out} : "$::slice_slew_target ps"}]), $slew_sized size steps"
 }
 
 # useful skew
