@@ -81,14 +81,16 @@ set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # scan
 # Chains 0 to 17 are in the core domain and chain 18 in the AHB-Lite slave.
-# In sign-off's modes each pin takes 40% of its clock's period. Scan data
-# moves only in shift, whose 10 ns cycle sign-off times in its own mode. The
-# flow names no mode and times these pins at the functional period, where
-# 40% of 888.8 ps left a slice's scan input 200 ps to come up from its south
-# channel pin to the slice's pin at the spine (run p9, -185.8 ps at global
-# routing). The flow gives them the whole core cycle instead, which is still
-# stricter than shift's 6 ns.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# The specification's limits budget the scan pins in shift alone, at 40% of
+# the 10 ns tester clocks. Scan data moves only in shift. In the functional
+# mode the chip holds the scan pins (integration notes), yet a slice's timing
+# view checks setup on its scan inputs whatever scan_en holds, so the pins
+# are timed there too, with the whole core cycle from the registers' mean
+# arrival (no external delay). The flow names no mode and times them so as
+# well. With 40% of 888.8 ps in the functional mode, a slice's scan input
+# had about 200 ps to come up from its channel pin to the slice's pin at the
+# spine: -185.8 ps at global routing (run p9).
+if {$mode eq "shift"} {
     set scan_core_budget [expr {0.4 * $core_period}]
     set scan_ahb_budget [expr {0.4 * $ahb_period}]
 } else {
