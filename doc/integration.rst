@@ -229,10 +229,6 @@ Port budgets
      - ``clk_core``, ``clk_ahb`` (chain 18)
      - 4 ns, 40% of the shift cycle
      - the rest of the cycle
-   * - ``scan_in``, ``scan_out`` in functional operation
-     - ``clk_core``, ``clk_ahb`` (chain 18)
-     - 0 ps: the chip holds them
-     - the whole cycle
 
 The outside figure is the input or output delay that the engine is timed
 against, counted from the mean clock arrival at its registers.  The chip's
@@ -275,9 +271,7 @@ Scan
 
 Scan shift is a mode of its own, with ``scan_en`` high and both clock pins
 driven by the tester at 10 ns.  ``scan_en`` is held low in functional
-operation, and ``scan_in`` is held too: a slice's timing view checks setup
-on its scan inputs whatever ``scan_en`` holds, so the engine times its scan
-pins in the functional mode with no external delay (Port budgets).  Every flop is a mux-scan flop except the reset synchronizer's two
+operation.  Every flop is a mux-scan flop except the reset synchronizer's two
 flops and the first flop of each synchronizer.  The flops have only an
 inverting output, so a chain inverts when it passes an odd number of
 inverting stages.

@@ -81,35 +81,22 @@ set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # scan
 # Chains 0 to 17 are in the core domain and chain 18 in the AHB-Lite slave.
-# The specification's limits budget the scan pins in shift alone, at 40% of
-# the 10 ns tester clocks. Scan data moves only in shift. In the functional
-# mode the chip holds the scan pins (integration notes), yet a slice's timing
-# view checks setup on its scan inputs whatever scan_en holds, so the pins
-# are timed there too, with the whole core cycle from the registers' mean
-# arrival (no external delay). The flow names no mode and times them so as
-# well. With 40% of 888.8 ps in the functional mode, a slice's scan input
-# had about 200 ps to come up from its channel pin to the slice's pin at the
-# spine: -185.8 ps at global routing (run p9).
-if {$mode eq "shift"} {
-    set scan_core_budget [expr {0.4 * $core_period}]
-    set scan_ahb_budget [expr {0.4 * $ahb_period}]
-} else {
-    set scan_core_budget 0
-    set scan_ahb_budget 0
-}
+# Each pin takes 40% of its clock's period in every mode, the functional one
+# too: sign-off holds every port without a budget of its own to 40%, and a
+# slice's timing view checks setup on its scan inputs whatever scan_en holds.
 set scan_core_inputs {}
 set scan_core_outputs {}
 for {set chain 0} {$chain < 18} {incr chain} {
     lappend scan_core_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend scan_core_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max $scan_core_budget $scan_core_inputs
+set_input_delay {*}$core -max [expr {0.4 * $core_period}] $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
-set_output_delay {*}$core -max $scan_core_budget $scan_core_outputs
+set_output_delay {*}$core -max [expr {0.4 * $core_period}] $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
-set_input_delay {*}$ahb -max $scan_ahb_budget [get_ports {scan_in[18]}]
+set_input_delay {*}$ahb -max [expr {0.4 * $ahb_period}] [get_ports {scan_in[18]}]
 set_input_delay {*}$ahb -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$ahb -max $scan_ahb_budget [get_ports {scan_out[18]}]
+set_output_delay {*}$ahb -max [expr {0.4 * $ahb_period}] [get_ports {scan_out[18]}]
 set_output_delay {*}$ahb -min 0 [get_ports {scan_out[18]}]
 
 # The flow times the free scan enable against the core clock. Its true
