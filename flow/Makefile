@@ -57,41 +57,25 @@ ECO_yt_slice_1 = $(call orfs,yt_slice) finish && $(call orfs,yt_slice) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS)
 ECO_yt_slice_0 = true
 ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
-# The engine's ECO runs in four rounds. The first clocks the spine's term
-# broadcast registers about 90 ps early (their inputs had 184 ps of setup
-# slack and 21 ps of hold slack on run e6, and their broadcast into slice 4
-# missed setup by 130.8 ps), and also sizes and buffers what the swaps leave
-# of setup, delays every endpoint that misses hold, and sizes up or splits a
-# clock driver whose registers still see too slow a slew. The second repeats
-# the repairs on the first round's routed parasitics and moves the clock gate
-# under run e6's one V1.S.2 marker by a site. Routing the nets there again
-# (run e9) left the marker in place. The third moves the repeater that the
-# flow's repair_design placed at the die's south-east corner, on the path
-# from scan_in[9] to slice 4 (-47.9 ps in run e11's sign-off), to the spine
-# at the mouth of the port's channel, and repeats the repairs once more.
-# The fourth takes what the third left in run e12's sign-off: a setup margin
-# of 15 ps in place of 5 (the last endpoint at -1.75 ps had been above the
-# margin before the reroute), delay cells for every hold pin below 5 ps of
-# slack (four pins that had been just above zero read -1.35 ps at the fast
-# corner), and drivers sized up until their nets' cell pins see at most 300
-# ps of slew at the slow corner (place17774/Y read 337.5 ps against 320 ps;
-# 74 nets were above 300 ps on run e12). Its setup repair inserts no buffer,
-# since with the larger margin a buffer move stopped the run (RSZ-0074).
+# The engine's ECO runs in rounds, each on the last round's routed database
+# and sign-off's extraction of it. The first clocks the spine's broadcast
+# registers early on leaf buffers of their own (the term registers about
+# 90 ps, the beat registers 40 ps: their broadcast into slice 4 missed setup
+# by up to 111.7 ps on run p10), moves the drivers of slow nets to SLVT and
+# sizes them until cell pins see at most 300 ps and slice inputs 140 ps
+# (the slice's views allow 150 ps), swaps and repairs every endpoint below
+# 5 ps of setup slack and delays every one below 5 ps of hold slack. The
+# second repeats the repairs with a setup margin of 10 ps.
 ENGINE_ECO ?= 1
 ENGINE_ECO_PARASITICS ?= $(BUILD)/signoff/yt_engine/parasitics
-ENGINE_ECO_REPAIRS = ECO_SLVT_SHARE=0.22 ECO_SETUP_REPAIR=1 ECO_HOLD_ALL=1 ECO_CLOCK_SIZE=1
+ENGINE_ECO_REPAIRS = ECO_SLVT_SHARE=0.22 ECO_SETUP_REPAIR=1 ECO_HOLD_ALL=1 ECO_CLOCK_SIZE=1 \
+    ECO_HOLD_TRIGGER=5 ECO_SLEW_TARGET=300 ECO_SLICE_SLEW_TARGET=140
 ECO_yt_engine_1 = $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_EARLY_CLOCK="u_spine/slice_term_* 90" && \
+    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=5 ECO_EARLY_CLOCK="u_spine/slice_term_* 90 u_spine/slice_beat_data* 40" && \
     $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_MOVE_AT="134.46 239.39" && \
-    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
-    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_PLACE="wire5878 562.3 188.19" && \
-    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
-    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=15 ECO_SETUP_BUFFERS=0 ECO_HOLD_TRIGGER=5 ECO_SLEW_TARGET=300
+    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10
 ECO_yt_engine_0 = true
 ECO_yt_engine = $(ECO_yt_engine_$(ENGINE_ECO))
 $(foreach level,$(LEVELS),$(level)-final):

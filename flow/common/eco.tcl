@@ -185,12 +185,21 @@ if {$slew_target ne {}} {
     # it they are left out, as for views that set no limit.
     set ::slice_slew_target [eco_setting ECO_SLICE_SLEW_TARGET {}]
     set ::cell_slew_target $slew_target
+    # An input that nothing inside the slice loads has no capacitance and no
+    # limit in the views, so it is left out.
+    proc slice_pin_loaded {iterm} {
+        set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+        if {![info exists ::slice_pin_load($name)]} {
+            set ::slice_pin_load($name) [get_property [lindex [get_lib_pins $name] 0] capacitance]
+        }
+        return [expr {$::slice_pin_load($name) > 0}]
+    }
     # the largest excess of a net's pins over their targets, in ps
     proc net_worst_excess {net} {
         set worst -1e9
         foreach iterm [$net getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock]} {
-                if {$::slice_slew_target eq {} || ![$iterm isInputSignal]} continue
+                if {$::slice_slew_target eq {} || ![$iterm isInputSignal] || ![slice_pin_loaded $iterm]} continue
                 set target $::slice_slew_target
             } else {
                 set target $::cell_slew_target
