@@ -288,3 +288,21 @@ exists.  Overflow is global routing's; DRC is the router's count.
      -
      - 466 buffers at placement, 373 at global routing
      - engine_pass8.rst
+   * - yt_engine
+     - run p9's placement routed on the slice's views on the pin's slew, run p10 (whole sign-off run)
+     - -193.0
+     - -17,750
+     - -25.7 (59 endpoints)
+     - 0
+     - 0 after detailed routing
+     - 199,513 with slices (65.1%)
+     - engine_pass9.rst
+   * - yt_engine
+     - run p10 after one ECO round, run p10e (quick sign-off run)
+     - -237.4
+     - -3,304
+     - -19.0 (111 endpoints)
+     - incremental
+     - 0 after detailed routing
+     - 579 added or resized (364 of them hold cells), 858 swapped to SLVT
+     - engine_pass9.rst

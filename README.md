@@ -12,33 +12,34 @@ SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 
 ![yt_slice fifth pass after its ECO, GDS, SRAMs along the south edge](runs/yt_slice_layout5.png)
 
-![yt_engine after its four ECO rounds (run e13), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout8.png)
+![yt_engine rebuilt on the slice's views on the pin's slew (run p10), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout9.png)
 
 The design is **not signed off**.  The slice (run s5e2,
-`runs/slice_pass5.rst`) passes its whole `signoff run`.  The engine's fifth
-pass (run e6, `runs/engine_pass5.rst`) went through four rounds of a
-scripted timing ECO on its routed database (runs e9, e11, e12 and e13,
-`runs/engine_pass6.rst` to `runs/engine_pass8.rst`).  Run e13's whole
-sign-off ends `SIGNOFF OPEN`: setup (+11.8 ps), hold (+4.9 ps), clocks,
-DRC, LVS and every other check pass, and two stand open on
-`signoff/pending`, 18 slew misses (worst 328.0 ps against 320) and the
-static drop, where sign-off reads 2.42% against the top's 2% share since it
-puts each slice's whole current at one node; the project's own solve with
-each slice's current map reads 1.40%, and the row gives the tool's model as
-the reason.  Flat timing across both levels fails: the top drives 899 nets
-into slice pins with more than 320 ps of slew (up to 3.3 ns, counted on run
-e12), which the
-slice's timing views neither limit nor time, since they take every check at
-zero input slew.  The late change has been applied to run e13 as an ECO.
-`make signoff` has not been run from a clean checkout, so release 1.0 has
-not been made.
+`runs/slice_pass5.rst`) passes its whole `signoff run`.  The engine's flow
+and sign-off now read the slice's views on the pin's slew, which time each
+check at the slew that reaches the slice pin and hold each loaded slice
+input to the specification's 150 ps budget.  With the earlier plain views
+(zero input slew, no limit), run e13 (four ECO rounds on the fifth pass,
+`runs/engine_pass8.rst`) ended `SIGNOFF OPEN` with setup +11.8 ps, while
+flat timing of the same layouts read -163.5 ps.  Run p10, the engine
+rebuilt from placement on the new views and routed
+(`runs/engine_pass9.rst`), fails sign-off: setup -193.0 ps over 696
+endpoints, hold -25.7 ps, port register skew and 281 slew misses.  Flat
+timing of run p10 reads -179.8 ps over the same 696 endpoints, so sign-off
+on the views now sees what flat timing sees.  One ECO round on run p10
+(run p10e) brought the setup misses to 89.  The late change was applied to
+run e13, not yet to run p10.  `make signoff` has not been run from a clean
+checkout, so release 1.0 has not been made.
 
 ## Targets and results
 
 Figures name their run.  Run s5e2 is at commit f48fb15 and run e6 as its
 record states; run e9 (the ECO on run e6) is at commit f297412, run e11 at
 7acfa4a, run e12 at 6816fc5 and run e13 at 6d90e06, whose sign-off ran at
-ed3aa94 and its late change's at 163566c (`runs/engine_pass8.rst`).
+ed3aa94 and its late change's at 163566c (`runs/engine_pass8.rst`).  Run
+p10 was built at commit 9306359 from run p9's placement and signed off
+whole at e5fdf2b; its ECO round (run p10e) ran at 136e4d0 and its quick
+sign-off at d090102 (`runs/engine_pass9.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,14 +53,14 @@ ed3aa94 and its late change's at 163566c (`runs/engine_pass8.rst`).
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
 | Slice power, workload | none | 116.5 mW | run s5e2 |
-| Engine setup at 888.8 ps, slow corner | WNS 0 | +11.8 ps; run e12: -1.75 ps at 1 endpoint, run e9: -73.4 ps over 39, run e6 before the ECO: -130.8 ps over 739 | whole `signoff run`, run e13 |
-| Engine hold | 0 | +4.9 ps at the fast corner, +11.5 ps typical; run e12: -1.35 ps at 4 endpoints, run e6: -33.2 ps | same run |
-| Engine slew and capacitance | 0 | 18 pins at the slow corner and 16 at the fast one, worst `u_fetch/_09781_/A2` 328.0 ps against 320, 16 of them on one 70-load net that the fourth round routed again; no capacitance miss; run e12: one pin (337.5 ps), run e6: 195 | same run |
-| Engine clock-pin slew | 60 ps at the typical corner | 57.6 ps, pass (run e9: 92.5 ps at `u_regport/u_ack_sync/meta_q`, which now has a leaf buffer of its own) | same run |
-| Engine port registers | within 44.4 ps of the mean | 35.8 ps, pass at every corner | same run |
+| Engine setup at 888.8 ps, slow corner | WNS 0 | run p10: -193.0 ps over 696 endpoints (scan inputs into slices 6 and 4, slice 4's broadcast, the merger); after one ECO round (run p10e, quick run) -237.4 ps over 89; on the plain views run e13 read +11.8 ps | whole `signoff run`, run p10; run e13 |
+| Engine hold | 0 | run p10: -25.7 ps at the fast corner over 59 endpoints (the query port); run p10e: -19.0 ps over 111; run e13 on the plain views: +4.9 ps | same runs |
+| Engine slew and capacitance | 0 | run p10: 281 pins at the slow corner (worst `u_slice2/reg_addr[2]` 347.1 ps against the slice inputs' 150 ps), 83 at the fast one; run p10e: 54; run e13 on the plain views, which set no limit at slice pins: 18 | same runs |
+| Engine clock-pin slew | 60 ps at the typical corner | run p10: 122.5 ps at `u_regport/u_ack_sync/meta_q` (4 pins), which the ECO's first round gives a leaf buffer of its own; run e13: 57.6 ps, pass | same runs |
+| Engine port registers | within 44.4 ps of the mean | run p10: 67.0 ps at the slow corner, 459 of 762 port registers over (the tree stage had all within 44.4 ps on placement parasitics); run e13: 35.8 ps, pass | whole `signoff run`, runs p10 and e13 |
 | Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS, with each slice's current at its centre 2.50% and 2.49% | whole `signoff run`, run e13; `make -C checks ir-spread` on run e13 |
-| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | 780.3 / 620.9 / 528.8 ps (run e6: 762.7 / 608.4 / 519.2); top's mean 711.2 ps, slices' 675.2 ps at the slow corner | `make -C checks insertion` on run e13 with slice run s5e2 |
-| Engine flat timing across both levels | sign-off | functional mode: setup -163.5 ps at the slow corner (231 endpoints across slice edges), hold -8.2 ps at the fast corner (74 endpoints); 1,848 pins inside the slices over their slew limit at the slow corner, 1,422 at the fast one, in both modes; shift mode setup passes (run e12: -170.1 ps, -12.1 ps) | `make -C checks flat-timing` on run e13 with slice run s5e2 |
+| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | run p10: 835.2 / 677.9 / 587.0 ps; run e13: 780.3 / 620.9 / 528.8 ps | `make -C checks insertion` with slice run s5e2 |
+| Engine flat timing across both levels | sign-off | run p10: functional setup -179.8 ps at the slow corner over 696 endpoints, the same ones sign-off reads; hold -32.1 ps at the fast corner (+1.7 ps across slice edges); 211 pins over their slew limit at the slow corner and 63 at the fast one; shift setup passes; run e13: -163.5 ps, -8.2 ps and 1,848 pins | `make -C checks flat-timing` with slice run s5e2 |
 | Engine scan shift | every chain shifts | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_engine` on run e13 |
 | Engine DRC | clean | clean (625 of the die's 3,124 windows, sign-off's draw); run e9's V1.S.2 marker went when the ECO moved the clock gate under it by a site | whole `signoff run`, run e13 |
 | Engine LVS, gate-level runs, equivalence, crossings, grid, routing, power, bench, coverage, mutants, levels | sign-off | pass; verdict `SIGNOFF OPEN yt_engine (not signed off): 27 passed; open: ir, electrical` | same run |
