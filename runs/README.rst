@@ -306,3 +306,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after detailed routing
      - 579 added or resized (364 of them hold cells), 858 swapped to SLVT
      - engine_pass9.rst
+   * - yt_engine
+     - run p10e after a second ECO round (quick sign-off run)
+     - -120.3
+     - -825
+     - -19.0 (41 endpoints)
+     - incremental
+     - 0 after detailed routing
+     - 313 added or resized (220 of them hold cells), 435 swapped to SLVT
+     - engine_pass9.rst

@@ -144,6 +144,20 @@ behind ``scan_in[1]`` in slices 6, 4, 7 and 0, slice 4's term registers and
 the merger's list keys.  The views now place the slice edge's misses on
 the top, where a repair can see them.
 
+Own checks on run p10
+---------------------
+
+With slice run s5e2, on the whole run's netlist, extraction and power:
+
+- insertion (``make -C checks insertion``) fails, see below;
+- own solve of the top's static drop (``make -C checks ir-spread``, each
+  slice's current map): 1.40% on VDD and 1.37% on VSS, pass;
+- targets (``make -C checks targets``): the Vt mix passes (engine 6,170 of
+  48,572 standard cells SLVT, 12.7%; slice 17.4%); the IR split fails with
+  sign-off's 2.42% (3.34% on VDD, 3.27% on VSS);
+- scan shift (``make -C checks scan-shift LEVEL=yt_engine``) passes: 19
+  chains, 81,993 scan flops, 9,274 shift cycles.
+
 Insertion (``make -C checks insertion``) reads 835.2, 677.9 and 587.0 ps
 at the slow, typical and fast corners against 700, 550 and 475 ps (run
 e13: 780.3, 620.9 and 528.8 ps); the top's register mean is 737.8 ps and
@@ -193,3 +207,85 @@ risk, and so delayed the long path from ``u_regs/reg_select`` as well
 beside a long one belongs on the short path's own branch, which the
 script does not yet place.  The query port's hold misses (``qry_data`` into
 ``u_query/in_data``) are paths whose setup slack the delay would take.
+
+Second ECO round (run p10e, round 2)
+------------------------------------
+
+Before the second round the work folder's SDC was given the scan pins' 40%
+again (each of the 38 scan pin delays split into a minimum of 0 and a
+maximum of 355.52 ps, or 800 ps on ``clk_ahb``), so that the round saw
+them as sign-off does.  It ran from a frozen checkout at commit d090102
+with the first round's quick extraction and a setup margin of 10 ps::
+
+   eco: 54 slew and 0 capacitance violations
+   eco: 83 nets over 300 ps of slew (slice inputs: 140 ps), 28 size steps
+   eco: setup round 0, 136 endpoints below 10 ps, 427 cells to SLVT
+   eco: 7780 of 49067 cells SLVT
+   eco: 93 pins still below 10.0 ps of hold slack
+   eco: 313 cells added or resized (0 clock drivers), 435 swapped to SLVT, 220 hold cells
+   eco: 519 nets to route again
+   eco: 1266 more nets touch an M2 pin away from its access point, routed again
+
+Detailed routing ended clean in 26 minutes.  Sign-off's quick run::
+
+   fail setup/func/SS: -0.12032 ns (at least 0), scan_in[9] to u_slice4/scan_in[1];
+        20 of 21807 endpoints miss, by 0.8248 ns in all
+   fail hold/func/FF: -0.018951 ns (at least 0), qry_data[19] to u_query/in_data[19]$_DFF_P_/D;
+        41 of 21804 endpoints miss, by 0.2546 ns in all
+   fail slew/func/SS: 8 pins over; worst u_slice4/beat_data[32] 0.1567 ns (at most 0.15),
+        u_merger/_21467_/A2 0.3261 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run p10
+     - Round 1
+     - Round 2
+   * - Setup, slow corner
+     - -193.0 ps, 696 endpoints
+     - -237.4 ps, 89
+     - -120.3 ps, 20
+   * - Hold, fast corner
+     - -25.7 ps, 59 endpoints
+     - -19.0 ps, 111
+     - -19.0 ps, 41
+   * - Slew misses, slow corner
+     - 281
+     - 54
+     - 8
+
+The 20 setup misses left: the scan inputs of slices 4, 6, 7, 0 and 2
+(-120.3, -92.8, -35.8, -27.9 and -18.3 ps), slice 4's broadcast inputs
+(``reg_wdata[0]`` -86.1 ps, ``reg_addr[2]`` -78.0 ps, five term bits, two
+beat bits), ``u_spine/reg_rdata`` behind the first round's hold delay
+(-40.6 ps) and two query inputs (-38.7 ps) whose hold misses at the fast
+corner are the 41 hold misses.  Sign-off's whole run was not made on
+either round, and the clocks (port register skew) were not read on them.
+
+What is left, and why
+---------------------
+
+- The scan inputs: each chain's pins sit in a south channel, 186 um below
+  the slice pin at the spine, and slice 6's and slice 7's chains cross the
+  spine as well.  At 40% of the functional period with the slice's clock
+  pin 250 ps ahead of the top's register mean, that leaves about 170 ps for
+  the channel and the spine.  The repeaters that repair puts in the channel
+  are not sized or spaced for it; a flow that repairs these nets on the
+  start from placement, at the sign-off budget, was not run (run p10 had
+  the whole cycle on them).
+- Slice 4's broadcast inputs: the first round's early clocks and the
+  second's swaps left them.
+- The query port: ``u_query/in_data[19]`` is clocked at 574.1 ps at the
+  fast corner (``clkregtap_0``, then ``clkleaf_22``), 135.6 ps after the
+  register that its budget counts from (438.5 ps), so hold from a minimum
+  input delay of 0 needs delay that the setup budget cannot spare.  It is
+  the port register skew that sign-off's clocks check fails on run p10.
+  The port registers' branches need tuning to the mean on the routed
+  parasitics, not more delay.
+- Hold delay is placed at the endpoint.  Where a short path from a slice
+  joins a long path at one register, the delay belongs on the short path's
+  own branch.
+- The port register skew (459 of 762 over at the slow corner on run p10)
+  was not addressed by either round.
+- The late change has not been run on run p10 or its rounds.

@@ -26,8 +26,9 @@ rebuilt from placement on the new views and routed
 (`runs/engine_pass9.rst`), fails sign-off: setup -193.0 ps over 696
 endpoints, hold -25.7 ps, port register skew and 281 slew misses.  Flat
 timing of run p10 reads -179.8 ps over the same 696 endpoints, so sign-off
-on the views now sees what flat timing sees.  One ECO round on run p10
-(run p10e) brought the setup misses to 89.  The late change was applied to
+on the views now sees what flat timing sees.  Two ECO rounds on run p10
+(run p10e, sign-off's quick runs) brought setup to -120.3 ps over 20
+endpoints, mostly the slices' scan inputs, and hold to -19.0 ps over 41.  The late change was applied to
 run e13, not yet to run p10.  `make signoff` has not been run from a clean
 checkout, so release 1.0 has not been made.
 
@@ -38,8 +39,8 @@ record states; run e9 (the ECO on run e6) is at commit f297412, run e11 at
 7acfa4a, run e12 at 6816fc5 and run e13 at 6d90e06, whose sign-off ran at
 ed3aa94 and its late change's at 163566c (`runs/engine_pass8.rst`).  Run
 p10 was built at commit 9306359 from run p9's placement and signed off
-whole at e5fdf2b; its ECO round (run p10e) ran at 136e4d0 and its quick
-sign-off at d090102 (`runs/engine_pass9.rst`).
+whole at e5fdf2b; its ECO rounds (run p10e) ran at 136e4d0 and d090102, with
+quick sign-off runs at d090102 and fe28fb7 (`runs/engine_pass9.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,9 +54,9 @@ sign-off at d090102 (`runs/engine_pass9.rst`).
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
 | Slice power, workload | none | 116.5 mW | run s5e2 |
-| Engine setup at 888.8 ps, slow corner | WNS 0 | run p10: -193.0 ps over 696 endpoints (scan inputs into slices 6 and 4, slice 4's broadcast, the merger); after one ECO round (run p10e, quick run) -237.4 ps over 89; on the plain views run e13 read +11.8 ps | whole `signoff run`, run p10; run e13 |
-| Engine hold | 0 | run p10: -25.7 ps at the fast corner over 59 endpoints (the query port); run p10e: -19.0 ps over 111; run e13 on the plain views: +4.9 ps | same runs |
-| Engine slew and capacitance | 0 | run p10: 281 pins at the slow corner (worst `u_slice2/reg_addr[2]` 347.1 ps against the slice inputs' 150 ps), 83 at the fast one; run p10e: 54; run e13 on the plain views, which set no limit at slice pins: 18 | same runs |
+| Engine setup at 888.8 ps, slow corner | WNS 0 | run p10: -193.0 ps over 696 endpoints (scan inputs into slices 6 and 4, slice 4's broadcast, the merger); after two ECO rounds (run p10e, quick runs) -237.4 ps over 89, then -120.3 ps over 20; on the plain views run e13 read +11.8 ps | whole `signoff run`, run p10; run e13 |
+| Engine hold | 0 | run p10: -25.7 ps at the fast corner over 59 endpoints (the query port); run p10e: -19.0 ps over 111, then over 41; run e13 on the plain views: +4.9 ps | same runs |
+| Engine slew and capacitance | 0 | run p10: 281 pins at the slow corner (worst `u_slice2/reg_addr[2]` 347.1 ps against the slice inputs' 150 ps), 83 at the fast one; run p10e: 54, then 8; run e13 on the plain views, which set no limit at slice pins: 18 | same runs |
 | Engine clock-pin slew | 60 ps at the typical corner | run p10: 122.5 ps at `u_regport/u_ack_sync/meta_q` (4 pins), which the ECO's first round gives a leaf buffer of its own; run e13: 57.6 ps, pass | same runs |
 | Engine port registers | within 44.4 ps of the mean | run p10: 67.0 ps at the slow corner, 459 of 762 port registers over (the tree stage had all within 44.4 ps on placement parasitics); run e13: 35.8 ps, pass | whole `signoff run`, runs p10 and e13 |
 | Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS, with each slice's current at its centre 2.50% and 2.49% | whole `signoff run`, run e13; `make -C checks ir-spread` on run e13 |
@@ -72,7 +73,7 @@ sign-off at d090102 (`runs/engine_pass9.rst`).
 | Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, one driver swapped to SLVT, no cell added or moved; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | ECO on run e13, `make -C checks/eco eco` |
 | Late change sign-off | sign-off | whole run: 28 checks pass, among them setup, hold, DRC, LVS, frozen, equivalence, routing, clocks, gate-level runs and mutants; open: the static drop and 19 slew misses (the base's 18 and `u_fetch/_07745_/A`, 337.5 ps, on a rerouted net); failed: `record`, since `runs/signoff.csv` had no row for the revision (written since) | `signoff run signoff/yt_engine_eco.toml` on run e13's ECO, commit 163566c |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| CI | about 20 minutes | 11 of 11 targets pass in 26.4 minutes with no other run on the machine (21.6 minutes at commit a3ee5ba) | `bash .ci/run` in a clean clone with an empty HOME, commit f56d891 |
+| CI | about 20 minutes | 11 of 11 targets pass in 17.3 minutes (26.4 minutes at commit f56d891 with no other run on the machine) | `bash .ci/run` in a clean clone with an empty HOME, commit fe28fb7 |
 
 ## RTL freeze
 
@@ -96,36 +97,33 @@ and is listed here with it.
 
 Each miss also stands in `signoff/pending` with its figure.
 
-- Engine slew after four ECO rounds (run e13): 18 pins over 320 ps at the
-  slow corner (worst 328.0 ps), 16 of them on one 70-load net that the
-  round routed again.  Each round routes again every net whose wire joins
-  an M2 pin away from its access point (about 1,200), and that routing has
-  turned a few nets near a limit into misses of a few ps each time.  The
-  third round had missed its last setup and hold endpoints because it read
-  sign-off's extraction under net names from before the finish stage, which
-  left 93 clock trim nets without parasitics; the script now renames them
-  first (`runs/engine_pass8.rst`).
+- The engine on the slice's views on the pin's slew (run p10 and two ECO
+  rounds, `runs/engine_pass9.rst`) misses setup by 120.3 ps over 20
+  endpoints and hold by 19.0 ps over 41, with 8 slew misses, by sign-off's
+  quick runs.  The scan inputs into the slices come 186 um up a channel
+  from their pins on the south edge, at 40% of the functional period (the
+  budget that sign-off holds every port without one of its own to), and
+  run p10 was built with the whole cycle on them, so its flow did not
+  repair them.  The port register skew (67.0 ps against 44.4 ps on run
+  p10) was not addressed by the rounds.  Hold delay at an endpoint that a
+  short path from a slice shares with a long path cost the long one its
+  setup (`u_spine/reg_rdata`).
 - The engine's static drop in sign-off (2.42% against the top's 2% share)
   comes from its model of a slice as one current source at the slice's
-  centre; with each slice's current map the own solve reads 1.40% on VDD and 1.37% on VSS (run e12), and
+  centre; with each slice's current map the own solve reads 1.40% on VDD and 1.37% on VSS (runs e12, e13 and p10), and
   the row gives the tool as the reason.  The engine now asks for 21 feed
   rows of the accelerator's M8, 21.8 um apart, where nine 54.4 um apart read
   4.84% in the own solve.
 - The engine's insertion exceeds the specification's bound at every
-  corner (780.3 ps latest at the slow corner against 700 ps, run e13).
-- Flat timing across both levels fails (setup -163.5 ps, hold -8.2 ps, 1,848
-  pins inside the slices over their slew limit, run e13) where sign-off with
-  the slice's timing model passes.  The model takes every setup and hold
-  check at zero input slew, leaves out the 5% derate inside the slice and
-  sets no slew limit on inputs, and the top drives 899 nets into slice pins
-  with more than 320 ps of slew (up to 3.3 ns, counted on run e12).  The specification now
-  budgets 150 ps at each loaded slice input, and `yt_slice-slew-views`
-  writes views that carry the budget and time each check at the pin's slew.
-  Run again with them from the floorplan to global routing (run p9, not
-  routed), the engine's repair buffered those nets and reads setup
-  -185.8 ps, mostly on the slices' `scan_in` pins; the flow and sign-off
-  still use the plain views (`runs/engine_pass8.rst`).
-- The late change inherits the base's figures and adds one slew miss on a
+  corner (835.2 ps latest at the slow corner against 700 ps on run p10,
+  780.3 ps on run e13).
+- Flat timing across both levels fails on run p10 (setup -179.8 ps over
+  the 696 endpoints that sign-off reads at -193.0 ps, hold -32.1 ps), so the
+  views on the pin's slew now show the slice edge's misses at the top.  On
+  the plain views, run e13's sign-off passed setup where flat timing read
+  -163.5 ps.
+- The late change has been run on run e13, not on run p10.  There it
+  inherits the base's figures and adds one slew miss on a
   rerouted net (`u_fetch/_07745_/A`, 337.5 ps after its driver's swap),
   since it repairs by swaps only.  Its whole sign-off run also failed
   `record`, as the revision had no row in `runs/signoff.csv` yet.
