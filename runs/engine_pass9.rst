@@ -260,8 +260,15 @@ The 20 setup misses left: the scan inputs of slices 4, 6, 7, 0 and 2
 (``reg_wdata[0]`` -86.1 ps, ``reg_addr[2]`` -78.0 ps, five term bits, two
 beat bits), ``u_spine/reg_rdata`` behind the first round's hold delay
 (-40.6 ps) and two query inputs (-38.7 ps) whose hold misses at the fast
-corner are the 41 hold misses.  Sign-off's whole run was not made on
-either round, and the clocks (port register skew) were not read on them.
+corner are the 41 hold misses.  A run of sign-off's clocks check alone on
+the second round's layout (``--only clocks``) passes the clock-pin slew
+(the first round gave the AHB-Lite synchronizers' flops a leaf buffer of
+their own) and still fails the port window::
+
+   fail port_skew/func/SS/clk_core: 0.058169 ns (at most 0.04444), u_fetch/port_data[470]$_DFFE_PP_/CLK
+        at 0.6435, mean 0.7017; 437 of 762 port registers over
+
+Sign-off's whole run was not made on either round.
 
 What is left, and why
 ---------------------
@@ -286,6 +293,6 @@ What is left, and why
 - Hold delay is placed at the endpoint.  Where a short path from a slice
   joins a long path at one register, the delay belongs on the short path's
   own branch.
-- The port register skew (459 of 762 over at the slow corner on run p10)
-  was not addressed by either round.
+- The port register skew (459 of 762 over at the slow corner on run p10,
+  437 after the second round) was not addressed by either round.
 - The late change has not been run on run p10 or its rounds.

@@ -57,8 +57,8 @@ quick sign-off runs at d090102 and fe28fb7 (`runs/engine_pass9.rst`).
 | Engine setup at 888.8 ps, slow corner | WNS 0 | run p10: -193.0 ps over 696 endpoints (scan inputs into slices 6 and 4, slice 4's broadcast, the merger); after two ECO rounds (run p10e, quick runs) -237.4 ps over 89, then -120.3 ps over 20; on the plain views run e13 read +11.8 ps | whole `signoff run`, run p10; run e13 |
 | Engine hold | 0 | run p10: -25.7 ps at the fast corner over 59 endpoints (the query port); run p10e: -19.0 ps over 111, then over 41; run e13 on the plain views: +4.9 ps | same runs |
 | Engine slew and capacitance | 0 | run p10: 281 pins at the slow corner (worst `u_slice2/reg_addr[2]` 347.1 ps against the slice inputs' 150 ps), 83 at the fast one; run p10e: 54, then 8; run e13 on the plain views, which set no limit at slice pins: 18 | same runs |
-| Engine clock-pin slew | 60 ps at the typical corner | run p10: 122.5 ps at `u_regport/u_ack_sync/meta_q` (4 pins), which the ECO's first round gives a leaf buffer of its own; run e13: 57.6 ps, pass | same runs |
-| Engine port registers | within 44.4 ps of the mean | run p10: 67.0 ps at the slow corner, 459 of 762 port registers over (the tree stage had all within 44.4 ps on placement parasitics); run e13: 35.8 ps, pass | whole `signoff run`, runs p10 and e13 |
+| Engine clock-pin slew | 60 ps at the typical corner | run p10: 122.5 ps at `u_regport/u_ack_sync/meta_q` (4 pins), which the ECO's first round gives a leaf buffer of its own (run p10e: pass); run e13: 57.6 ps, pass | same runs |
+| Engine port registers | within 44.4 ps of the mean | run p10: 67.0 ps at the slow corner, 459 of 762 port registers over (the tree stage had all within 44.4 ps on placement parasitics); run p10e after two rounds: 58.2 ps, 437 over (`--only clocks`); run e13: 35.8 ps, pass | whole `signoff run`, runs p10 and e13 |
 | Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS, with each slice's current at its centre 2.50% and 2.49% | whole `signoff run`, run e13; `make -C checks ir-spread` on run e13 |
 | Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | run p10: 835.2 / 677.9 / 587.0 ps; run e13: 780.3 / 620.9 / 528.8 ps | `make -C checks insertion` with slice run s5e2 |
 | Engine flat timing across both levels | sign-off | run p10: functional setup -179.8 ps at the slow corner over 696 endpoints, the same ones sign-off reads; hold -32.1 ps at the fast corner (+1.7 ps across slice edges); 211 pins over their slew limit at the slow corner and 63 at the fast one; shift setup passes; run e13: -163.5 ps, -8.2 ps and 1,848 pins | `make -C checks flat-timing` with slice run s5e2 |
@@ -105,7 +105,7 @@ Each miss also stands in `signoff/pending` with its figure.
   budget that sign-off holds every port without one of its own to), and
   run p10 was built with the whole cycle on them, so its flow did not
   repair them.  The port register skew (67.0 ps against 44.4 ps on run
-  p10) was not addressed by the rounds.  Hold delay at an endpoint that a
+  p10, 58.2 ps after the rounds) was not addressed by them.  Hold delay at an endpoint that a
   short path from a slice shares with a long path cost the long one its
   setup (`u_spine/reg_rdata`).
 - The engine's static drop in sign-off (2.42% against the top's 2% share)
