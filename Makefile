@@ -90,6 +90,7 @@ checks-final: signoff-slice signoff-engine
 	$(MAKE) -C checks floorplan LEVEL=yt_engine ODB=$(CURDIR)/build/yt_engine/results/asap7/yt_engine/base/6_final.odb || echo floorplan:yt_engine >> $(FAILED)
 	$(MAKE) -C checks scan-shift LEVEL=yt_slice || echo scan-shift:yt_slice >> $(FAILED)
 	$(MAKE) -C checks scan-shift LEVEL=yt_engine || echo scan-shift:yt_engine >> $(FAILED)
+	$(MAKE) -C checks scan-isolate LEVEL=yt_engine || echo scan-isolate:yt_engine >> $(FAILED)
 	$(MAKE) -C checks xcheck || echo xcheck >> $(FAILED)
 	$(MAKE) -C checks flat-timing || echo flat-timing >> $(FAILED)
 	$(MAKE) -C checks targets || echo targets >> $(FAILED)

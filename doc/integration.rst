@@ -229,6 +229,10 @@ Port budgets
      - ``clk_core``, ``clk_ahb`` (chain 18)
      - 4 ns, 40% of the shift cycle
      - the rest of the cycle
+   * - ``scan_*`` in functional mode
+     - ``clk_core``, ``clk_ahb`` (chain 18)
+     - 355.5 ps, 40% of the core cycle (800 ps on chain 18)
+     - the rest of the cycle, hold only on ``scan_in[0]`` to ``scan_in[17]``
 
 The outside figure is the input or output delay that the engine is timed
 against, counted from the mean clock arrival at its registers.  The chip's
@@ -238,6 +242,12 @@ uncertainty is 8 ps.  Every input drives its port register through at most
 a buffer, and every output comes from a register through at most a buffer.
 Each input is taken as driven by ``BUFx2_ASAP7_75t_L``, and each output
 drives 4 fF.
+
+In functional mode ``scan_en`` is low, so every scan flop takes its D input
+and the core scan inputs reach no flop's selected input.  Setup from
+``scan_in[0]`` to ``scan_in[17]`` is therefore a false path in that mode,
+which the scan checks prove on the final netlists of both levels
+(``scan-isolate`` in ``checks/scan``).  Their hold is still timed.
 
 Resets
 ------

@@ -32,12 +32,28 @@ def is_inverter(master):
     return re.match(r"(INV|CKINV)", master) is not None
 
 
+# Pin directions of the kit's standard cells, as their LEF gives them
+INPUT_PINS = {"A", "A1", "A2", "A3", "B", "B1", "B2", "B3", "C", "C1", "C2", "C3", "CI", "CLK",
+              "D", "D0", "D1", "D2", "D3", "E", "ENA", "RESETN", "SE", "SETN", "SI"}
+OUTPUT_PINS = {"CON", "GCLK", "H", "L", "Q", "QN", "QN0", "QN1", "QN2", "QN3", "SN", "Y"}
+
+
+def is_cell(master):
+    return re.search(r"_ASAP7_75t_(R|L|SL)$", master) is not None
+
+
+# names as written in reports, without the backslash of an escaped identifier
+def plain(text):
+    return re.sub(r"(?:^|(?<=[\s/(]))\\", "", text)
+
+
 class Module:
     def __init__(self, name):
         self.name = name
         self.ranges = {}
         self.instances = []
         self.assigns = []
+        self.directions = {}
 
 
 # Structural Verilog as OpenROAD writes it: declarations, cell instances with
@@ -78,7 +94,7 @@ class Parser:
             if word == "endmodule":
                 return module
             if word in DECLARATIONS:
-                self.declaration(module)
+                self.declaration(module, word)
             elif word == "assign":
                 left = self.expression(module)
                 self.take("=")
@@ -88,7 +104,7 @@ class Parser:
             else:
                 self.instance(module, word)
 
-    def declaration(self, module):
+    def declaration(self, module, kind):
         bits = None
         if self.peek() == "[":
             self.take("[")
@@ -101,6 +117,8 @@ class Parser:
             name = self.take()
             if bits is not None:
                 module.ranges[name] = bits
+            if kind in ("input", "output", "inout"):
+                module.directions[name] = kind
             if self.take() == ";":
                 return
 
@@ -157,6 +175,7 @@ class Level:
         self.module = modules[name]
         self.loads = {}
         self.pins = {}
+        self.assigned = {}
         for master, instance, pins in self.module.instances:
             child = modules.get(master)
             for pin, bits in pins.items():
@@ -170,6 +189,7 @@ class Level:
                         self.pins.setdefault(instance, {})[pin_name] = bit
         for left, right in self.module.assigns:
             for target, source in zip(left, right):
+                self.assigned[target] = source
                 if source is not None:
                     self.loads.setdefault(source, []).append(("assign", target, None))
         self.scan_outputs = set(vector("scan_out", *self.module.ranges["scan_out"]))
@@ -264,6 +284,153 @@ class Level:
             if net is None:
                 result["note"] = "ends at %s, whose scan_out[%d] is open" % (name, index)
                 return result
+
+
+# Both levels at once: a block instance is followed into the module of its
+# master where that module was read, and each module is walked once for all
+# its instances.
+class Design:
+    def __init__(self, modules):
+        self.modules = modules
+        self.levels = {}
+        self.masters = {}
+        self.spreads = {}
+        self.sources = {}
+
+    def level(self, name):
+        if name not in self.levels:
+            self.levels[name] = Level(self.modules, name)
+            self.masters[name] = {instance: master for master, instance, _ in self.modules[name].instances}
+        return self.levels[name]
+
+    def direction(self, master, pin):
+        if master in self.modules:
+            return self.modules[master].directions.get(pin.split("[")[0])
+        if is_cell(master):
+            if pin in INPUT_PINS:
+                return "input"
+            if pin in OUTPUT_PINS:
+                return "output"
+        return None
+
+    # Every load that an input port of a module reaches through buffers,
+    # inverters, assignments and blocks: the SI pins, as the path of block
+    # instances and the flop, the output ports, and any other load as a fault.
+    def spread(self, name, start):
+        key = (name, start)
+        if key in self.spreads:
+            return self.spreads[key]
+        level = self.level(name)
+        flops, ports, faults = [], [], []
+        pending = [(start, None)]
+        seen = set()
+        while pending:
+            net, driver = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            kind = level.module.directions.get(net.split("[")[0])
+            if kind == "output":
+                ports.append(net)
+            elif kind is not None and net != start:
+                faults.append("port %s of %s, driven twice" % (net, name))
+            for master, instance, pin in level.loads.get(net, []):
+                if master == "assign":
+                    pending.append((instance, None))
+                    continue
+                if (instance, pin) == driver:
+                    continue
+                kind = self.direction(master, pin)
+                label = "%s/%s (%s)" % (instance, pin, master)
+                if kind is None:
+                    faults.append(label + ", a cell of unknown kind")
+                elif kind != "input":
+                    faults.append(label + ", a second driver")
+                elif is_scan_flop(master) and pin == "SI":
+                    flops.append(((), instance))
+                elif (is_buffer(master) or is_inverter(master)) and pin == "A":
+                    output = level.pins.get(instance, {}).get("Y")
+                    if output is not None:
+                        pending.append((output, (instance, "Y")))
+                elif master in self.modules:
+                    inner_flops, inner_ports, inner_faults = self.spread(master, pin)
+                    flops.extend(((instance,) + path, flop) for path, flop in inner_flops)
+                    faults.extend("%s/%s" % (instance, fault) for fault in inner_faults)
+                    for port in inner_ports:
+                        output = level.pins.get(instance, {}).get(port)
+                        if output is not None:
+                            pending.append((output, (instance, port)))
+                else:
+                    faults.append(label)
+        self.spreads[key] = (flops, ports, faults)
+        return self.spreads[key]
+
+    # The input port that drives a net through buffers and inverters, with
+    # the number of inverters, or the reason there is none.
+    def source(self, name, net):
+        key = (name, net)
+        if key in self.sources:
+            return self.sources[key]
+        level = self.level(name)
+        inversions = 0
+        seen = set()
+        result = None
+        while result is None:
+            if net is None:
+                result = (None, 0, "SE is open or tied to a constant on the way")
+            elif net in seen:
+                result = (None, 0, "net %s is in a loop" % net)
+            elif level.module.directions.get(net.split("[")[0]) == "input":
+                result = (net, inversions, None)
+            elif net in level.assigned:
+                seen.add(net)
+                net = level.assigned[net]
+            else:
+                seen.add(net)
+                pins = [load for load in level.loads.get(net, []) if load[0] != "assign"]
+                unknown = [load for load in pins if self.direction(load[0], load[2]) is None]
+                drivers = [load for load in pins if self.direction(load[0], load[2]) not in (None, "input")]
+                if unknown:
+                    master, instance, pin = unknown[0]
+                    result = (None, 0, "net %s reaches %s/%s (%s), a cell of unknown kind" % (net, instance, pin, master))
+                elif len(drivers) != 1:
+                    result = (None, 0, "net %s has %d drivers" % (net, len(drivers)))
+                elif (is_buffer(drivers[0][0]) or is_inverter(drivers[0][0])) and drivers[0][2] == "Y":
+                    inversions += is_inverter(drivers[0][0])
+                    net = level.pins.get(drivers[0][1], {}).get("A")
+                else:
+                    master, instance, pin = drivers[0]
+                    result = (None, 0, "net %s is driven by %s/%s (%s)" % (net, instance, pin, master))
+        self.sources[key] = result
+        return result
+
+    # The fault on the SE pin of a flop, or None when the pin follows scan_en
+    # of the top through buffers and an even number of inverters, entering
+    # each block at its own scan_en.
+    def enable(self, name, path, flop):
+        names = [name]
+        for instance in path:
+            self.level(names[-1])
+            names.append(self.masters[names[-1]][instance])
+        net = self.level(names[-1]).pins.get(flop, {}).get("SE")
+        if net is None:
+            return "SE is open or tied to a constant"
+        inversions = 0
+        for depth in range(len(path), -1, -1):
+            where = ("in %s, " % "/".join(path[:depth])) if depth else ""
+            port, count, fault = self.source(names[depth], net)
+            if fault is not None:
+                return where + fault
+            if port != "scan_en":
+                return "%sSE comes from port %s" % (where, port)
+            inversions += count
+            if depth:
+                net = self.level(names[depth - 1]).pins.get(path[depth - 1], {}).get("scan_en")
+                if net is None:
+                    return "scan_en of %s is open or tied to a constant" % "/".join(path[:depth])
+        if inversions % 2:
+            return "SE comes from scan_en through an odd number of inverters (%d)" % inversions
+        return None
 
 
 def read_netlists(paths):
@@ -428,6 +595,99 @@ def command_bad(arguments):
     return 0
 
 
+def command_isolate(arguments):
+    name = arguments.level
+
+    # a netlist that cannot be read fails the check rather than stopping it
+    try:
+        design = Design(read_netlists(arguments.netlist))
+        top = design.level(name)
+    except Exception as error:
+        print("FAIL scan-isolate %s: the netlists could not be read, %s: %s" % (name, type(error).__name__, error))
+        return 1
+    if "scan_in" in top.module.ranges:
+        inputs = sorted(vector("scan_in", *top.module.ranges["scan_in"]), key=lambda port: int(port[8:-1]))
+    else:
+        inputs = ["scan_in"] if top.module.directions.get("scan_in") == "input" else []
+    if not inputs or top.module.directions.get("scan_en") != "input":
+        print("FAIL scan-isolate %s: no scan_in or scan_en input port" % name)
+        return 1
+    blocks = sorted(set(master for master, _, _ in top.module.instances if master in design.modules))
+    print("scan-isolate: %s%s, %d scan inputs" %
+          (name, "".join(" with " + block for block in blocks), len(inputs)))
+
+    failed = 0
+    pins = 0
+    for port in inputs:
+        flops, ports, faults = design.spread(name, port)
+        problems = ["load " + fault for fault in faults]
+        problems += ["output port %s, not a scan output" % output
+                     for output in ports if not output.startswith("scan_out")]
+        if not flops and not ports and not faults:
+            problems.append("reaches no load")
+        enabled = 0
+        for path, flop in flops:
+            fault = design.enable(name, path, flop)
+            if fault is None:
+                enabled += 1
+            else:
+                problems.append("flop %s: %s" % ("/".join(path + (flop,)), fault))
+        pins += len(flops)
+
+        status = "fail" if problems else "ok  "
+        failed += bool(problems)
+        where = ""
+        if len(flops) == 1:
+            where = ", at %s" % "/".join(flops[0][0] + (flops[0][1],))
+        if ports:
+            where += ", out at %s" % " ".join(sorted(ports))
+        print(plain("  %s %s: %d SI pin%s, SE on scan_en at %d of %d flops%s" %
+                    (status, port, len(flops), "" if len(flops) == 1 else "s", enabled, len(flops), where)))
+        for problem in problems[:10]:
+            print(plain("         " + problem))
+        if len(problems) > 10:
+            print("         and %d more" % (len(problems) - 10))
+
+    if failed:
+        print("FAIL scan-isolate %s: %d of %d scan inputs failed" % (name, failed, len(inputs)))
+        return 1
+    print("PASS scan-isolate %s: %d scan inputs, %d SI pins, every SE on scan_en" % (name, len(inputs), pins))
+    return 0
+
+
+# Swap the SI net of the first flop of a chain with the D net of the second,
+# in a copy of the netlist, so that scan_in reaches a D pin.
+def command_bad_isolate(arguments):
+    with open(arguments.netlist) as handle:
+        text = handle.read()
+    level = Level(Parser(text).modules(), arguments.level)
+    members = level.trace(arguments.chain, {})["members"]
+    flops = set(instance for master, instance, _ in level.module.instances if is_scan_flop(master))
+    if len(members) < 2 or not flops.issuperset(members[:2]):
+        print("scan-isolate: chain %d does not start with two flops of %s" % (arguments.chain, arguments.level))
+        return 1
+    first, second = members[0], members[1]
+
+    spans = {}
+    for flop, pin in ((first, "SI"), (second, "D")):
+        start = re.search(r"\bSDF\w+\s+%s\s*\(" % re.escape(flop), text).start()
+        end = text.index(";", start)
+        connection = re.search(r"\.%s\(([^()]*)\)" % pin, text[start:end])
+        spans[flop] = (start + connection.start(1), start + connection.end(1))
+    first_net = text[slice(*spans[first])]
+    second_net = text[slice(*spans[second])]
+    for flop, net in sorted(((first, second_net), (second, first_net)), key=lambda item: -spans[item[0]][0]):
+        start, end = spans[flop]
+        text = text[:start] + net + text[end:]
+
+    with open(arguments.output, "w") as handle:
+        handle.write(text)
+    print(plain("scan-isolate: SI net of %s (%s) swapped with D net of %s (%s)" %
+                (first, first_net.strip(), second, second_net.strip())))
+    print(plain("scan-isolate: scan_in[%d] of %s now reaches %s/D" % (arguments.chain, arguments.level, second)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -447,8 +707,17 @@ def main():
     bad.add_argument("--chain", type=int, required=True)
     bad.add_argument("netlist")
     bad.add_argument("output")
+    isolate = commands.add_parser("isolate")
+    isolate.add_argument("--level", required=True)
+    isolate.add_argument("netlist", nargs="+")
+    bad_isolate = commands.add_parser("bad-isolate")
+    bad_isolate.add_argument("--level", required=True)
+    bad_isolate.add_argument("--chain", type=int, required=True)
+    bad_isolate.add_argument("netlist")
+    bad_isolate.add_argument("output")
     arguments = parser.parse_args()
-    return dict(trace=command_trace, judge=command_judge, bad=command_bad)[arguments.command](arguments)
+    return dict(trace=command_trace, judge=command_judge, bad=command_bad, isolate=command_isolate,
+                bad_isolate=command_bad_isolate)[arguments.command.replace("-", "_")](arguments)
 
 
 if __name__ == "__main__":

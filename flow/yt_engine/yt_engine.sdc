@@ -98,6 +98,14 @@ set_input_delay {*}$ahb -max [expr {0.4 * $ahb_period}] [get_ports {scan_in[18]}
 set_input_delay {*}$ahb -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$ahb -max [expr {0.4 * $ahb_period}] [get_ports {scan_out[18]}]
 set_output_delay {*}$ahb -min 0 [get_ports {scan_out[18]}]
+# In func scan_en is 0, so every scan flop takes its D input and a core scan
+# input reaches no flop's selected input: setup from these pins is false
+# there, as checks/scan proves on the final netlists (scan-isolate). Their
+# hold stays timed. The slices' timing views check setup on their scan
+# inputs whatever scan_en holds, and the pins sit up to 190 um from them.
+if {$mode eq "func"} {
+    set_false_path -setup -from $scan_core_inputs
+}
 
 # The flow times the free scan enable against the core clock. Its true
 # budget is that of the 10 ns shift clock, so there it gets the whole core
