@@ -65,7 +65,13 @@ ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
 # sizes them until cell pins see at most 300 ps and slice inputs 140 ps
 # (the slice's views allow 150 ps), swaps and repairs every endpoint below
 # 5 ps of setup slack and delays every one below 5 ps of hold slack. The
-# second repeats the repairs with a setup margin of 10 ps.
+# second repeats the repairs with a setup margin of 10 ps. The third moves
+# the port registers' leaves to within 20 ps of the registers' mean clock
+# arrival (on run p10 the AXI4 read data sat 50 to 65 ps early, the query
+# and result registers 35 to 60 ps late), puts four delay cells ahead of
+# slice 4's clock tap (its pin sat 100 ps ahead of slices 0, 5 and 6, and
+# the broadcast into it missed setup by 86 ps with 210 ps to spare on its
+# outputs), then repairs again.
 ENGINE_ECO ?= 1
 ENGINE_ECO_PARASITICS ?= $(BUILD)/signoff/yt_engine/parasitics
 ENGINE_ECO_REPAIRS = ECO_SLVT_SHARE=0.22 ECO_SETUP_REPAIR=1 ECO_HOLD_ALL=1 ECO_CLOCK_SIZE=1 \
@@ -75,7 +81,11 @@ ECO_yt_engine_1 = $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=5 ECO_EARLY_CLOCK="u_spine/slice_term_* 90 u_spine/slice_beat_data* 40" && \
     $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10
+    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10 && \
+    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
+    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10 ECO_PORT_WINDOW=20 ECO_PORT_NAMES="qry_* res_* m_axi_*" \
+    ECO_CLOCK_DELAY="clktap_u_slice4 4"
 ECO_yt_engine_0 = true
 ECO_yt_engine = $(ECO_yt_engine_$(ENGINE_ECO))
 $(foreach level,$(LEVELS),$(level)-final):

@@ -36,6 +36,17 @@
 #                    many ps sooner at the slow corner (useful skew for
 #                    registers whose inputs have the slack and whose outputs
 #                    do not)
+#   ECO_PORT_WINDOW  ps: the registers on paths from and to the ports that
+#                    ECO_PORT_NAMES lists are moved toward the mean clock
+#                    arrival of ECO_PORT_CLOCK (default clk_core) at the
+#                    slow corner, a leaf net at a time, where their mean
+#                    lies further from it than this (default: left as built)
+#   ECO_CLOCK_DELAY  instance and count pairs: a clock buffer gets that many
+#                    delay cells in front of its input
+#   ECO_HOLD_POINT   room: hold delay goes where the short path has the most
+#                    setup slack (default endpoint: at the endpoint)
+#   ECO_HOLD_UNDO    register patterns: delay cells that an earlier round put
+#                    in front of their D pins are taken out
 proc eco_setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -331,6 +342,218 @@ foreach {pattern advance} $early_clock {
         puts "eco: [llength $clocks] registers of $pattern from $name to [$buffer getName], fed by [$source getName] (arrival [format %.1f $now] ps, [format %.1f $leaf_delay] ps leaf)"
     }
 }
+# port register clocks
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean clock arrival at the registers, at every corner. Once routed, whole
+# leaves of them sat 50 to 65 ps early (the AXI4 read data) or late (the
+# query and result streams) on run p10. Each leaf net whose port registers
+# lie further than the window from that mean at the slow corner gets them
+# back toward it. A late group is fed from the stage upstream that brings it
+# nearest the mean, an early one from its leaf's own input through delay
+# cells. Where the group is all that the leaf drives, the leaf itself moves
+# to the new feed, else the group gets a leaf buffer of its own. A register
+# behind a clock gate moves with its gate.
+set port_window [eco_setting ECO_PORT_WINDOW {}]
+set port_delay_cell BUFx2_ASAP7_75t_R
+set port_cell_delay 22.0
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc clock_cell {block master name location} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+proc clock_net {block name} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+# The flow marks clock cells dont_touch, which bars moving their pins.
+proc attach {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
+# delay cells from a net, placed at a point; returns the last output net
+proc delay_chain {block source count location prefix} {
+    set net $source
+    for {set i 0} {$i < $count} {incr i} {
+        set cell [clock_cell $block $::port_delay_cell ${prefix}_$i $location]
+        set output [clock_net $block ${prefix}_net_$i]
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $output
+        lappend ::early_buffers $cell
+        set net $output
+    }
+    return $net
+}
+set port_moves 0
+if {$port_window ne {}} {
+    set port_names [eco_setting ECO_PORT_NAMES {}]
+    set port_clock [get_clocks [eco_setting ECO_PORT_CLOCK clk_core]]
+    set arrivals {}
+    foreach pin [all_registers -clock $port_clock -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        lappend arrivals [pin_arrival $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    puts "eco: mean clock arrival [format %.1f $mean] ps over [llength $arrivals] registers"
+
+    # registers on paths from and to the ports
+    # The cones are walked on the netlist, through every cell that is neither
+    # a register, a clock gate nor a slice.
+    set registers {}
+    foreach port [get_ports $port_names] {
+        set input [expr {[get_property $port direction] eq "input"}]
+        set nets [list [[$block findBTerm [get_full_name $port]] getNet]]
+        set seen {}
+        while {$nets ne {}} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    if {![string match ICG* [$master getName]]} {
+                        dict set registers [$inst getName] $inst
+                    }
+                    continue
+                }
+                foreach next [$inst getITerms] {
+                    if {$input ? [$next isOutputSignal] : [$next isInputSignal]} {
+                        lappend nets [$next getNet]
+                    }
+                }
+            }
+        }
+    }
+
+    # port registers by clock net
+    set groups {}
+    dict for {name inst} $registers {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            dict lappend groups [$net getName] [$inst findITerm CLK]
+        }
+    }
+    puts "eco: [dict size $registers] port registers on [dict size $groups] clock nets"
+
+    set index 0
+    dict for {name clocks} $groups {
+        set sum 0.0
+        foreach clock $clocks {
+            set sum [expr {$sum + [pin_arrival [sta::find_pin [$clock getName /]]]}]
+        }
+        set offset [expr {$sum / [llength $clocks] - $mean}]
+        if {abs($offset) <= $port_window} continue
+        set moved $clocks
+        set leaf [net_driver [sta::find_pin [[lindex $clocks 0] getName /]]]
+        if {$leaf ne "" && [string match ICG* [[$leaf getMaster] getName]]} {
+            set moved [list [$leaf findITerm CLK]]
+            set leaf [net_driver [sta::find_pin [$leaf getName]/CLK]]
+        }
+        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+            puts "eco: $name is not driven by a buffer, its port registers keep their clock"
+            continue
+        }
+        set leaf_net [[lindex $moved 0] getNet]
+        set whole [expr {[llength [clock_loads $leaf_net]] == [llength $moved]}]
+        set leaf_input [[$leaf findITerm A] getNet]
+        set input_arrival [pin_arrival [sta::find_pin [$leaf getName]/A]]
+
+        # the new feed
+        if {$offset > 0} {
+            set source ""
+            set best [expr {abs($offset)}]
+            set stage $leaf
+            while {1} {
+                set driver [net_driver [sta::find_pin [$stage getName]/A]]
+                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+                set input [[$driver findITerm A] getNet]
+                set shift [expr {[pin_arrival [sta::find_pin [$driver getName]/A]] - $input_arrival}]
+                if {abs($offset + $shift) < $best} {
+                    set best [expr {abs($offset + $shift)}]
+                    set source $input
+                }
+                set stage $driver
+            }
+            if {$source eq ""} {
+                puts "eco: no stage upstream of [$leaf getName] brings $name nearer the mean"
+                continue
+            }
+            set count 0
+        } else {
+            set count [expr {max(1, round(-$offset / $port_cell_delay))}]
+            set source [delay_chain $block $leaf_input $count [$leaf getLocation] eco_port_delay_$index]
+        }
+
+        if {$whole} {
+            attach [$leaf findITerm A] $source
+            lappend early_nets $leaf_input
+            if {$count == 0} {
+                lappend early_nets $source
+            }
+            set feed [$leaf getName]
+        } else {
+            set x 0
+            set y 0
+            foreach pin $moved {
+                lassign [[$pin getInst] getLocation] px py
+                incr x $px
+                incr y $py
+            }
+            set location [list [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]]
+            set buffer [clock_cell $block [[$leaf getMaster] getName] eco_port_leaf_$index $location]
+            set output [clock_net $block eco_port_leaf_net_$index]
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $output
+            foreach pin $moved {
+                attach $pin $output
+            }
+            lappend early_buffers $buffer
+            lappend early_nets $leaf_net
+            set feed [$buffer getName]
+        }
+        set after 0.0
+        foreach clock $clocks {
+            set after [expr {$after + [pin_arrival [sta::find_pin [$clock getName /]]]}]
+        }
+        set after [expr {$after / [llength $clocks] - $mean}]
+        puts "eco: [llength $clocks] port registers on $name, [format %+.1f $offset] ps from the mean, now [format %+.1f $after] ps before routing ($feed fed from [$source getName], $count delay cells)"
+        incr index
+        incr port_moves
+    }
+}
+puts "eco: $port_moves groups of port registers moved toward the mean clock arrival"
+
+# delay cells in front of listed clock buffers
+foreach {name count} [eco_setting ECO_CLOCK_DELAY {}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no clock buffer $name"
+    }
+    set input [[$inst findITerm A] getNet]
+    set before_arrival [pin_arrival [sta::find_pin $name/Y]]
+    set source [delay_chain $block $input $count [$inst getLocation] eco_clock_delay_[string map {/ _} $name]]
+    attach [$inst findITerm A] $source
+    lappend early_nets $input
+    puts "eco: $name delayed by $count cells, output [format %.1f $before_arrival] to [format %.1f [pin_arrival [sta::find_pin $name/Y]]] ps before routing"
+}
+
 if {$early_buffers ne {}} {
     global_connect
     foreach buffer $early_buffers {
@@ -411,6 +634,30 @@ if {$clock_size} {
         puts "eco: $name gets a leaf buffer of its own, clock slew now [format %.1f [get_property $pin slew_max]] ps"
     }
 }
+
+# hold delay taken back
+# The delay cells that an earlier round put right in front of the listed
+# registers' D pins come out, so that the hold repair below can place the
+# delay where the short path has room (ECO_HOLD_POINT room).
+set undone 0
+foreach pattern [eco_setting ECO_HOLD_UNDO {}] {
+    foreach cell [get_cells -hierarchical $pattern] {
+        set pin [[sta::sta_to_db_inst $cell] findITerm D]
+        if {$pin eq "NULL"} continue
+        while {1} {
+            set net [$pin getNet]
+            set driver [net_driver [sta::find_pin [$pin getName /]]]
+            if {$driver eq "" || ![string match eco_hold* [$driver getName]] || [llength [clock_loads $net]] != 1} break
+            set input [[$driver findITerm A] getNet]
+            attach $pin $input
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            lappend early_nets $input
+            incr undone
+        }
+    }
+}
+puts "eco: $undone hold cells taken back"
 
 # setup
 # Every R and L cell on a failing path goes to its SLVT twin, which has the
@@ -518,11 +765,41 @@ foreach pin $hold_pins {
         lappend late $pin
     }
 }
+# With ECO_HOLD_POINT set to room, the delay goes to the input pin of the
+# short path that has the most setup slack, not to the endpoint. On run
+# p10e the delay at u_spine/reg_rdata's D pins, which a short path from a
+# slice shares with the long one from the register select, cost the long
+# one 40 ps of setup.
+set hold_point [eco_setting ECO_HOLD_POINT endpoint]
+proc hold_site {pin} {
+    set site $pin
+    if {$::hold_point ne "room"} {
+        return $site
+    }
+    set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+    if {$ends eq ""} {
+        return $site
+    }
+    set end [lindex $ends 0]
+    set start [get_property $end startpoint]
+    set room [get_property $pin slack_max]
+    foreach step [[$end path] pins] {
+        if {$step eq $start} break
+        if {[get_property $step direction] ne "input" || [$step is_top_level_port]} continue
+        set slack [get_property $step slack_max]
+        if {$slack > $room + 1.0} {
+            set room $slack
+            set site $step
+        }
+    }
+    return $site
+}
 for {set round 0} {$round < 8 && $late ne {}} {incr round} {
     set count 0
     foreach pin $late {
-        if {[get_property $pin slack_max] - $setup_margin < 2.5 * $cell_delay} continue
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+        set site [hold_site $pin]
+        if {[get_property $site slack_max] - $setup_margin < 2.5 * $cell_delay} continue
+        insert_buffer -buffer_cell $delay_cell -load_pins $site -buffer_name eco_hold -net_name eco_hold_net
         incr count
     }
     puts "eco: hold round $round, [llength $late] pins below the target, $count delay cells"
