@@ -1,0 +1,139 @@
+Engine tenth run: port register clocks, slice 4's tap and the scan inputs
+=========================================================================
+
+Two ECO rounds on run p10 (run p10e, ``runs/engine_pass9.rst``) left
+sign-off's quick runs at setup -120.3 ps over 20 endpoints, hold -19.0 ps
+over 41 and 8 slew misses, and sign-off's clocks check at a port register
+skew of 58.2 ps at the slow corner (437 of 762 over the 44.4 ps window).
+Run p11e is a third round on a copy of run p10e's work folder, from a
+frozen copy of the working tree at commit 0ba0978 with the script changes
+of commit d8e0ac5, on eight threads, reading run p10e's second quick
+extraction.
+
+Causes read before the round
+----------------------------
+
+An own OpenSTA session on sign-off's extraction of run p10e (one corner a
+session) gave every register's clock arrival and its leaf driver.  Against
+the mean of the 8,215 top registers (750.3 ps at the slow corner with the
+5% late derate), the port registers fell into whole leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers
+     - Count
+     - Slow corner
+     - Fast corner
+   * - ``u_fetch/port_data`` (AXI4 read data)
+     - 512
+     - -64 to -4 ps, mean -49 ps
+     - -69 to -7 ps, mean -49 ps
+   * - ``u_query/in_data``
+     - 49
+     - +19 to +56 ps, mean +45 ps
+     - +37 to +69 ps, mean +57 ps
+   * - ``u_merger/res_data``, ``spare_word``
+     - 108
+     - +35 to +54 ps
+     - +45 to +64 ps
+
+The register taps themselves were out of balance once routed, from
+``clkregtap_6`` at -69 ps to ``clkregtap_2`` at +42 ps, and the port
+registers sit on 68 leaf nets, almost all of them port registers only.
+The slices' clock pins spread from 413 ps (slice 4) to 521 ps (slice 0).
+Slice 4's broadcast inputs missed setup by up to 86.1 ps while its outputs
+had 210.6 ps of setup slack and its inputs 119.4 ps of hold slack at the
+fast corner.
+
+The five setup misses at the slices' scan inputs (worst -120.3 ps,
+``scan_in[9]`` into ``u_slice4/scan_in[1]``) are functional-mode paths
+through a pin that only shifts data in scan shift.  In that mode
+``scan_en`` is 0, so every scan flop takes its D input.  Commit 0ba0978
+makes setup from ``scan_in[0]`` to ``scan_in[17]`` a false path in
+functional mode, with ``make -C checks scan-isolate`` as its proof on the
+final netlists (each of the 19 scan inputs reaches one SI pin, whose flop
+has SE on ``scan_en`` through buffers only; the bad copy fails).  Their
+hold stays timed.  The round's work SDC got the same line.
+
+The round
+---------
+
+``flow/common/eco.tcl`` gained two clock steps (commit d8e0ac5).  With
+``ECO_PORT_WINDOW=20`` each leaf net whose port registers lie more than
+20 ps from the mean at the slow corner gets them back toward it: a late
+group is fed from the upstream stage that brings it nearest the mean, an
+early one from its leaf's input through ``BUFx2_ASAP7_75t_R`` delay cells,
+about 22 ps each.  Where the group is all that the leaf drives, the leaf
+itself moves to the new feed.  ``ECO_CLOCK_DELAY`` put four delay cells
+ahead of ``clktap_u_slice4``.  The log::
+
+   eco: 758 port registers on 68 clock nets
+   eco: 66 groups of port registers moved toward the mean clock arrival
+   eco: clktap_u_slice4 delayed by 4 cells, output 411.1 to 516.4 ps before routing
+   eco: setup round 0, 140 endpoints below 10 ps, 430 cells to SLVT
+   eco: 8197 of 49437 cells SLVT
+   eco: hold round 0, 465 pins below the target, 464 delay cells
+   eco: 1301 cells added or resized (0 clock drivers), 439 swapped to SLVT, 1072 hold cells
+   eco: 1607 nets to route again
+   eco: 1220 more nets touch an M2 pin away from its access point, routed again
+
+Three attempts stopped at once on the script's own errors (a missing
+bracket, ``all_fanout``, which OpenROAD's timer does not provide, and the
+tree cells' ``dont_touch`` mark); the port cones are now walked on the
+netlist.  Detailed routing ended clean in 35 minutes, the whole round in
+41 minutes and the finish stage in 8.
+
+Sign-off's quick runs on run p11e
+---------------------------------
+
+At commit 0ba0978, ``--only slack,electrical`` and ``--only clocks``::
+
+   fail setup/func/SS: -0.016812 ns (at least 0), u_regs/reg_select[0]$_SDFFE_PN0P_/QN to
+        u_spine/reg_rdata[10]$_DFF_P_/D; 5 of 21789 endpoints miss, by 0.0405 ns in all
+   fail hold/func/SS: -0.018922 ns (at least 0), u_fetch/skid_count[1]$_SDFF_PN0_/QN to
+        u_fetch/port_valid$_SDFF_PN0_/SI; 8 of 21804 endpoints miss, by 0.05697 ns in all
+   fail hold/func/FF: -0.022354 ns (at least 0), qry_data[6] to u_query/in_data[6]$_DFF_P_/D;
+        70 of 21804 endpoints miss, by 0.4937 ns in all
+   fail slew/func/SS: 12 pins over; worst u_slice4/beat_data[32] 0.1567 ns (at most 0.15),
+        u_merger/_21467_/A2 0.326 ns (at most 0.32)
+   pass port_skew/func/SS/clk_core 0.025784 ns (at most 0.04444), u_query/in_data[29]$_DFF_P_/CLK
+        at 0.7338, mean 0.708; 0 of 760 port registers over
+   pass port_skew/func/TT/clk_core 0.03826 ns (at most 0.04444); 0 of 760 port registers over
+   fail port_skew/func/FF/clk_core 0.045268 ns (at most 0.04444), u_merger/spare_word[6]$_DFFE_PP_/CLK
+        at 0.5225, mean 0.4773; 16 of 760 port registers over
+   pass slew/func/TT 48.68 ps (at most 60); 0 of 8318 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run p10e, round 2
+     - Run p11e, round 3
+   * - Setup, slow corner
+     - -120.3 ps, 20 endpoints
+     - -16.8 ps, 5
+   * - Hold, fast corner
+     - -19.0 ps, 41 endpoints
+     - -22.4 ps, 70 (and -18.9 ps over 8 at the slow corner)
+   * - Slew misses, slow corner
+     - 8
+     - 12
+   * - Port register skew, slow / typical / fast
+     - 58.2 / 62.2 / 63.3 ps
+     - 25.8 / 38.3 / 45.3 ps
+   * - Port registers over 44.4 ps, fast corner
+     - 523 of 762
+     - 16 of 760
+
+The setup misses left are the five ``u_spine/reg_rdata`` bits behind the
+first round's hold cells (83 ps of delay at the D pin of bit 10), which the
+short path from the slices' ``reg_rdata`` shares with the long path from
+``u_regs/reg_select``.  The hold misses at the fast corner are the query
+port's: the round placed ``u_query/in_data`` on the slow corner's arrivals
+alone, where the group now sits within 26 ps of the mean, and at the fast
+corner it is still up to 45 ps late, while earlier setup swaps moved the
+input paths' hold cells to SLVT.  At the slow corner, eight SI pins behind
+the AXI4 read data's delayed leaves (``u_fetch/port_valid``,
+``port_data[287]``) miss by up to 18.9 ps: the round's hold repair timed
+the new clock nets without wires.
