@@ -118,6 +118,47 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation]]
 }
 
+# hold delay taken back
+# The delay cells that an earlier round put right in front of the listed
+# registers' D pins come out, so that the hold repair below can place the
+# delay where the short path has room (ECO_HOLD_POINT room). This comes
+# before the incremental global route, which stops on a net that the
+# resizer joins (GRT-0703).
+set early_nets {}
+set undone 0
+foreach pattern [eco_setting ECO_HOLD_UNDO {}] {
+    foreach cell [get_cells -hierarchical $pattern] {
+        set pin [[sta::sta_to_db_inst $cell] findITerm D]
+        if {$pin eq "NULL"} continue
+        # the resizer's own removal, which keeps the timer's parasitics in step
+        set chain {}
+        set net [$pin getNet]
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$driver eq "" || ![string match eco_hold* [$driver getName]] || $loads != 1} break
+            lappend chain [$driver getName]
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$chain ne {}} {
+            remove_buffers {*}$chain
+            lappend early_nets [$pin getNet]
+            incr undone [llength $chain]
+        }
+    }
+}
+puts "eco: $undone hold cells taken back"
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -256,6 +297,26 @@ if {$slew_target ne {}} {
     puts "eco: $slew_nets nets over $slew_target ps of slew (slice inputs: [expr {$::slice_slew_target eq {} ? {left out} : "$::slice_slew_target ps"}]), $slew_sized size steps"
 }
 
+# An index after the last one that earlier rounds used, so that the cells
+# and nets that a round adds never take an existing name. Each pattern holds
+# %d where the index goes.
+proc free_index {patterns index} {
+    set block [ord::get_db_block]
+    while {1} {
+        set taken 0
+        foreach pattern $patterns {
+            set name [format $pattern $index]
+            if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+                set taken 1
+            }
+        }
+        if {!$taken} {
+            return $index
+        }
+        incr index
+    }
+}
+
 # useful skew
 # Each leaf net that clocks registers of a listed group gives those
 # registers a new leaf buffer beside them. Its input is the net of the
@@ -267,7 +328,6 @@ proc pin_arrival {pin} {
     get_property $pin arrival_max_rise
 }
 set early_buffers {}
-set early_nets {}
 set early_index 0
 foreach {pattern advance} $early_clock {
     set leaves {}
@@ -325,6 +385,7 @@ foreach {pattern advance} $early_clock {
         }
         set x [expr {$x / [llength $clocks]}]
         set y [expr {$y / [llength $clocks]}]
+        set early_index [free_index {eco_early_%d eco_early_net_%d} $early_index]
         set buffer [odb::dbInst_create $block [$leaf getMaster] eco_early_$early_index]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -498,6 +559,7 @@ if {$port_window ne {}} {
             set count 0
         } else {
             set count [expr {max(1, round(-$offset / $port_cell_delay))}]
+            set index [free_index {eco_port_leaf_%d eco_port_delay_%d_0} $index]
             set source [delay_chain $block $leaf_input $count [$leaf getLocation] eco_port_delay_$index]
         }
 
@@ -517,6 +579,7 @@ if {$port_window ne {}} {
                 incr y $py
             }
             set location [list [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]]
+            set index [free_index {eco_port_leaf_%d eco_port_delay_%d_0} $index]
             set buffer [clock_cell $block [[$leaf getMaster] getName] eco_port_leaf_$index $location]
             set output [clock_net $block eco_port_leaf_net_$index]
             [$buffer findITerm A] connect $source
@@ -548,7 +611,9 @@ foreach {name count} [eco_setting ECO_CLOCK_DELAY {}] {
     }
     set input [[$inst findITerm A] getNet]
     set before_arrival [pin_arrival [sta::find_pin $name/Y]]
-    set source [delay_chain $block $input $count [$inst getLocation] eco_clock_delay_[string map {/ _} $name]]
+    set prefix eco_clock_delay_[string map {/ _} $name]
+    set round [free_index [list ${prefix}_%d_0] 0]
+    set source [delay_chain $block $input $count [$inst getLocation] ${prefix}_$round]
     attach [$inst findITerm A] $source
     lappend early_nets $input
     puts "eco: $name delayed by $count cells, output [format %.1f $before_arrival] to [format %.1f [pin_arrival [sta::find_pin $name/Y]]] ps before routing"
@@ -634,30 +699,6 @@ if {$clock_size} {
         puts "eco: $name gets a leaf buffer of its own, clock slew now [format %.1f [get_property $pin slew_max]] ps"
     }
 }
-
-# hold delay taken back
-# The delay cells that an earlier round put right in front of the listed
-# registers' D pins come out, so that the hold repair below can place the
-# delay where the short path has room (ECO_HOLD_POINT room).
-set undone 0
-foreach pattern [eco_setting ECO_HOLD_UNDO {}] {
-    foreach cell [get_cells -hierarchical $pattern] {
-        set pin [[sta::sta_to_db_inst $cell] findITerm D]
-        if {$pin eq "NULL"} continue
-        while {1} {
-            set net [$pin getNet]
-            set driver [net_driver [sta::find_pin [$pin getName /]]]
-            if {$driver eq "" || ![string match eco_hold* [$driver getName]] || [llength [clock_loads $net]] != 1} break
-            set input [[$driver findITerm A] getNet]
-            attach $pin $input
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
-            lappend early_nets $input
-            incr undone
-        }
-    }
-}
-puts "eco: $undone hold cells taken back"
 
 # setup
 # Every R and L cell on a failing path goes to its SLVT twin, which has the
@@ -780,10 +821,13 @@ proc hold_site {pin} {
     if {$ends eq ""} {
         return $site
     }
+    # The path's pins are read before any slack, since a slack query can
+    # free the path.
     set end [lindex $ends 0]
     set start [get_property $end startpoint]
+    set steps [[$end path] pins]
     set room [get_property $pin slack_max]
-    foreach step [[$end path] pins] {
+    foreach step $steps {
         if {$step eq $start} break
         if {[get_property $step direction] ne "input" || [$step is_top_level_port]} continue
         set slack [get_property $step slack_max]
