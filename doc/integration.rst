@@ -11,11 +11,11 @@ on the routed base.  Both revisions have the same logic, ports, clock tree
 and slices.  Ports and registers are specified in Yellowtail-SDE interface,
 and the floorplan and clocking in Yellowtail-SDE specification.
 
-Figures of the fifth pass come from the engine's routed base after four
-rounds of its timing ECO (run e13) and its whole sign-off run (run record
-Engine eighth run), and those of the late change from the ECO on that base
-(same record).  Neither revision is signed
-off.  Figures still of the third pass are marked so.
+Figures come from the engine rebuilt on the slice's views on the pin's slew
+(run p10) after three rounds of its timing ECO (run p11e) and its whole
+sign-off run (run record Engine tenth run), and those of the late change
+from the ECO on that base (same record).  Neither revision is signed off.
+Figures still of the third or fifth pass are marked so.
 
 Hand-off views
 --------------
@@ -167,7 +167,7 @@ engine's registers are clocked with the chip's.  ``clk_ahb`` comes from the
 fabric and is asynchronous to ``clk_core``.  Its port budget counts from its
 own registers' mean in the same way.
 
-.. list-table:: Insertion delay, clock pin to the registers' arrival, ``clk_core``, fifth pass after four ECO rounds (run e13 with the slice of run s5e2)
+.. list-table:: Insertion delay, clock pin to the registers' arrival, ``clk_core``, run p11e (three ECO rounds on run p10) with the slice of run s5e2
    :header-rows: 1
 
    * - Corner
@@ -176,29 +176,32 @@ own registers' mean in the same way.
      - Slices' registers, mean
      - Slices' registers, earliest to latest
    * - Slow (SS, 0.63 V, 100 C)
-     - 711.2 ps
-     - 592.8 to 780.3 ps
-     - 675.2 ps
-     - 606.4 to 728.8 ps
+     - 749.5 ps
+     - 575.6 to 845.8 ps
+     - 721.6 ps
+     - 626.6 to 797.5 ps
    * - Typical
-     - 558.5 ps
-     - 459.6 to 620.9 ps
-     - 537.9 ps
-     - 482.7 to 585.3 ps
+     - 594.9 ps
+     - 457.4 to 685.2 ps
+     - 578.4 ps
+     - 488.3 to 654.9 ps
    * - Fast
-     - 470.0 ps
-     - 382.2 to 528.8 ps
-     - 458.1 ps
-     - 402.4 to 506.3 ps
+     - 505.3 ps
+     - 386.6 to 592.6 ps
+     - 495.0 ps
+     - 408.4 to 573.2 ps
 
 The figures come from the project's flat insertion check (``make -C checks
 insertion``) on sign-off's netlists and extraction of both levels.  The
 top's mean is the reference of the port budgets, so the chip's tree must
 reach ``clk_core`` early by it.  The specification bounds the latest
-register at 700, 550 and 475 ps; run e13 exceeds each bound, by 80.3, 70.9
-and 53.8 ps (run e6, before the ECO: 62.7, 58.4 and 44.2 ps).  The
-earliest top registers are the 43 term broadcast registers that the ECO
-clocks early on leaf buffers of their own.  ``clk_ahb``'s insertion was
+register at 700, 550 and 475 ps; run p11e exceeds each bound, by 145.8,
+135.2 and 117.6 ps (run e13: 80.3, 70.9 and 53.8 ps).  The latest top
+registers are the query table's entries behind their clock gates, and the
+earliest the term broadcast registers that the first ECO round clocks early
+on leaf buffers of their own.  The third round moved the port registers'
+leaves to within 26 ps of the top's mean at the slow corner and 45 ps at
+the fast one.  ``clk_ahb``'s insertion was
 measured last on the third pass (202.3 ps slow, 161.8 ps typical, 138.9 ps
 fast) and its tree is built the same way.  The late change leaves the tree
 as it is.
@@ -322,28 +325,26 @@ polarities are those of the scan shift simulation on the third pass
 What is open
 ------------
 
-- Neither revision is signed off.  The fifth pass's base after four
-  rounds of its timing ECO (run e13) meets setup (+11.8 ps at the slow
-  corner) and hold (+4.9 ps at the fast corner), and misses the slew limit
-  on 18 pins (worst 328.0 ps against 320); the late change adds one more
-  slew miss on a rerouted net.  Before the ECO (run e6) the base missed
-  setup by 130.8 ps over 739 endpoints.  Sign-off reads 2.42% VDD and 2.41% VSS of static drop against
-  the top's 2% share, with each slice's 116.5 mW at its centre; the
-  project's own solve with each slice's current map reads the top's share
+- Neither revision is signed off.  The base after three rounds of its
+  timing ECO (run p11e) misses setup by 16.8 ps at the slow corner on five
+  bits of ``u_spine/reg_rdata``, hold by 22.4 ps at the fast corner at the
+  query port (70 endpoints) and by 18.9 ps at the slow corner on eight SI
+  pins in ``u_fetch``, the port register window by 0.9 ps at the fast
+  corner (16 of 760 registers), and the slew limit on 12 pins (worst
+  326.0 ps against 320 ps, and a slice input at 156.7 ps against 150 ps).
+  Its whole sign-off run found one DRC marker (V1.S.2 in the clock gate
+  ``u_query/g_entry[13].u_gate/u_icg_split3``), which a further ECO step
+  moves a site west (run p11f).  The late change adds one slew miss on a
+  rerouted AXI4 net.
+- Sign-off reads 2.42% VDD and 2.41% VSS of static drop against the top's
+  2% share, with each slice's 116.5 mW at its centre; the project's own
+  solve with each slice's current map reads the top's share
   (``signoff/pending``, whose row names the tool as the reason).  The slice
   it holds (run s5e2) is signed off.
-- The insertion exceeds the specification's bound at every corner (780.3
-  ps latest at the slow corner against 700 ps on run e13).
-- The top drives 899 nets into slice pins with more than 320 ps of slew at
-  the slow corner on run e12 (up to 3.3 ns), against the specification's
-  budget of 150 ps.  The slice's hand-off Liberty takes every setup and hold
-  check at zero input slew and sets no limit on its inputs, so timing with
-  it is optimistic across the slice edge; flat timing of both levels fails
-  (Engine eighth run).
-- The abstract's blockages now follow the die outline, so the notch stays
-  open (views written by ``flow/common/views.tcl``).  The hand-off views of
-  run e13 and its late change, with the slice of run s5e2, were written by
-  ``make handoff`` with the layout targets taken as built (``make -o
-  layout-slice -o layout-engine -o layout-eco handoff``), not from a clean
-  checkout.
+- The insertion exceeds the specification's bound at every corner (845.8
+  ps latest at the slow corner against 700 ps on run p11e).
+- The hand-off views of run p11e and its late change, with the slice of
+  run s5e2, were written by ``make handoff`` with the layout targets taken
+  as built (``make -o layout-slice -o layout-engine -o layout-eco
+  handoff``), not from a clean checkout.
 - The scan chain lengths above are the third pass's.

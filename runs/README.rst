@@ -315,3 +315,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after detailed routing
      - 313 added or resized (220 of them hold cells), 435 swapped to SLVT
      - engine_pass9.rst
+   * - yt_engine
+     - run p10e after a third ECO round (port register leaves, slice 4's tap), run p11e (quick sign-off run)
+     - -16.8
+     - -41
+     - -22.4 (70 endpoints)
+     - incremental
+     - 0 after detailed routing
+     - 1,301 added or resized (1,072 of them hold cells), 439 swapped to SLVT
+     - engine_pass10.rst

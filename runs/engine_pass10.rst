@@ -137,3 +137,67 @@ input paths' hold cells to SLVT.  At the slow corner, eight SI pins behind
 the AXI4 read data's delayed leaves (``u_fetch/port_valid``,
 ``port_data[287]``) miss by up to 18.9 ps: the round's hold repair timed
 the new clock nets without wires.
+
+Whole sign-off of run p11e
+--------------------------
+
+At commit d8e0ac5 (``--record``, six threads, 81 minutes):
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed
+           fail unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[15] (asynchronous)
+                to u_slice7.scan_in[1] (clk_core)
+   FAIL  drc          3 of 4 items passed
+           fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances' at
+                (169.62, 247.15) in yt_engine; stock blocks have none
+   SIGNOFF FAIL yt_engine (not signed off): 23 passed; failed: crossings, drc;
+   open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack, clocks and slew read as the quick runs above, now under their
+pending rows; LVS, equivalence, gate-level runs, routing, grid, power,
+constraints, exceptions, bench, coverage and mutants pass, and the static
+drop reads 2.42% and 2.41% (the 'tool:' row).  Two new failures:
+
+- Sign-off takes an input with a false path as asynchronous, so the
+  functional-mode false path from the scan inputs left 16 crossings into
+  the slices unlisted.  Both configurations now list the scan inputs as a
+  ``static`` crossing in func, with the scan-isolate proof as its reason;
+  ``--only crossings`` on the same layout then passes (commit aa4adae).
+- One V1.S.2 marker (corner-to-corner spacing of two V1 cuts) within the
+  clock gate ``u_query/g_entry[13].u_gate/u_icg_split3``, left by one of
+  the three rounds' reroutes (run p10's whole run had none in the same
+  windows).  Run
+  p11f is an ECO step on a copy of run p11e that moves the gate one site
+  west (``ECO_PLACE``; the east site is taken, and ``ECO_MOVE_AT`` put it
+  back where it was), so that its pins meet the vertical tracks half a
+  pitch away, and routes its nets again.
+
+A fourth round, stopped (run p12e)
+----------------------------------
+
+A fourth round on a copy of run p11e took back the first round's hold
+cells at ``u_spine/reg_rdata``'s D pins (``ECO_HOLD_UNDO``, 10 cells),
+placed hold delay where each short path has the most setup slack
+(``ECO_HOLD_POINT=room``), clocked the query port's ``in_data`` and the
+merger's output gates about 15 ps earlier for the fast corner
+(``ECO_EARLY_CLOCK``) and repaired setup to a 30 ps margin.  Four starts
+stopped on the script: names that the third round had already used for its
+cells, twice a segmentation fault in the timer when a path was read after a
+slack query had freed it, and the incremental global route stopping
+(``GRT-0703``) on nets that the resizer had joined, so the cells now come
+out before it.  The fifth start reached detailed routing with the
+estimates below and was then killed by the machine's memory limit when the
+late change's whole sign-off run started beside it::
+
+   eco: 10 hold cells taken back
+   eco: setup round 0, 197 endpoints below 30 ps, 187 cells to SLVT
+   eco: 8503 of 50514 cells SLVT
+   (repair_timing) final WNS -23.295 ps, 19 endpoints, worst u_merger/u_out_gate/u_icg_split1/ENA
+   eco: hold round 0, 440 pins below the target, 439 delay cells
+   eco: 46 pins still below 10.0 ps of hold slack
+   eco: 1219 cells added or resized (0 clock drivers), 231 swapped to SLVT, 1082 hold cells
+
+The estimate shows the cost of clocking the merger's output gates early:
+their enables lose the same time.  The round is not repeated in this
+record.

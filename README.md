@@ -10,37 +10,30 @@ port, around eight copies of the hardened scoring slice `yt_slice` (eleven
 SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![yt_slice fifth pass after its ECO, GDS, SRAMs along the south edge](runs/yt_slice_layout5.png)
+![yt_engine after its third ECO round (run p11e), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout10.png)
 
-![yt_engine rebuilt on the slice's views on the pin's slew (run p10), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout9.png)
-
-The design is **not signed off**.  The slice (run s5e2,
-`runs/slice_pass5.rst`) passes its whole `signoff run`.  The engine's flow
-and sign-off now read the slice's views on the pin's slew, which time each
-check at the slew that reaches the slice pin and hold each loaded slice
-input to the specification's 150 ps budget.  With the earlier plain views
-(zero input slew, no limit), run e13 (four ECO rounds on the fifth pass,
-`runs/engine_pass8.rst`) ended `SIGNOFF OPEN` with setup +11.8 ps, while
-flat timing of the same layouts read -163.5 ps.  Run p10, the engine
-rebuilt from placement on the new views and routed
-(`runs/engine_pass9.rst`), fails sign-off: setup -193.0 ps over 696
-endpoints, hold -25.7 ps, port register skew and 281 slew misses.  Flat
-timing of run p10 reads -179.8 ps over the same 696 endpoints, so sign-off
-on the views now sees what flat timing sees.  Two ECO rounds on run p10
-(run p10e, sign-off's quick runs) brought setup to -120.3 ps over 20
-endpoints, mostly the slices' scan inputs, and hold to -19.0 ps over 41.  The late change was applied to
-run e13, not yet to run p10.  `make signoff` has not been run from a clean
-checkout, so release 1.0 has not been made.
+The design is **not signed off**, and release 1.0 has not been made.  The
+slice (run s5e2, `runs/slice_pass5.rst`) passes its whole `signoff run`.
+The engine, rebuilt from placement on the slice's views on the pin's slew
+(run p10) and taken through three ECO rounds (run p11e,
+`runs/engine_pass10.rst`), ends its whole `signoff run` with setup
+-16.8 ps over 5 endpoints, hold -22.4 ps over 70, the port register window
+missed by 0.9 ps at the fast corner, 12 slew misses and one DRC marker,
+which a fourth ECO step moves a clock gate off (run p11f).  Its late change
+(`yt_engine_eco`) was built on run p11e.  `make signoff` has not been run
+from a clean checkout.  Each miss stands below and in `signoff/pending`.
 
 ## Targets and results
 
 Figures name their run.  Run s5e2 is at commit f48fb15 and run e6 as its
-record states; run e9 (the ECO on run e6) is at commit f297412, run e11 at
-7acfa4a, run e12 at 6816fc5 and run e13 at 6d90e06, whose sign-off ran at
-ed3aa94 and its late change's at 163566c (`runs/engine_pass8.rst`).  Run
-p10 was built at commit 9306359 from run p9's placement and signed off
-whole at e5fdf2b; its ECO rounds (run p10e) ran at 136e4d0 and d090102, with
-quick sign-off runs at d090102 and fe28fb7 (`runs/engine_pass9.rst`).
+record states; runs e9, e12 and e13 are at f297412, 6816fc5 and 6d90e06,
+and run e13's sign-off ran at ed3aa94
+(`runs/engine_pass8.rst`).  Run p10 was built at commit 9306359 from run
+p9's placement and signed off whole at e5fdf2b; its first two ECO rounds
+(run p10e) ran at 136e4d0 and d090102 (`runs/engine_pass9.rst`).  Run
+p11e, the third round, ran at 0ba0978 with the ECO script of d8e0ac5
+(whose steps added after the run are off by default), was signed off whole
+at d8e0ac5, and its late change at 6a4d4fd (`runs/engine_pass10.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,23 +47,23 @@ quick sign-off runs at d090102 and fe28fb7 (`runs/engine_pass9.rst`).
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
 | Slice power, workload | none | 116.5 mW | run s5e2 |
-| Engine setup at 888.8 ps, slow corner | WNS 0 | run p10: -193.0 ps over 696 endpoints (scan inputs into slices 6 and 4, slice 4's broadcast, the merger); after two ECO rounds (run p10e, quick runs) -237.4 ps over 89, then -120.3 ps over 20; on the plain views run e13 read +11.8 ps | whole `signoff run`, run p10; run e13 |
-| Engine hold | 0 | run p10: -25.7 ps at the fast corner over 59 endpoints (the query port); run p10e: -19.0 ps over 111, then over 41; run e13 on the plain views: +4.9 ps | same runs |
-| Engine slew and capacitance | 0 | run p10: 281 pins at the slow corner (worst `u_slice2/reg_addr[2]` 347.1 ps against the slice inputs' 150 ps), 83 at the fast one; run p10e: 54, then 8; run e13 on the plain views, which set no limit at slice pins: 18 | same runs |
-| Engine clock-pin slew | 60 ps at the typical corner | run p10: 122.5 ps at `u_regport/u_ack_sync/meta_q` (4 pins), which the ECO's first round gives a leaf buffer of its own (run p10e: pass); run e13: 57.6 ps, pass | same runs |
-| Engine port registers | within 44.4 ps of the mean | run p10: 67.0 ps at the slow corner, 459 of 762 port registers over (the tree stage had all within 44.4 ps on placement parasitics); run p10e after two rounds: 58.2 ps, 437 over (`--only clocks`); run e13: 35.8 ps, pass | whole `signoff run`, runs p10 and e13 |
-| Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS, with each slice's current at its centre 2.50% and 2.49% | whole `signoff run`, run e13; `make -C checks ir-spread` on run e13 |
-| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | run p10: 835.2 / 677.9 / 587.0 ps; run e13: 780.3 / 620.9 / 528.8 ps | `make -C checks insertion` with slice run s5e2 |
-| Engine flat timing across both levels | sign-off | run p10: functional setup -179.8 ps at the slow corner over 696 endpoints, the same ones sign-off reads; hold -32.1 ps at the fast corner (+1.7 ps across slice edges); 211 pins over their slew limit at the slow corner and 63 at the fast one; shift setup passes; run e13: -163.5 ps, -8.2 ps and 1,848 pins | `make -C checks flat-timing` with slice run s5e2 |
-| Engine scan shift | every chain shifts | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_engine` on run e13 |
-| Engine DRC | clean | clean (625 of the die's 3,124 windows, sign-off's draw); run e9's V1.S.2 marker went when the ECO moved the clock gate under it by a site | whole `signoff run`, run e13 |
-| Engine LVS, gate-level runs, equivalence, crossings, grid, routing, power, bench, coverage, mutants, levels | sign-off | pass; verdict `SIGNOFF OPEN yt_engine (not signed off): 27 passed; open: ir, electrical` | same run |
-| SLVT share | at most 25% | engine 7,231 of 44,773 standard cells (16.2%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run e13 and run s5e2 |
+| Engine setup at 888.8 ps, slow corner | WNS 0 | run p11e: -16.8 ps over 5 endpoints (`u_regs/reg_select` into `u_spine/reg_rdata`, behind the first round's hold cells); run p10 before the rounds: -193.0 ps over 696; on the plain views run e13 read +11.8 ps | whole `signoff run`, runs p11e and p10; run e13 |
+| Engine hold | 0 | run p11e: -22.4 ps at the fast corner over 70 endpoints (the query port), -18.9 ps at the slow corner over 8 SI pins in `u_fetch`; run p10: -25.7 ps over 59; run e13 on the plain views: +4.9 ps | same runs |
+| Engine slew and capacitance | 0 | run p11e: 12 pins at the slow corner (worst `u_merger/_21467_/A2` 326.0 ps against 320 ps, `u_slice4/beat_data[32]` 156.7 ps against the slice inputs' 150 ps), 10 at the fast one; run p10: 281 | same runs |
+| Engine clock-pin slew | 60 ps at the typical corner | run p11e: 48.7 ps, pass; run p10: 122.5 ps at 4 pins | same runs |
+| Engine port registers | within 44.4 ps of the mean | run p11e: 25.8 ps slow, 38.3 ps typical, 45.3 ps fast (16 of 760 over, the merger's `spare_word`); run p10: 67.0 ps at the slow corner, 459 of 762 over | same runs |
+| Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS | whole `signoff run` and `make -C checks ir-spread`, run p11e |
+| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | run p11e: 845.8 / 685.2 / 592.6 ps (the query table's gated entries); run p10: 835.2 / 677.9 / 587.0 ps | `make -C checks insertion` with slice run s5e2 |
+| Engine flat timing across both levels | sign-off | run p11e: functional setup -16.9 ps at the slow corner over 3 endpoints (-9.3 ps across slice edges), hold -29.5 ps at the fast corner over 92 (-5.8 ps across slice edges), 31 pins over their slew limit at the slow corner and 22 at the fast one; run p10: -179.8 ps | `make -C checks flat-timing` with slice run s5e2 |
+| Engine scan shift and scan input isolation | every chain shifts; scan inputs reach only SI pins | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass; each of the 19 scan inputs reaches one SI pin whose SE follows `scan_en`, pass | `make -C checks scan-shift` and `scan-isolate` on run p11e |
+| Engine DRC | clean | run p11e: one V1.S.2 marker in the clock gate `u_query/g_entry[13].u_gate/u_icg_split3` (625 of the die's 3,124 windows, sign-off's draw), which run p11f moves a site west | whole `signoff run`, run p11e |
+| Engine LVS, gate-level runs, equivalence, grid, routing, power, bench, coverage, mutants, levels, constraints | sign-off | pass; verdict `SIGNOFF FAIL yt_engine (not signed off): 23 passed; failed: crossings, drc; open: ir, slack, clocks, electrical`; `crossings` failed on 16 scan inputs that the new false path made asynchronous, and passes with their `static` entry (`--only crossings`) | whole `signoff run`, run p11e |
+| SLVT share | at most 25% | engine 8,280 of 50,556 standard cells (16.4%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run p11e and run s5e2 |
 | Static drop, slice plus top | at most 3% per rail | with sign-off's engine figure VDD 0.92% + 2.42% = 3.34%, VSS 0.86% + 2.41% = 3.27%; with the own solve's 1.40% and 1.37%, 2.32% and 2.23% | same run |
 | Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan`, fourth pass placement |
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
-| Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 52 nets rerouted clean, 97 straps cut, 1,161 vias removed, one driver swapped to SLVT, no cell added or moved; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | ECO on run e13, `make -C checks/eco eco` |
+| Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 47 nets rerouted clean, 97 straps cut, 1,161 vias removed, one driver swapped to SLVT, no cell added or moved; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | ECO on run p11e, `make -C checks/eco eco` |
 | Late change sign-off | sign-off | whole run: 28 checks pass, among them setup, hold, DRC, LVS, frozen, equivalence, routing, clocks, gate-level runs and mutants; open: the static drop and 19 slew misses (the base's 18 and `u_fetch/_07745_/A`, 337.5 ps, on a rerouted net); failed: `record`, since `runs/signoff.csv` had no row for the revision (written since) | `signoff run signoff/yt_engine_eco.toml` on run e13's ECO, commit 163566c |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
 | CI | about 20 minutes | 11 of 11 targets pass in 17.3 minutes (26.4 minutes at commit f56d891 with no other run on the machine) | `bash .ci/run` in a clean clone with an empty HOME, commit fe28fb7 |
@@ -97,17 +90,24 @@ and is listed here with it.
 
 Each miss also stands in `signoff/pending` with its figure.
 
-- The engine on the slice's views on the pin's slew (run p10 and two ECO
-  rounds, `runs/engine_pass9.rst`) misses setup by 120.3 ps over 20
-  endpoints and hold by 19.0 ps over 41, with 8 slew misses, by sign-off's
-  quick runs.  The scan inputs into the slices come 186 um up a channel
-  from their pins on the south edge, at 40% of the functional period (the
-  budget that sign-off holds every port without one of its own to), and
-  run p10 was built with the whole cycle on them, so its flow did not
-  repair them.  The port register skew (67.0 ps against 44.4 ps on run
-  p10, 58.2 ps after the rounds) was not addressed by them.  Hold delay at an endpoint that a
-  short path from a slice shares with a long path cost the long one its
-  setup (`u_spine/reg_rdata`).
+- The engine after three ECO rounds (run p11e, `runs/engine_pass10.rst`)
+  misses setup by 16.8 ps on five bits of `u_spine/reg_rdata`, where the
+  first round's hold cells at the D pins, put there for the short path from
+  the slices' read data, delay the long path from the register select.  The
+  ECO can now take them back and put the delay where the short path has
+  room (`ECO_HOLD_UNDO`, `ECO_HOLD_POINT`); a fourth round with these was
+  stopped by the machine's memory limit, beside a sign-off run.
+- Hold misses by 22.4 ps at the fast corner at the query port: the third
+  round moved the port registers' leaves on the slow corner's arrivals
+  alone, so `u_query/in_data` sits up to 45 ps after the mean at the fast
+  corner, and the port paths' setup slack (9.6 ps) leaves no room for more
+  delay.  The same leaves hold the port register window 0.9 ps over its
+  44.4 ps at the fast corner (16 of 760 registers).  At the slow corner 8
+  SI pins behind the read data's delayed leaves miss by 18.9 ps.
+- Twelve slew misses, worst 326.0 ps against 320 ps and a slice input at
+  156.7 ps against 150 ps.
+- One DRC marker (V1.S.2) in a clock gate on run p11e, which run p11f
+  moves a site west.
 - The engine's static drop in sign-off (2.42% against the top's 2% share)
   comes from its model of a slice as one current source at the slice's
   centre; with each slice's current map the own solve reads 1.40% on VDD and 1.37% on VSS (runs e12, e13 and p10), and
@@ -115,24 +115,14 @@ Each miss also stands in `signoff/pending` with its figure.
   rows of the accelerator's M8, 21.8 um apart, where nine 54.4 um apart read
   4.84% in the own solve.
 - The engine's insertion exceeds the specification's bound at every
-  corner (835.2 ps latest at the slow corner against 700 ps on run p10,
-  780.3 ps on run e13).
-- Flat timing across both levels fails on run p10 (setup -179.8 ps over
-  the 696 endpoints that sign-off reads at -193.0 ps, hold -32.1 ps), so the
-  views on the pin's slew now show the slice edge's misses at the top.  On
-  the plain views, run e13's sign-off passed setup where flat timing read
-  -163.5 ps.
-- The late change has been run on run e13, not on run p10.  There it
-  inherits the base's figures and adds one slew miss on a
-  rerouted net (`u_fetch/_07745_/A`, 337.5 ps after its driver's swap),
-  since it repairs by swaps only.  Its whole sign-off run also failed
-  `record`, as the revision had no row in `runs/signoff.csv` yet.
+  corner (845.8 ps latest at the slow corner against 700 ps on run p11e,
+  the query table's gated entries).
 - The engine's IR split (slice plus top at most 3%) fails with sign-off's
-  figure for the top (3.34%) and passes with the own solve's (2.32%).
-- `make handoff` was run with the layout targets taken as built (`make -o
-  layout-slice -o layout-engine -o layout-eco handoff`, run e13), not from a
-  clean checkout; `make signoff` from a clean checkout has not been run, so
-  release 1.0 has not been made.
+  figure for the top (3.34%) and passes with the own solve's.
+- `make signoff` has not been run from a clean checkout, and `make
+  handoff` was run with the layout targets taken as built (`make -o
+  layout-slice -o layout-engine -o layout-eco handoff`, run p11e and its
+  late change), so release 1.0 has not been made.
 - The slice's minimum input delay for hold across the slice edge is not yet
   referenced to the capturing register's clock (review C6), and the other
   open rows of the clock plan review (C3, C5, C7, C8, C10, C12, C14, C15,
