@@ -324,3 +324,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after detailed routing
      - 1,301 added or resized (1,072 of them hold cells), 439 swapped to SLVT
      - engine_pass10.rst
+   * - yt_engine
+     - run p11e after a DRC step (a clock gate moved a site, 81 hold cells), run p11f (quick sign-off run)
+     - -37.4
+     - -240
+     - -14.1 (43 endpoints)
+     - incremental
+     - 0 after detailed routing
+     - 82 added or resized (81 of them hold cells)
+     - engine_pass10.rst

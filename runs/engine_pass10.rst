@@ -201,3 +201,112 @@ late change's whole sign-off run started beside it::
 The estimate shows the cost of clocking the merger's output gates early:
 their enables lose the same time.  The round is not repeated in this
 record.
+
+Own checks on run p11e
+----------------------
+
+With slice run s5e2, on the whole run's netlist, extraction and power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run p10
+     - Run p11e
+   * - Insertion, latest register, slow / typical / fast (700 / 550 / 475 ps)
+     - 835.2 / 677.9 / 587.0 ps, fail
+     - 845.8 / 685.2 / 592.6 ps, fail (the query table's gated entries)
+   * - Flat setup, slow corner
+     - -179.8 ps, 696 endpoints
+     - -16.9 ps, 3 endpoints (-9.3 ps across slice edges)
+   * - Flat hold, fast corner
+     - -32.1 ps, 89 endpoints
+     - -29.5 ps, 92 endpoints (-5.8 ps across slice edges)
+   * - Pins over their slew limit, flat, slow and fast corners
+     - 211 and 63
+     - 31 and 22
+   * - Scan shift
+     - pass
+     - pass: 19 chains, 81,993 scan flops, 9,274 shift cycles
+   * - Scan input isolation
+     - not run
+     - pass: 19 scan inputs, 19 SI pins, every SE on ``scan_en``
+   * - Own static drop, each slice's current map (2%)
+     - 1.40% / 1.37%
+     - 1.40% / 1.37%
+   * - Vt mix, SLVT share (25%)
+     - 12.7%
+     - 16.4% (8,280 of 50,556)
+   * - IR split with sign-off's engine figure (3%)
+     - 3.34% / 3.27%, fail
+     - 3.34% / 3.27%, fail
+
+The late change on run p11e
+---------------------------
+
+The late change's scripts (``eco/``) ran unchanged on run p11e from the
+workspace at commit d8e0ac5, in 15 minutes on four threads::
+
+   eco: strip 471.096 292.950 527.364 439.560, 56.268 um wide
+   eco: supply straps, 97 cut at the notch, 0 removed, 1161 vias removed
+   eco: 47 nets with wires in the strip
+   eco: 41 pins moved 56.268 um west
+   eco: place29127 to BUFx3_ASAP7_75t_SL for the slew at output735/A
+   eco: 47 nets rerouted, 47 drivers, 0 cells swapped to SLVT, 0 drivers on paths failing hold
+
+``make -C checks/eco eco`` passes (strip, strip GDS, and the slice's
+532,980 merged polygons identical in both revisions' GDS).  Sign-off's
+quick run reads the base's slack and 13 slew misses at the slow corner, the
+base's 12 and ``output735/A`` at 327.6 ps on an AXI4 output net routed anew
+to its moved pin.  The whole sign-off run of the late change (commit
+6a4d4fd) stopped in its DRC check when the disk filled (below).  Before
+that it reported: frozen, equivalence, LVS, gate-level runs, routing,
+grid, power, constraints, sdc, exceptions, bench, coverage and mutants
+pass; slack, clocks, slew and the static drop open under their pending
+rows; crossings failed on the same 16 scan inputs as the base, before the
+``static`` entry was added.
+
+The DRC step (run p11f)
+-----------------------
+
+The step ran from a frozen copy of the working tree at commit eb35c1b with
+the whole run's extraction and the script's default settings, which also
+give delay cells to the scan inputs and input port registers that miss
+hold where setup leaves room::
+
+   eco: 15 drivers of hold misses to a slower flavor
+   eco: hold round 0, 32 pins below the target, 32 delay cells
+   eco: 9 pins still below 10.0 ps of hold slack
+   eco: 82 cells added or resized (0 clock drivers), 0 swapped to SLVT, 81 hold cells
+   eco: u_query/g_entry\[13\].u_gate/u_icg_split3 (ICGx8DC_ASAP7_75t_R) moves to 167.238 247.05
+   eco: 119 nets to route again
+   eco: 1242 more nets touch an M2 pin away from its access point, routed again
+
+Detailed routing ended clean in 48 minutes on six threads.  Sign-off's
+quick run at commit eb35c1b::
+
+   fail setup/func/SS: -0.037356 ns (at least 0), qry_data[41] to u_query/in_data[41]$_DFF_P_/D;
+        15 of 21789 endpoints miss, by 0.2395 ns in all
+   fail hold/func/SS: -0.000654 ns (at least 0), u_spine/req_addr[200]$_DFF_P_/QN to
+        u_fetch/port_data[198]$_DFFE_PP_/SI; 1 of 21804 endpoints miss
+   fail hold/func/FF: -0.014103 ns (at least 0), res_ready to u_merger/spare_word[11]$_DFFE_PP_/D;
+        43 of 21804 endpoints miss, by 0.1961 ns in all
+   fail slew/func/SS: 8 pins over; worst u_slice4/beat_data[32] 0.1567 ns (at most 0.15)
+   pass crossings
+
+The step's hold cells fixed the SI pins behind the read data's delayed
+leaves and half the query port's hold misses, and cost the query port's
+setup: the 2.5 times rule that guards the slow corner judged the new cells
+on the extraction read, and the port paths had only 9.6 ps to spare.  Run
+p11e stays the reference for the pending rows.
+
+The disk filled
+---------------
+
+At 22:15 the build disk filled: three copies of the engine's work folder
+(runs p11e, p11f and the fourth round's), the hand-off views, and the DRC
+windows of the late change's whole run and of run p11f's ``--only drc``
+run, each writing its 625 windows beside the base's.  The late change's
+whole run and run p11f's first DRC and clocks runs stopped on it.  Old
+work folders and workspaces were removed, and run p11f's DRC and clocks
+runs started again.

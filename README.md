@@ -64,9 +64,9 @@ at d8e0ac5, and its late change at 6a4d4fd (`runs/engine_pass10.rst`).
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
 | Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 47 nets rerouted clean, 97 straps cut, 1,161 vias removed, one driver swapped to SLVT, no cell added or moved; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | ECO on run p11e, `make -C checks/eco eco` |
-| Late change sign-off | sign-off | whole run: 28 checks pass, among them setup, hold, DRC, LVS, frozen, equivalence, routing, clocks, gate-level runs and mutants; open: the static drop and 19 slew misses (the base's 18 and `u_fetch/_07745_/A`, 337.5 ps, on a rerouted net); failed: `record`, since `runs/signoff.csv` had no row for the revision (written since) | `signoff run signoff/yt_engine_eco.toml` on run e13's ECO, commit 163566c |
+| Late change sign-off | sign-off | quick run on the late change of run p11e: the base's slack and 13 slew misses (the base's 12 and `output735/A`, 327.6 ps, on a rerouted AXI4 net); its whole run at 6a4d4fd stopped in DRC when the disk filled, after frozen, equivalence, LVS, gate-level runs, routing, grid, power, constraints, bench, coverage and mutants had passed and crossings had failed on the scan inputs (since listed) | `signoff run signoff/yt_engine_eco.toml`, late change of run p11e |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| CI | about 20 minutes | 11 of 11 targets pass in 17.3 minutes (26.4 minutes at commit f56d891 with no other run on the machine) | `bash .ci/run` in a clean clone with an empty HOME, commit fe28fb7 |
+| CI | about 20 minutes | 11 of 11 targets pass in 19.3 minutes beside a sign-off DRC run (17.3 minutes at fe28fb7) | `bash .ci/run` in a clean clone with an empty HOME, commit d20f8ba |
 
 ## RTL freeze
 
@@ -106,8 +106,13 @@ Each miss also stands in `signoff/pending` with its figure.
   SI pins behind the read data's delayed leaves miss by 18.9 ps.
 - Twelve slew misses, worst 326.0 ps against 320 ps and a slice input at
   156.7 ps against 150 ps.
-- One DRC marker (V1.S.2) in a clock gate on run p11e, which run p11f
-  moves a site west.
+- One DRC marker (V1.S.2) in a clock gate on run p11e.  Run p11f, an ECO
+  step on run p11e, moves the gate a site west; with the script's default
+  hold repair it also gives hold cells to the port registers, which brings
+  hold to -14.1 ps over 43 and costs the query port's setup (-37.4 ps over
+  15), by sign-off's quick run.
+- The late change of run p11e has no complete whole sign-off run: it
+  stopped in DRC when the build disk filled.
 - The engine's static drop in sign-off (2.42% against the top's 2% share)
   comes from its model of a slice as one current source at the slice's
   centre; with each slice's current map the own solve reads 1.40% on VDD and 1.37% on VSS (runs e12, e13 and p10), and
