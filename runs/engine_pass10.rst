@@ -310,3 +310,10 @@ run, each writing its 625 windows beside the base's.  The late change's
 whole run and run p11f's first DRC and clocks runs stopped on it.  Old
 work folders and workspaces were removed, and run p11f's DRC and clocks
 runs started again.
+
+Sign-off's DRC check alone on run p11f (``--only drc``, six threads, 70
+minutes) passes::
+
+   PASS  drc          3 of 3 items passed, 4190 s
+           note: the deck ran on 625 of the die's 3124 windows; --seed draws others
+

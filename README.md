@@ -18,8 +18,9 @@ The engine, rebuilt from placement on the slice's views on the pin's slew
 (run p10) and taken through three ECO rounds (run p11e,
 `runs/engine_pass10.rst`), ends its whole `signoff run` with setup
 -16.8 ps over 5 endpoints, hold -22.4 ps over 70, the port register window
-missed by 0.9 ps at the fast corner, 12 slew misses and one DRC marker,
-which a fourth ECO step moves a clock gate off (run p11f).  Its late change
+missed by 0.9 ps at the fast corner, 12 slew misses and one DRC marker.
+An ECO step on it (run p11f) moves the marked clock gate a site, and
+sign-off's DRC check alone passes there.  Its late change
 (`yt_engine_eco`) was built on run p11e.  `make signoff` has not been run
 from a clean checkout.  Each miss stands below and in `signoff/pending`.
 
@@ -56,7 +57,7 @@ at d8e0ac5, and its late change at 6a4d4fd (`runs/engine_pass10.rst`).
 | Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | run p11e: 845.8 / 685.2 / 592.6 ps (the query table's gated entries); run p10: 835.2 / 677.9 / 587.0 ps | `make -C checks insertion` with slice run s5e2 |
 | Engine flat timing across both levels | sign-off | run p11e: functional setup -16.9 ps at the slow corner over 3 endpoints (-9.3 ps across slice edges), hold -29.5 ps at the fast corner over 92 (-5.8 ps across slice edges), 31 pins over their slew limit at the slow corner and 22 at the fast one; run p10: -179.8 ps | `make -C checks flat-timing` with slice run s5e2 |
 | Engine scan shift and scan input isolation | every chain shifts; scan inputs reach only SI pins | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass; each of the 19 scan inputs reaches one SI pin whose SE follows `scan_en`, pass | `make -C checks scan-shift` and `scan-isolate` on run p11e |
-| Engine DRC | clean | run p11e: one V1.S.2 marker in the clock gate `u_query/g_entry[13].u_gate/u_icg_split3` (625 of the die's 3,124 windows, sign-off's draw), which run p11f moves a site west | whole `signoff run`, run p11e |
+| Engine DRC | clean | run p11e: one V1.S.2 marker in the clock gate `u_query/g_entry[13].u_gate/u_icg_split3`; run p11f, which moves the gate a site west: pass (625 of the die's 3,124 windows, sign-off's draw) | whole `signoff run` on run p11e, `--only drc` on run p11f |
 | Engine LVS, gate-level runs, equivalence, grid, routing, power, bench, coverage, mutants, levels, constraints | sign-off | pass; verdict `SIGNOFF FAIL yt_engine (not signed off): 23 passed; failed: crossings, drc; open: ir, slack, clocks, electrical`; `crossings` failed on 16 scan inputs that the new false path made asynchronous, and passes with their `static` entry (`--only crossings`) | whole `signoff run`, run p11e |
 | SLVT share | at most 25% | engine 8,280 of 50,556 standard cells (16.4%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run p11e and run s5e2 |
 | Static drop, slice plus top | at most 3% per rail | with sign-off's engine figure VDD 0.92% + 2.42% = 3.34%, VSS 0.86% + 2.41% = 3.27%; with the own solve's 1.40% and 1.37%, 2.32% and 2.23% | same run |
@@ -107,7 +108,8 @@ Each miss also stands in `signoff/pending` with its figure.
 - Twelve slew misses, worst 326.0 ps against 320 ps and a slice input at
   156.7 ps against 150 ps.
 - One DRC marker (V1.S.2) in a clock gate on run p11e.  Run p11f, an ECO
-  step on run p11e, moves the gate a site west; with the script's default
+  step on run p11e, moves the gate a site west, and `--only drc` passes on
+  it (625 windows); with the script's default
   hold repair it also gives hold cells to the port registers, which brings
   hold to -14.1 ps over 43 and costs the query port's setup (-37.4 ps over
   15), by sign-off's quick run.
