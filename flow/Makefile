@@ -71,7 +71,12 @@ ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
 # and result registers 35 to 60 ps late), puts four delay cells ahead of
 # slice 4's clock tap (its pin sat 100 ps ahead of slices 0, 5 and 6, and
 # the broadcast into it missed setup by 86 ps with 210 ps to spare on its
-# outputs), then repairs again.
+# outputs), then repairs again. The fourth reads the SDC again against the
+# present tree (the route stage's port delays counted from a register that
+# sat 34 ps before the mean at the slow corner by then), takes back the
+# first round's hold cells at u_spine/reg_rdata so that their delay goes
+# where the short paths have room, and moves the clock gate under run
+# p11e's one DRC marker (V1.S.2) 0.054 um west.
 ENGINE_ECO ?= 1
 ENGINE_ECO_PARASITICS ?= $(BUILD)/signoff/yt_engine/parasitics
 ENGINE_ECO_REPAIRS = ECO_SLVT_SHARE=0.22 ECO_SETUP_REPAIR=1 ECO_HOLD_ALL=1 ECO_CLOCK_SIZE=1 \
@@ -85,7 +90,12 @@ ECO_yt_engine_1 = $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
     $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10 ECO_PORT_WINDOW=20 ECO_PORT_NAMES="qry_* res_* m_axi_*" \
-    ECO_CLOCK_DELAY="clktap_u_slice4 4"
+    ECO_CLOCK_DELAY="clktap_u_slice4 4" && \
+    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
+    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10 ECO_SDC=$(PROJECT_ROOT)/flow/yt_engine/yt_engine.sdc \
+    ECO_HOLD_UNDO="u_spine/reg_rdata*" ECO_HOLD_POINT=room \
+    ECO_PLACE="u_query/g_entry[13].u_gate/u_icg_split3 167.238 247.05"
 ECO_yt_engine_0 = true
 ECO_yt_engine = $(ECO_yt_engine_$(ENGINE_ECO))
 $(foreach level,$(LEVELS),$(level)-final):

@@ -30,6 +30,9 @@
 #                    a time in its flavor (default: no sizing)
 #   ECO_SLICE_SLEW_TARGET  the same for a slice's input pins, with
 #                    ECO_SLEW_TARGET set (default: slice pins left out)
+#   ECO_SLEW_SPLIT   1: a net that its largest driver leaves over the target
+#                    gives its farther half of loads a buffer of their own
+#                    (default 0)
 #   ECO_EARLY_CLOCK  pattern and advance pairs: the registers that match a
 #                    pattern get a leaf buffer of their own, fed from a stage
 #                    of their tree early enough to clock them about that
@@ -41,12 +44,28 @@
 #                    arrival of ECO_PORT_CLOCK (default clk_core) at the
 #                    slow corner, a leaf net at a time, where their mean
 #                    lies further from it than this (default: left as built)
+#   ECO_PORT_CORNERS all: the port window is judged at every corner against
+#                    that corner's mean, and a group takes the upstream stage
+#                    or the delay cells that leave it nearest at its worst
+#                    corner (needs ECO_SDC; default slow: the slow corner)
 #   ECO_CLOCK_DELAY  instance and count pairs: a clock buffer gets that many
 #                    delay cells in front of its input
 #   ECO_HOLD_POINT   room: hold delay goes where the short path has the most
 #                    setup slack (default endpoint: at the endpoint)
+#   ECO_HOLD_COUNT   once: each pin's hold delay cells are counted from the
+#                    slacks read before any goes in and inserted in one step
+#                    (default rounds: a cell a pin each round, slack read
+#                    again after each)
 #   ECO_HOLD_UNDO    register patterns: delay cells that an earlier round put
 #                    in front of their D pins are taken out
+#   ECO_CLOCK_SWAP   instance and master pairs: a clock buffer is swapped
+#                    to that master
+#   ECO_REMOVE       buffer instance names taken out before the edits (a
+#                    hold buffer on a path that now misses setup)
+#   ECO_SDC          the level's SDC, read after the routed parasitics with
+#                    the tree taken as built, in place of 5_route.sdc, so that
+#                    port budgets count from the present mean clock arrival
+#                    (default: 5_route.sdc as the route stage wrote it)
 proc eco_setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -66,8 +85,29 @@ set hold_trigger [eco_setting ECO_HOLD_TRIGGER 0.0]
 set slew_target [eco_setting ECO_SLEW_TARGET {}]
 set setup_buffers [eco_setting ECO_SETUP_BUFFERS 1]
 
+# constraints against the present tree
+# 5_route.sdc holds the port delays that the route stage wrote, each against
+# the one register that sat nearest the mean clock arrival then. Three ECO
+# rounds later that register (u_merger/g_list[9].key on run p11e) sat 34 ps
+# before the mean at the slow corner and 11 ps before it at the fast one,
+# while sign-off counts from the register nearest the mean at each corner:
+# round 4's predecessor read the query port's setup 34 ps better than
+# sign-off did (-37.4 ps at sign-off on run p11f) and over-repaired its hold.
+# With ECO_SDC set to the level's SDC, the design is loaded with no
+# constraints, and the SDC is read once the routed parasitics are in, with
+# the tree taken as built, so that its port budgets count from the register
+# nearest the present mean at both corners. (OpenSTA cannot replace an input
+# delay that has a reference pin, so the SDC cannot simply be read again.)
+set eco_sdc [eco_setting ECO_SDC {}]
+set sdc_file 5_route.sdc
+if {$eco_sdc ne {}} {
+    set sdc_file eco_none.sdc
+    set stub [open $::env(RESULTS_DIR)/$sdc_file w]
+    puts $stub "# written by flow/common/eco.tcl: no constraints until the parasitics are read"
+    close $stub
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_route.odb $sdc_file
 # The flow's stages bar these cells in their own scripts, and loading a
 # database does not: without this, repair_design in run e9 buffered a long
 # net with the delay cell HB1xp67 (516 ps of slew once routed).
@@ -102,6 +142,12 @@ foreach {corner name} {slow SS fast FF} {
     }
     puts "eco: $corner corner parasitics from $spef"
     read_spef -corner $corner $spef
+}
+if {$eco_sdc ne {}} {
+    set ::clock_tree_built 1
+    source $eco_sdc
+    set_propagated_clock [all_clocks]
+    puts "eco: constraints from $eco_sdc against the present tree"
 }
 
 source [file join [file dirname [info script]] eco_util.tcl]
@@ -158,6 +204,42 @@ foreach pattern [eco_setting ECO_HOLD_UNDO {}] {
     }
 }
 puts "eco: $undone hold cells taken back"
+
+# listed buffers taken out
+# A hold buffer of the flow's own repair can stand on a path that an ECO's
+# clock move has since made the setup-critical one: on run p11e
+# u_query/hold36675 put 25.7 ps into the query port's qry_valid path to
+# u_query/port_left, which missed setup by 15.0 ps. The hold repair below
+# puts back what the short paths through it need, where they have room.
+set listed_removed {}
+set removed_drivers {}
+foreach name [eco_setting ECO_REMOVE {}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        error "eco: $name is no buffer of this layout"
+    }
+    lappend listed_removed $name
+    # the pin that drives the buffer, whose net takes the buffer's loads
+    set found 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend removed_drivers $iterm
+            set found 1
+        }
+    }
+    if {!$found} {
+        error "eco: $name has no driver"
+    }
+}
+if {$listed_removed ne {}} {
+    # never empty here: with no argument remove_buffers strips every buffer
+    remove_buffers {*}$listed_removed
+    # the joined nets lose their wires below and are routed again
+    foreach iterm $removed_drivers {
+        lappend early_nets [$iterm getNet]
+    }
+    puts "eco: [llength $listed_removed] listed buffers taken out: $listed_removed"
+}
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -227,6 +309,9 @@ repair_design
 # change of the reroute after legalization.
 set slew_sized 0
 set slew_nets 0
+set slew_splits 0
+set slew_split [eco_setting ECO_SLEW_SPLIT 0]
+set slew_split_cell BUFx12f_ASAP7_75t_SL
 if {$slew_target ne {}} {
     set sizes {
         BUF {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
@@ -293,8 +378,40 @@ if {$slew_target ne {}} {
             incr slew_sized
         }
         puts "eco: [$net getName] driven by [$driver getName] ([[$driver getMaster] getName]), [format %.1f [net_worst_excess $net]] ps over its target"
+        # With ECO_SLEW_SPLIT set, a net that the largest size leaves over
+        # its target gives its farther half of loads (a single load: itself)
+        # a buffer of their own. On run p11e the BUFx12f on net30273 left 20
+        # merger pins at 326 ps against 320 at sign-off: the slew there
+        # comes from the wire, which no size of driver shortens.
+        if {$slew_split && [net_worst_excess $net] > 0} {
+            lassign [$driver getLocation] dx dy
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+                lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y [sta::find_pin [$iterm getName /]]]
+            }
+            set loads [lsort -real -decreasing -index 0 $loads]
+            set far [lrange $loads 0 [expr {max(1, [llength $loads] / 2) - 1}]]
+            if {[llength $far] == 1} {
+                lassign [lindex $far 0] - x y
+                set x [expr {$dx + 0.7 * ($x - $dx)}]
+                set y [expr {$dy + 0.7 * ($y - $dy)}]
+            } else {
+                set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+                set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $slew_split_cell -load_pins [lmap load $far {lindex $load 3}] \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_slew -net_name eco_slew_net
+            incr slew_splits
+            puts "eco: [$net getName] splits [llength $far] of [llength $loads] loads onto a buffer of their own, [format %.1f [net_worst_excess $net]] ps over its target"
+        }
     }
-    puts "eco: $slew_nets nets over $slew_target ps of slew (slice inputs: [expr {$::slice_slew_target eq {} ? {left out} : "$::slice_slew_target ps"}]), $slew_sized size steps"
+    puts "eco: $slew_nets nets over $slew_target ps of slew (slice inputs: [expr {$::slice_slew_target eq {} ? {left out} : "$::slice_slew_target ps"}]), $slew_sized size steps, $slew_splits nets split"
 }
 
 # An index after the last one that earlier rounds used, so that the cells
@@ -459,6 +576,46 @@ proc delay_chain {block source count location prefix} {
     }
     return $net
 }
+# the delay of a port delay cell at each corner, in ps
+set port_corner_delay {slow 22.0 fast 10.0}
+# {corner ps}: a pin's clock arrival midway between early and late, as the
+# port budgets count it
+proc corner_times {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set found {}
+    dict for {clock corners} $times {
+        dict for {corner time} $corners {
+            dict set found $corner [expr {$time * 1e12}]
+        }
+    }
+    return $found
+}
+# {corner ps}: a group of register clock pins' mean offset from each
+# corner's mean arrival
+proc group_offsets {clocks} {
+    set sums {}
+    foreach clock $clocks {
+        dict for {corner time} [corner_times [sta::find_pin [$clock getName /]]] {
+            set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+            dict set sums $corner [expr {$sum + $time}]
+        }
+    }
+    dict map {corner sum} $sums {
+        expr {$sum / [llength $clocks] - [dict get $::corner_means $corner]}
+    }
+}
+# the largest distance from the mean over the corners, after the shifts
+proc worst_offset {offsets shifts} {
+    set worst 0.0
+    dict for {corner offset} $offsets {
+        set shift [expr {[dict exists $shifts $corner] ? [dict get $shifts $corner] : 0.0}]
+        set worst [expr {max($worst, abs($offset + $shift))}]
+    }
+    return $worst
+}
+proc format_offsets {offsets} {
+    join [lmap {corner offset} $offsets {format "%s %+.1f ps" $corner $offset}] ", "
+}
 set port_moves 0
 if {$port_window ne {}} {
     set port_names [eco_setting ECO_PORT_NAMES {}]
@@ -470,6 +627,24 @@ if {$port_window ne {}} {
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
     puts "eco: mean clock arrival [format %.1f $mean] ps over [llength $arrivals] registers"
+    # With ECO_PORT_CORNERS set to all, a group is judged at every corner
+    # against that corner's mean, as sign-off judges it. On run p11e, moved
+    # on the slow corner alone, the query and result registers sat 20 to 30
+    # ps later against the mean at the fast corner than at the slow one, and
+    # the AXI4 read registers 30 ps earlier: the branch to the spine's west
+    # end climbs two trunk stages of 150 um whose wire delay shrinks less
+    # from the slow to the fast corner than the buffers' does.
+    set port_corners [eco_setting ECO_PORT_CORNERS slow]
+    if {$port_corners eq "all"} {
+        if {[info commands ::clock_arrival::measure] eq ""} {
+            error "eco: ECO_PORT_CORNERS all needs the clock arrival procedures of the SDC (set ECO_SDC)"
+        }
+        lassign [::clock_arrival::measure $port_clock] - - corner_means
+        set corner_means [dict map {corner value} $corner_means {expr {$value * 1e12}}]
+        dict for {corner value} $corner_means {
+            puts "eco: mean clock arrival at the $corner corner [format %.1f $value] ps"
+        }
+    }
 
     # registers on paths from and to the ports
     # The cones are walked on the netlist, through every cell that is neither
@@ -520,7 +695,10 @@ if {$port_window ne {}} {
             set sum [expr {$sum + [pin_arrival [sta::find_pin [$clock getName /]]]}]
         }
         set offset [expr {$sum / [llength $clocks] - $mean}]
-        if {abs($offset) <= $port_window} continue
+        if {$port_corners eq "all"} {
+            set offsets [group_offsets $clocks]
+            if {[worst_offset $offsets {}] <= $port_window} continue
+        } elseif {abs($offset) <= $port_window} continue
         set moved $clocks
         set leaf [net_driver [sta::find_pin [[lindex $clocks 0] getName /]]]
         if {$leaf ne "" && [string match ICG* [[$leaf getMaster] getName]]} {
@@ -537,7 +715,50 @@ if {$port_window ne {}} {
         set input_arrival [pin_arrival [sta::find_pin [$leaf getName]/A]]
 
         # the new feed
-        if {$offset > 0} {
+        if {$port_corners eq "all"} {
+            # Each stage upstream of the leaf, and one to four delay cells
+            # ahead of it, is a candidate; the one that leaves the group
+            # nearest the mean at its worst corner is taken.
+            set leaf_times [corner_times [sta::find_pin [$leaf getName]/A]]
+            set best [worst_offset $offsets {}]
+            set source ""
+            set count 0
+            set stage $leaf
+            while {1} {
+                set driver [net_driver [sta::find_pin [$stage getName]/A]]
+                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+                set shifts [dict map {corner time} [corner_times [sta::find_pin [$driver getName]/A]] {
+                    expr {$time - [dict get $leaf_times $corner]}
+                }]
+                set worst [worst_offset $offsets $shifts]
+                if {$worst < $best - 2.0} {
+                    set best $worst
+                    set source [[$driver findITerm A] getNet]
+                    set count 0
+                }
+                set stage $driver
+            }
+            for {set cells 1} {$cells <= 4} {incr cells} {
+                set shifts [dict map {corner time} $leaf_times {
+                    expr {$cells * [dict get $::port_corner_delay $corner]}
+                }]
+                set worst [worst_offset $offsets $shifts]
+                if {$worst < $best - 2.0} {
+                    set best $worst
+                    set source ""
+                    set count $cells
+                }
+            }
+            if {$source eq "" && $count == 0} {
+                puts "eco: no feed brings $name nearer the mean at every corner ([format_offsets $offsets])"
+                continue
+            }
+            if {$count > 0} {
+                set index [free_index {eco_port_leaf_%d eco_port_delay_%d_0} $index]
+                set source [delay_chain $block $leaf_input $count [$leaf getLocation] eco_port_delay_$index]
+            }
+            puts "eco: $name at [format_offsets $offsets], expected worst [format %.1f $best] ps"
+        } elseif {$offset > 0} {
             set source ""
             set best [expr {abs($offset)}]
             set stage $leaf
@@ -597,6 +818,9 @@ if {$port_window ne {}} {
         }
         set after [expr {$after / [llength $clocks] - $mean}]
         puts "eco: [llength $clocks] port registers on $name, [format %+.1f $offset] ps from the mean, now [format %+.1f $after] ps before routing ($feed fed from [$source getName], $count delay cells)"
+        if {$port_corners eq "all"} {
+            puts "eco: $name now at [format_offsets [group_offsets $clocks]] before routing"
+        }
         incr index
         incr port_moves
     }
@@ -617,6 +841,22 @@ foreach {name count} [eco_setting ECO_CLOCK_DELAY {}] {
     attach [$inst findITerm A] $source
     lappend early_nets $input
     puts "eco: $name delayed by $count cells, output [format %.1f $before_arrival] to [format %.1f [pin_arrival [sta::find_pin $name/Y]]] ps before routing"
+}
+
+# listed clock buffers to another master
+# A swap within a footprint (a flavor) keeps every wire. On run p11e the
+# result stream's spare_word registers sat up to 45.3 ps after the mean at
+# the fast corner (window 44.4 ps) and 13 to 22 ps after it at the slow one,
+# so their leaf buffers go to SLVT, which takes a few ps at both.
+foreach {name master} [eco_setting ECO_CLOCK_SWAP {}] {
+    set inst [$block findInst $name]
+    set target [$db findMaster $master]
+    if {$inst eq "NULL" || $target eq "NULL"} {
+        error "eco: no clock buffer $name or no master $master"
+    }
+    set before_arrival [pin_arrival [sta::find_pin $name/Y]]
+    swap_master $inst $target
+    puts "eco: $name to $master, output [format %.1f $before_arrival] to [format %.1f [pin_arrival [sta::find_pin $name/Y]]] ps before routing"
 }
 
 if {$early_buffers ne {}} {
@@ -838,7 +1078,43 @@ proc hold_site {pin} {
     }
     return $site
 }
-for {set round 0} {$round < 8 && $late ne {}} {incr round} {
+# With ECO_HOLD_COUNT set to once, each pin gets the whole chain that it
+# needs in one step, counted from the slacks read before any cell goes in:
+# a net that a buffer splits loses the extraction that was read for it, so
+# a slack read after the first cell misses that net's wire. On run p12a the
+# rounds below put five cells (152 ps at the slow corner) in front of
+# u_query/in_data[41], whose hold slack at the fast corner had been -17.0 ps
+# at sign-off, and its setup went from +116.9 to -41.6 ps. A BUFx2 there
+# took 11.5 to 12.7 ps at the fast corner and 28 to 30 ps at the slow one.
+set hold_count [eco_setting ECO_HOLD_COUNT rounds]
+if {$hold_count eq "once"} {
+    set fast_cell 11.0
+    set slow_cell 30.0
+    set plan {}
+    foreach pin $late {
+        set site [hold_site $pin]
+        set need [expr {int(ceil(($hold_target - [get_property $pin slack_min]) / $fast_cell))}]
+        set room [expr {int(floor(([get_property $site slack_max] - $setup_margin) / $slow_cell))}]
+        set count [expr {min($need, $room)}]
+        set name [get_full_name $site]
+        if {$count > 0 && (![dict exists $plan $name] || [lindex [dict get $plan $name] 1] < $count)} {
+            dict set plan $name [list $site $count]
+        }
+    }
+    dict for {name entry} $plan {
+        lassign $entry site count
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $delay_cell -load_pins $site -buffer_name eco_hold -net_name eco_hold_net
+            incr inserted
+        }
+    }
+    puts "eco: [llength $late] pins below the target, $inserted delay cells on [dict size $plan] pins at once"
+    set late [lmap pin $late {
+        if {[get_property $pin slack_min] >= $hold_target} continue
+        set pin
+    }]
+}
+for {set round 0} {$hold_count ne "once" && $round < 8 && $late ne {}} {incr round} {
     set count 0
     foreach pin $late {
         set site [hold_site $pin]
@@ -895,6 +1171,10 @@ foreach {x y} $move_at {
 }
 foreach {name x y} $place {
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        # the database keeps the escapes of a bus index in a generate name
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
     if {$inst eq "NULL"} {
         error "eco: no cell $name to place"
     }
