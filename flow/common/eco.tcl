@@ -58,8 +58,8 @@
 #                    again after each)
 #   ECO_HOLD_UNDO    register patterns: delay cells that an earlier round put
 #                    in front of their D pins are taken out
-#   ECO_CLOCK_SWAP   instance and master pairs: a clock buffer is swapped
-#                    to that master
+#   ECO_SWAP         instance and master pairs: a cell (a clock buffer, a
+#                    data buffer) is swapped to that master
 #   ECO_REMOVE       buffer instance names taken out before the edits (a
 #                    hold buffer on a path that now misses setup)
 #   ECO_SDC          the level's SDC, read after the routed parasitics with
@@ -220,10 +220,11 @@ foreach name [eco_setting ECO_REMOVE {}] {
     }
     lappend listed_removed $name
     # the pin that drives the buffer, whose net takes the buffer's loads
+    # by name, since a listed buffer can drive the next one in a chain
     set found 0
     foreach iterm [[[$inst findITerm A] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
-            lappend removed_drivers $iterm
+            lappend removed_drivers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
             set found 1
         }
     }
@@ -235,8 +236,14 @@ if {$listed_removed ne {}} {
     # never empty here: with no argument remove_buffers strips every buffer
     remove_buffers {*}$listed_removed
     # the joined nets lose their wires below and are routed again
-    foreach iterm $removed_drivers {
-        lappend early_nets [$iterm getNet]
+    foreach entry $removed_drivers {
+        lassign $entry driver_name pin_name
+        set driver [$block findInst $driver_name]
+        if {$driver eq "NULL"} continue
+        set net [[$driver findITerm $pin_name] getNet]
+        if {$net ne "NULL"} {
+            lappend early_nets $net
+        }
     }
     puts "eco: [llength $listed_removed] listed buffers taken out: $listed_removed"
 }
@@ -843,19 +850,23 @@ foreach {name count} [eco_setting ECO_CLOCK_DELAY {}] {
     puts "eco: $name delayed by $count cells, output [format %.1f $before_arrival] to [format %.1f [pin_arrival [sta::find_pin $name/Y]]] ps before routing"
 }
 
-# listed clock buffers to another master
+# listed cells to another master
 # A swap within a footprint (a flavor) keeps every wire. On run p11e the
 # result stream's spare_word registers sat up to 45.3 ps after the mean at
 # the fast corner (window 44.4 ps) and 13 to 22 ps after it at the slow one,
-# so their leaf buffers go to SLVT, which takes a few ps at both.
-foreach {name master} [eco_setting ECO_CLOCK_SWAP {}] {
+# so their leaf buffers go to SLVT, which takes a few ps at both. On run
+# p12c the input buffer of qry_data[29] goes to RVT for 2.0 ps of hold at
+# the fast corner, where its setup has 24.0 ps at the slow one.
+set listed_swaps 0
+foreach {name master} [eco_setting ECO_SWAP {}] {
     set inst [$block findInst $name]
     set target [$db findMaster $master]
     if {$inst eq "NULL" || $target eq "NULL"} {
-        error "eco: no clock buffer $name or no master $master"
+        error "eco: no cell $name or no master $master"
     }
     set before_arrival [pin_arrival [sta::find_pin $name/Y]]
     swap_master $inst $target
+    incr listed_swaps
     puts "eco: $name to $master, output [format %.1f $before_arrival] to [format %.1f [pin_arrival [sta::find_pin $name/Y]]] ps before routing"
 }
 
@@ -1184,7 +1195,7 @@ foreach {name x y} $place {
     puts "eco: $name ([[$inst getMaster] getName]) moves to $x $y"
 }
 report_state "after the edits, on the parasitics read"
-if {[dict size $changed] == 0 && $swaps + $slew_swaps + $clock_swaps + $slower_swaps == 0 && $reroute_at eq {}} {
+if {[dict size $changed] == 0 && $swaps + $slew_swaps + $clock_swaps + $slower_swaps + $listed_swaps == 0 && $reroute_at eq {}} {
     puts "eco: nothing to do, 5_route.odb is left as it is"
     exit
 }
