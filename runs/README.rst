@@ -333,3 +333,30 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after detailed routing
      - 82 added or resized (81 of them hold cells)
      - engine_pass10.rst
+   * - yt_engine
+     - run p11e after a fourth ECO round (SDC read against the present tree, reg_rdata's hold cells taken back, the DRC marker's clock gate moved), run p12a (quick sign-off run)
+     - -41.6
+     - -175
+     - -4.3 (1 endpoint)
+     - incremental
+     - 0 after detailed routing
+     - 213 added or resized (211 of them hold cells), 8 swapped to SLVT, 10 hold cells taken back
+     - engine_pass11.rst
+   * - yt_engine
+     - run p12a after a fifth ECO round (surplus hold cells out, port leaves swapped, slow nets split), run p12c (quick sign-off run)
+     - pass
+     - 0
+     - -2.0 (1 endpoint)
+     - incremental
+     - 0 after detailed routing
+     - 18 added or resized (11 slew buffers, 7 hold cells), 47 swapped to SLVT, 16 buffers taken out, 5 clock leaves swapped
+     - engine_pass11.rst
+   * - yt_engine
+     - run p12c after a sixth ECO round (one input buffer to RVT), run p12d (quick sign-off run)
+     - +2.5
+     - 0
+     - +0.7
+     - none (a swap keeps every wire)
+     - 0
+     - 1 swapped to RVT
+     - engine_pass11.rst

@@ -3,19 +3,19 @@ yt_engine,bench_conflictfree_block_cycles,16
 yt_engine,bench_workload_blocks,3072
 yt_engine,bench_workload_cycles,14685
 yt_engine,block_interval_cycles,4.78027
-yt_engine,cell_area_um2,7701.68
+yt_engine,cell_area_um2,7718.84
 yt_engine,core_area_um2,306630
 yt_engine,die_area_um2,309093
 yt_engine,excepted_endpoints,338
 yt_engine,exceptions,8
-yt_engine,hold_slack_ns,-0.022354
+yt_engine,hold_slack_ns,0.000663
 yt_engine,max_delays_ns,0.8888
 yt_engine,period_ns,0.8888
-yt_engine,power_mw,968.882
-yt_engine,setup_slack_ns,-0.016812
+yt_engine,power_mw,968.916
+yt_engine,setup_slack_ns,0.002453
 yt_engine,synth_cells,35496
 yt_engine,timed_endpoints,43886
-yt_engine,wire_length_um,1.25e+06
+yt_engine,wire_length_um,1.24996e+06
 yt_engine_eco,bench_conflictfree_block_cycles,16
 yt_engine_eco,bench_workload_blocks,3072
 yt_engine_eco,bench_workload_cycles,14685
