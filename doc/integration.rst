@@ -12,10 +12,12 @@ and slices.  Ports and registers are specified in Yellowtail-SDE interface,
 and the floorplan and clocking in Yellowtail-SDE specification.
 
 Figures come from the engine rebuilt on the slice's views on the pin's slew
-(run p10) after three rounds of its timing ECO (run p11e) and its whole
-sign-off run (run record Engine tenth run), and those of the late change
-from the ECO on that base (same record).  Neither revision is signed off.
-Figures still of the third or fifth pass are marked so.
+(run p10) after six rounds of its timing ECO (run p12d) and its whole
+sign-off run (run record Engine eleventh run), and those of the late change
+from the ECO on that base (same record).  Neither revision is signed off:
+the base's whole run is open on the static drop alone, under a row that
+names the tool as the reason.  Figures still of the third or fifth pass, or
+of run p11e, are marked so.
 
 Hand-off views
 --------------
@@ -167,7 +169,7 @@ engine's registers are clocked with the chip's.  ``clk_ahb`` comes from the
 fabric and is asynchronous to ``clk_core``.  Its port budget counts from its
 own registers' mean in the same way.
 
-.. list-table:: Insertion delay, clock pin to the registers' arrival, ``clk_core``, run p11e (three ECO rounds on run p10) with the slice of run s5e2
+.. list-table:: Insertion delay, clock pin to the registers' arrival, ``clk_core``, run p12d (six ECO rounds on run p10) with the slice of run s5e2
    :header-rows: 1
 
    * - Corner
@@ -176,32 +178,39 @@ own registers' mean in the same way.
      - Slices' registers, mean
      - Slices' registers, earliest to latest
    * - Slow (SS, 0.63 V, 100 C)
-     - 749.5 ps
-     - 575.6 to 845.8 ps
-     - 721.6 ps
-     - 626.6 to 797.5 ps
+     - 749.2 ps
+     - 575.5 to 845.3 ps
+     - 721.4 ps
+     - 626.6 to 797.4 ps
    * - Typical
-     - 594.9 ps
-     - 457.4 to 685.2 ps
-     - 578.4 ps
-     - 488.3 to 654.9 ps
+     - 594.7 ps
+     - 457.3 to 684.8 ps
+     - 578.2 ps
+     - 488.2 to 654.4 ps
    * - Fast
-     - 505.3 ps
-     - 386.6 to 592.6 ps
-     - 495.0 ps
-     - 408.4 to 573.2 ps
+     - 505.0 ps
+     - 386.6 to 594.3 ps
+     - 494.8 ps
+     - 408.4 to 572.7 ps
 
 The figures come from the project's flat insertion check (``make -C checks
 insertion``) on sign-off's netlists and extraction of both levels.  The
 top's mean is the reference of the port budgets, so the chip's tree must
 reach ``clk_core`` early by it.  The specification bounds the latest
-register at 700, 550 and 475 ps; run p11e exceeds each bound, by 145.8,
-135.2 and 117.6 ps (run e13: 80.3, 70.9 and 53.8 ps).  The latest top
+register at 700, 550 and 475 ps; run p12d exceeds each bound, by 145.3,
+134.8 and 119.3 ps (run p11e: 145.8, 135.2 and 117.6 ps; run e13: 80.3,
+70.9 and 53.8 ps).  The latest top
 registers are the query table's entries behind their clock gates, and the
 earliest the term broadcast registers that the first ECO round clocks early
 on leaf buffers of their own.  The third round moved the port registers'
-leaves to within 26 ps of the top's mean at the slow corner and 45 ps at
-the fast one.  ``clk_ahb``'s insertion was
+leaves to within 26 ps of the top's mean at the slow corner, and the fifth
+swapped the latest leaves to SLVT, so that sign-off reads the port
+registers within 23.4, 34.1 and 41.2 ps of the mean at the slow, typical
+and fast corners on run p12d.  The query's and result's leaves at the
+spine's west end sit 20 to 25 ps later against the mean at the fast corner
+than at the slow one, and the AXI4 read data's about 30 ps earlier: the
+trunk's two 150 um stages to the west end are mostly wire, whose delay
+shrinks less from the slow to the fast corner than buffer delay does.  ``clk_ahb``'s insertion was
 measured last on the third pass (202.3 ps slow, 161.8 ps typical, 138.9 ps
 fast) and its tree is built the same way.  The late change leaves the tree
 as it is.
@@ -325,25 +334,22 @@ polarities are those of the scan shift simulation on the third pass
 What is open
 ------------
 
-- Neither revision is signed off.  The base after three rounds of its
-  timing ECO (run p11e) misses setup by 16.8 ps at the slow corner on five
-  bits of ``u_spine/reg_rdata``, hold by 22.4 ps at the fast corner at the
-  query port (70 endpoints) and by 18.9 ps at the slow corner on eight SI
-  pins in ``u_fetch``, the port register window by 0.9 ps at the fast
-  corner (16 of 760 registers), and the slew limit on 12 pins (worst
-  326.0 ps against 320 ps, and a slice input at 156.7 ps against 150 ps).
-  Its whole sign-off run found one DRC marker (V1.S.2 in the clock gate
-  ``u_query/g_entry[13].u_gate/u_icg_split3``), which a further ECO step
-  moves a site west (run p11f).  The late change adds one slew miss on a
-  rerouted AXI4 net.
+- Neither revision is signed off.  The base after six rounds of its timing
+  ECO (run p12d) passes every check of its whole sign-off run but the
+  static drop, which stands under a row that names the tool as the reason
+  (below), with setup +2.5 ps at the slow corner, hold +0.7 ps at the fast
+  corner and the port register window 41.2 ps against 44.4 ps at the fast
+  corner.  The late change keeps one slew miss on a rerouted AXI4 net
+  (``output735/A``, 327.6 ps against 320 ps), and its whole run failed the
+  ``record`` check on figures recorded from an older late change.
 - Sign-off reads 2.42% VDD and 2.41% VSS of static drop against the top's
   2% share, with each slice's 116.5 mW at its centre; the project's own
   solve with each slice's current map reads the top's share
   (``signoff/pending``, whose row names the tool as the reason).  The slice
   it holds (run s5e2) is signed off.
-- The insertion exceeds the specification's bound at every corner (845.8
-  ps latest at the slow corner against 700 ps on run p11e).
-- The hand-off views of run p11e and its late change, with the slice of
+- The insertion exceeds the specification's bound at every corner (845.3
+  ps latest at the slow corner against 700 ps on run p12d).
+- The hand-off views of run p12d and its late change, with the slice of
   run s5e2, were written by ``make handoff`` with the layout targets taken
   as built (``make -o layout-slice -o layout-engine -o layout-eco
   handoff``), not from a clean checkout.

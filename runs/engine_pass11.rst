@@ -265,3 +265,85 @@ corner, 0 DRC markers in the 625 windows drawn, 50,760 placed cells,
 under its 'tool:' row: sign-off attaches each slice's whole current at one
 node, and the project's own solve with each slice's current map stands in
 for the top's share.  The engine is not signed off while that row stands.
+
+Own checks on run p12d
+----------------------
+
+With sign-off's netlists and extraction of run p12d and the slice of run
+s5e2, at commit 7a14f64 (``make -C checks``, reports under the run's check
+folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run p12d
+     - Run p11e
+   * - ``insertion``, latest register, slow / typical / fast
+     - 845.3 / 684.8 / 594.3 ps, fails (700 / 550 / 475)
+     - 845.8 / 685.2 / 592.6 ps
+   * - ``flat-timing``, functional setup, slow corner
+     - -2.1 ps on 1 endpoint (``u_slice4/reg_addr_q[2]``, across a slice edge)
+     - -16.9 ps over 3
+   * - ``flat-timing``, functional hold, fast corner
+     - -6.6 ps over 12 (``u_query/in_data[29]``; -2.8 ps across slice edges
+       into ``u_spine/reg_rdata``)
+     - -29.5 ps over 92
+   * - ``flat-timing``, slew misses, slow / fast
+     - 21 / 13 (worst ``u_spine/cand_score[46]/D``, 579.4 ps, behind a
+       slice's output)
+     - 31 / 22
+   * - ``scan-shift`` and ``scan-isolate``
+     - pass (19 chains, 81,993 scan flops, 9,274 shift cycles; 19 scan
+       inputs, 19 SI pins)
+     - pass
+   * - ``ir-spread``
+     - 1.40% VDD, 1.37% VSS, pass
+     - 1.40%, 1.37%
+   * - ``targets``: Vt mix / IR split
+     - engine 16.3%, slice 17.4% SLVT, pass / 3.34% and 3.27% with
+       sign-off's engine figure, fails
+     - 16.4% / 3.34%, 3.27%
+
+The flat session counts the query port's budget from a register inside a
+slice nearest the mean of all registers of both levels, where sign-off,
+with the slices as macros, counts it from the top's registers; the hold
+miss at ``u_query/in_data[29]`` (+0.7 ps at sign-off) comes from that
+difference and from the flat session's own extraction of the slices.
+
+Late change on run p12d
+-----------------------
+
+``eco/`` on run p12d's routed database, four threads, 14 minutes to GDS::
+
+   eco: 41 pins moved 56.268 um west
+   eco: 47 nets rerouted, 47 drivers, 0 cells swapped to SLVT, 0 drivers on paths failing hold
+   eco: place29127 to BUFx3_ASAP7_75t_SL for the slew at output735/A
+   eco: 1 drivers of slow slews to SLVT
+
+``make -C checks/eco eco`` passes: 780 pins unchanged and 41 moved by the
+strip's width, nothing on any of 43 layers in the strip, and 532,980 merged
+polygons of the slice identical to its own GDS in both revisions.  The
+whole sign-off run, at commit b944b67 on six threads (82 minutes, from the
+base run's 55th minute)::
+
+   PASS  frozen       7 of 7 items passed
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst output735/A 0.3276 ns (at most 0.32) [open: ...]
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  ir           0 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  record       15 of 19 items passed
+           fail cell_area_um2: 7718.8, recorded as 7030.1 (within 141)
+           fail excepted_endpoints: 338, recorded as 320 (within 0.02)
+           fail exceptions: 8, recorded as 7 (within 0.02)
+           fail wire_length_um: 1.2504e+06, recorded as 1.2241e+06 (within 2.45e+04)
+   SIGNOFF FAIL yt_engine_eco (not signed off): 28 passed; failed: record; open: ir,
+   electrical; not applicable: antenna, rebuilt, faults
+
+The late change's figures in ``runs/signoff.csv`` were those recorded on
+run e12's late change, before the later ECO rounds and constraint changes
+moved them; the run was not started with ``--record``.  The slew miss is on the net into the port buffer of a moved
+AXI4 read address pin, whose driver the late change has already swapped
+to SLVT; it repairs by swaps alone, which keep every wire.

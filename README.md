@@ -10,19 +10,23 @@ port, around eight copies of the hardened scoring slice `yt_slice` (eleven
 SRAMs each, 88 in all).  The target is ASAP7 at 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-![yt_engine after its third ECO round (run p11e), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout10.png)
+![yt_engine after its sixth ECO round (run p12d), GDS with its eight slices, notch at the north-east](runs/yt_engine_layout11.png)
 
 The design is **not signed off**, and release 1.0 has not been made.  The
 slice (run s5e2, `runs/slice_pass5.rst`) passes its whole `signoff run`.
 The engine, rebuilt from placement on the slice's views on the pin's slew
-(run p10) and taken through three ECO rounds (run p11e,
-`runs/engine_pass10.rst`), ends its whole `signoff run` with setup
--16.8 ps over 5 endpoints, hold -22.4 ps over 70, the port register window
-missed by 0.9 ps at the fast corner, 12 slew misses and one DRC marker.
-An ECO step on it (run p11f) moves the marked clock gate a site, and
-sign-off's DRC check alone passes there.  Its late change
-(`yt_engine_eco`) was built on run p11e.  `make signoff` has not been run
-from a clean checkout.  Each miss stands below and in `signoff/pending`.
+(run p10) and taken through six ECO rounds (runs p10e, p11e, p12a, p12c and
+p12d, `runs/engine_pass9.rst` to `runs/engine_pass11.rst`), meets setup
+(+2.5 ps), hold (+0.7 ps), slew and the port register window at every
+corner, and its whole `signoff run` on run p12d ends `SIGNOFF OPEN` with
+28 checks passed and only the static drop open, under a row that names the
+tool as the reason (sign-off attaches each slice's whole current at one
+node; the project's own solve stands in).  Its late change
+(`yt_engine_eco`), built on run p12d, fails its whole run on the `record`
+check alone (figures recorded from an older late change, renewed since)
+and leaves one slew miss (327.6 ps against 320 ps) and the static drop
+open.  `make signoff` has not been run from a clean checkout.  Each miss stands below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -35,6 +39,9 @@ p9's placement and signed off whole at e5fdf2b; its first two ECO rounds
 p11e, the third round, ran at 0ba0978 with the ECO script of d8e0ac5
 (whose steps added after the run are off by default), was signed off whole
 at d8e0ac5, and its late change at 6a4d4fd (`runs/engine_pass10.rst`).
+Rounds 4 to 6 (runs p12a, p12c, p12d) ran with the ECO script of 6a3b75d
+and the fixes of 7a14f64; run p12d was signed off whole at 7a14f64 and
+its late change at b944b67 (`runs/engine_pass11.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,24 +55,24 @@ at d8e0ac5, and its late change at 6a4d4fd (`runs/engine_pass10.rst`).
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
 | Slice power, workload | none | 116.5 mW | run s5e2 |
-| Engine setup at 888.8 ps, slow corner | WNS 0 | run p11e: -16.8 ps over 5 endpoints (`u_regs/reg_select` into `u_spine/reg_rdata`, behind the first round's hold cells); run p10 before the rounds: -193.0 ps over 696; on the plain views run e13 read +11.8 ps | whole `signoff run`, runs p11e and p10; run e13 |
-| Engine hold | 0 | run p11e: -22.4 ps at the fast corner over 70 endpoints (the query port), -18.9 ps at the slow corner over 8 SI pins in `u_fetch`; run p10: -25.7 ps over 59; run e13 on the plain views: +4.9 ps | same runs |
-| Engine slew and capacitance | 0 | run p11e: 12 pins at the slow corner (worst `u_merger/_21467_/A2` 326.0 ps against 320 ps, `u_slice4/beat_data[32]` 156.7 ps against the slice inputs' 150 ps), 10 at the fast one; run p10: 281 | same runs |
-| Engine clock-pin slew | 60 ps at the typical corner | run p11e: 48.7 ps, pass; run p10: 122.5 ps at 4 pins | same runs |
-| Engine port registers | within 44.4 ps of the mean | run p11e: 25.8 ps slow, 38.3 ps typical, 45.3 ps fast (16 of 760 over, the merger's `spare_word`); run p10: 67.0 ps at the slow corner, 459 of 762 over | same runs |
-| Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS | whole `signoff run` and `make -C checks ir-spread`, run p11e |
-| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | run p11e: 845.8 / 685.2 / 592.6 ps (the query table's gated entries); run p10: 835.2 / 677.9 / 587.0 ps | `make -C checks insertion` with slice run s5e2 |
-| Engine flat timing across both levels | sign-off | run p11e: functional setup -16.9 ps at the slow corner over 3 endpoints (-9.3 ps across slice edges), hold -29.5 ps at the fast corner over 92 (-5.8 ps across slice edges), 31 pins over their slew limit at the slow corner and 22 at the fast one; run p10: -179.8 ps | `make -C checks flat-timing` with slice run s5e2 |
-| Engine scan shift and scan input isolation | every chain shifts; scan inputs reach only SI pins | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass; each of the 19 scan inputs reaches one SI pin whose SE follows `scan_en`, pass | `make -C checks scan-shift` and `scan-isolate` on run p11e |
-| Engine DRC | clean | run p11e: one V1.S.2 marker in the clock gate `u_query/g_entry[13].u_gate/u_icg_split3`; run p11f, which moves the gate a site west: pass (625 of the die's 3,124 windows, sign-off's draw) | whole `signoff run` on run p11e, `--only drc` on run p11f |
-| Engine LVS, gate-level runs, equivalence, grid, routing, power, bench, coverage, mutants, levels, constraints | sign-off | pass; verdict `SIGNOFF FAIL yt_engine (not signed off): 23 passed; failed: crossings, drc; open: ir, slack, clocks, electrical`; `crossings` failed on 16 scan inputs that the new false path made asynchronous, and passes with their `static` entry (`--only crossings`) | whole `signoff run`, run p11e |
-| SLVT share | at most 25% | engine 8,280 of 50,556 standard cells (16.4%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run p11e and run s5e2 |
-| Static drop, slice plus top | at most 3% per rail | with sign-off's engine figure VDD 0.92% + 2.42% = 3.34%, VSS 0.86% + 2.41% = 3.27%; with the own solve's 1.40% and 1.37%, 2.32% and 2.23% | same run |
+| Engine setup at 888.8 ps, slow corner | WNS 0 | run p12d: +2.5 ps (`qry_valid` into `u_query/port_left[4]`), pass; run p11e: -16.8 ps over 5 endpoints; run p10 before the rounds: -193.0 ps over 696 | whole `signoff run`, runs p12d, p11e and p10 |
+| Engine hold | 0 | run p12d: +0.7 ps at the fast corner (`u_query/in_data[29]`), +6.8 ps slow, pass; run p11e: -22.4 ps at the fast corner over 70 endpoints; run p10: -25.7 ps over 59 | same runs |
+| Engine slew and capacitance | 0 | run p12d: 0, pass; run p11e: 12 pins at the slow corner (worst 326.0 ps against 320 ps); run p10: 281 | same runs |
+| Engine clock-pin slew | 60 ps at the typical corner | run p12d: 48.7 ps, pass; run p10: 122.5 ps at 4 pins | same runs |
+| Engine port registers | within 44.4 ps of the mean | run p12d: 23.4 ps slow, 34.1 ps typical, 41.2 ps fast, pass; run p11e: 45.3 ps fast (16 of 760 over); run p10: 67.0 ps at the slow corner, 459 of 762 over | same runs |
+| Engine static IR drop | 2% (top share) | sign-off 2.42% VDD, 2.41% VSS, with each slice's current at its centre (4.06% with the earlier 9 feed rows, run e9); own solve with each slice's current map 1.40% on VDD and 1.37% on VSS | whole `signoff run` and `make -C checks ir-spread`, run p12d |
+| Engine clock insertion, clock pin to the latest register of both levels | 700 / 550 / 475 ps (specification) | run p12d: 845.3 / 684.8 / 594.3 ps (the query table's gated entries); run p10: 835.2 / 677.9 / 587.0 ps | `make -C checks insertion` with slice run s5e2 |
+| Engine flat timing across both levels | sign-off | run p12d: functional setup -2.1 ps at the slow corner on 1 endpoint (across a slice edge), hold -6.6 ps at the fast corner over 12 (-2.8 ps across slice edges), 21 pins over their slew limit at the slow corner and 13 at the fast one (worst 579.4 ps at a top register behind a slice's output); run p11e: -16.9 ps and -29.5 ps; run p10: -179.8 ps | `make -C checks flat-timing` with slice run s5e2 |
+| Engine scan shift and scan input isolation | every chain shifts; scan inputs reach only SI pins | 19 chains, 81,993 scan flops of both levels, 9,274 shift cycles, pass; each of the 19 scan inputs reaches one SI pin whose SE follows `scan_en`, pass | `make -C checks scan-shift` and `scan-isolate` on run p12d |
+| Engine DRC | clean | run p12d: pass, 0 markers in 625 of the die's 3,124 windows (sign-off's draw); run p11e: one V1.S.2 marker in a clock gate, which round 4 moves 0.054 um west | whole `signoff run` on runs p12d and p11e |
+| Engine LVS, gate-level runs, equivalence, grid, routing, power, bench, coverage, mutants, levels, constraints, crossings | sign-off | pass; verdict `SIGNOFF OPEN yt_engine (not signed off): 28 passed; open: ir` | whole `signoff run --record`, run p12d at commit 7a14f64 |
+| SLVT share | at most 25% | engine 8,294 of 50,760 standard cells (16.3%), slice 9,317 of 53,534 (17.4%) | `make -C checks targets` on run p12d and run s5e2 |
+| Static drop, slice plus top | at most 3% per rail | with sign-off's engine figure VDD 0.92% + 2.42% = 3.34%, VSS 0.86% + 2.41% = 3.27% (fails); with the own solve's 1.40% and 1.37%, 2.32% and 2.23% | same run |
 | Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan`, fourth pass placement |
 | Channels between slices | at most 12 um | 11.916 um | same run |
 | Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
-| Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 47 nets rerouted clean, 97 straps cut, 1,161 vias removed, one driver swapped to SLVT, no cell added or moved; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | ECO on run p11e, `make -C checks/eco eco` |
-| Late change sign-off | sign-off | quick run on the late change of run p11e: the base's slack and 13 slew misses (the base's 12 and `output735/A`, 327.6 ps, on a rerouted AXI4 net); its whole run at 6a4d4fd stopped in DRC when the disk filled, after frozen, equivalence, LVS, gate-level runs, routing, grid, power, constraints, bench, coverage and mutants had passed and crossings had failed on the scan inputs (since listed) | `signoff run signoff/yt_engine_eco.toml`, late change of run p11e |
+| Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 47 nets rerouted, one driver swapped to SLVT, no cell added or moved; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | ECO on run p12d, `make -C checks/eco eco` |
+| Late change sign-off | sign-off | whole run on the late change of run p12d: `SIGNOFF FAIL yt_engine_eco (not signed off): 28 passed; failed: record; open: ir, electrical`; frozen, slack (the base's +2.5 / +0.7 ps), clocks, DRC, LVS and the rest pass; one slew miss (`output735/A`, 327.6 ps against 320 ps, on a rerouted AXI4 net) stands under its pending row; `record` failed on four figures recorded from run e12's late change (cell area 7,718.8 against 7,030.1 um2, wire length, exceptions) | `signoff run signoff/yt_engine_eco.toml` at commit b944b67, late change of run p12d |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
 | CI | about 20 minutes | 11 of 11 targets pass in 19.3 minutes beside a sign-off DRC run (17.3 minutes at fe28fb7) | `bash .ci/run` in a clean clone with an empty HOME, commit d20f8ba |
 
@@ -91,44 +98,49 @@ and is listed here with it.
 
 Each miss also stands in `signoff/pending` with its figure.
 
-- The engine after three ECO rounds (run p11e, `runs/engine_pass10.rst`)
-  misses setup by 16.8 ps on five bits of `u_spine/reg_rdata`, where the
-  first round's hold cells at the D pins, put there for the short path from
-  the slices' read data, delay the long path from the register select.  The
-  ECO can now take them back and put the delay where the short path has
-  room (`ECO_HOLD_UNDO`, `ECO_HOLD_POINT`); a fourth round with these was
-  stopped by the machine's memory limit, beside a sign-off run.
-- Hold misses by 22.4 ps at the fast corner at the query port: the third
-  round moved the port registers' leaves on the slow corner's arrivals
-  alone, so `u_query/in_data` sits up to 45 ps after the mean at the fast
-  corner, and the port paths' setup slack (9.6 ps) leaves no room for more
-  delay.  The same leaves hold the port register window 0.9 ps over its
-  44.4 ps at the fast corner (16 of 760 registers).  At the slow corner 8
-  SI pins behind the read data's delayed leaves miss by 18.9 ps.
-- Twelve slew misses, worst 326.0 ps against 320 ps and a slice input at
-  156.7 ps against 150 ps.
-- One DRC marker (V1.S.2) in a clock gate on run p11e.  Run p11f, an ECO
-  step on run p11e, moves the gate a site west, and `--only drc` passes on
-  it (625 windows); with the script's default
-  hold repair it also gives hold cells to the port registers, which brings
-  hold to -14.1 ps over 43 and costs the query port's setup (-37.4 ps over
-  15), by sign-off's quick run.
-- The late change of run p11e has no complete whole sign-off run: it
-  stopped in DRC when the build disk filled.
+- The engine after six ECO rounds (run p12d, `runs/engine_pass11.rst`)
+  is open in its whole sign-off run on the static drop alone (below).  Its
+  margins are thin: setup +2.5 ps at the slow corner (`qry_valid` into
+  `u_query/port_left[4]`), hold +0.7 ps at the fast corner
+  (`u_query/in_data[29]`) and the port register window 41.2 ps against
+  44.4 ps at the fast corner.  The ECO's own timing, on sign-off's
+  extraction and SDC, read the query port up to 2 ps from sign-off's.
+- The port registers at the spine's west end sit 20 to 25 ps later against
+  the mean at the fast corner than at the slow one, and the AXI4 read data
+  about 30 ps earlier, because the trunk's two 150 um stages to the west
+  end are mostly wire (`TRUNK_SPACING = 150`).  The rounds swapped leaf
+  buffers to fit the window; a shorter spacing needs a new tree and every
+  stage after it, not run.
+- The late change of run p12d keeps one slew miss (`output735/A`, 327.6 ps
+  against 320 ps, on the AXI4 read address path that it routes anew): it
+  repairs by swaps alone, and the driver is already SLVT.  A sizing step
+  with its own legalization and route is not written.  Its whole run also
+  failed the `record` check on figures recorded from an older late change.
+- The rounds here each read sign-off's extraction of the round before
+  (a quick run between rounds).  `make` runs the six rounds back to back,
+  each on the finish stage's own extraction, so a rebuild from a clean
+  checkout is not expected to repeat these figures exactly; it has not
+  been run.
 - The engine's static drop in sign-off (2.42% against the top's 2% share)
   comes from its model of a slice as one current source at the slice's
-  centre; with each slice's current map the own solve reads 1.40% on VDD and 1.37% on VSS (runs e12, e13 and p10), and
+  centre; with each slice's current map the own solve reads 1.40% on VDD and 1.37% on VSS (runs e12, e13, p10, p11e and p12d), and
   the row gives the tool as the reason.  The engine now asks for 21 feed
   rows of the accelerator's M8, 21.8 um apart, where nine 54.4 um apart read
   4.84% in the own solve.
 - The engine's insertion exceeds the specification's bound at every
-  corner (845.8 ps latest at the slow corner against 700 ps on run p11e,
+  corner (845.3 ps latest at the slow corner against 700 ps on run p12d,
   the query table's gated entries).
+- Flat timing across both levels (`make -C checks flat-timing`, run p12d)
+  fails: setup -2.1 ps on one endpoint across a slice edge, hold -6.6 ps at
+  the fast corner over 12 (the query port, whose budget the flat session
+  counts from a register inside a slice, and -2.8 ps across slice edges
+  into `u_spine/reg_rdata`), and 21 slew misses behind slice outputs that
+  sign-off, on the slice's views, does not see.
 - The engine's IR split (slice plus top at most 3%) fails with sign-off's
   figure for the top (3.34%) and passes with the own solve's.
 - `make signoff` has not been run from a clean checkout, and `make
   handoff` was run with the layout targets taken as built (`make -o
-  layout-slice -o layout-engine -o layout-eco handoff`, run p11e and its
+  layout-slice -o layout-engine -o layout-eco handoff`, run p12d and its
   late change), so release 1.0 has not been made.
 - The slice's minimum input delay for hold across the slice edge is not yet
   referenced to the capturing register's clock (review C6), and the other
