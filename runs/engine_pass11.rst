@@ -347,3 +347,11 @@ run e12's late change, before the later ECO rounds and constraint changes
 moved them; the run was not started with ``--record``.  The slew miss is on the net into the port buffer of a moved
 AXI4 read address pin, whose driver the late change has already swapped
 to SLVT; it repairs by swaps alone, which keep every wire.
+
+At commit 54dac80, ``signoff run signoff/yt_engine_eco.toml --only
+placement,exceptions,routing,slack,power,constrained --record`` on the same
+layout (eight threads, 11 minutes) renewed the late change's twelve figures
+of those checks in ``runs/signoff.csv`` (cell area 7,718.8 um2, 8
+exceptions over 338 endpoints, wire length 1.2504e+06 um, setup +2.453 ps,
+hold +0.663 ps); all six checks passed.  No whole run of the late change
+has compared against them yet.

@@ -20,19 +20,19 @@ yt_engine_eco,bench_conflictfree_block_cycles,16
 yt_engine_eco,bench_workload_blocks,3072
 yt_engine_eco,bench_workload_cycles,14685
 yt_engine_eco,block_interval_cycles,4.78027
-yt_engine_eco,cell_area_um2,7030.14
+yt_engine_eco,cell_area_um2,7718.84
 yt_engine_eco,core_area_um2,306630
 yt_engine_eco,die_area_um2,309093
-yt_engine_eco,excepted_endpoints,320
-yt_engine_eco,exceptions,7
-yt_engine_eco,hold_slack_ns,0.004879
+yt_engine_eco,excepted_endpoints,338
+yt_engine_eco,exceptions,8
+yt_engine_eco,hold_slack_ns,0.000663
 yt_engine_eco,max_delays_ns,0.8888
 yt_engine_eco,period_ns,0.8888
-yt_engine_eco,power_mw,965.439
-yt_engine_eco,setup_slack_ns,0.011788
+yt_engine_eco,power_mw,968.928
+yt_engine_eco,setup_slack_ns,0.002453
 yt_engine_eco,synth_cells,35496
-yt_engine_eco,timed_endpoints,43904
-yt_engine_eco,wire_length_um,1.22413e+06
+yt_engine_eco,timed_endpoints,43886
+yt_engine_eco,wire_length_um,1.25041e+06
 yt_slice,bench_conflictfree_block_cycles,16
 yt_slice,bench_workload_blocks,3072
 yt_slice,bench_workload_cycles,14685
