@@ -1,14 +1,14 @@
-Engine eleventh run: port budgets against the present tree, rounds 4 and 5
+Engine eleventh run: port budgets against the present tree, rounds 4 to 6
 ==========================================================================
 
 Run p11e (``runs/engine_pass10.rst``) left sign-off at setup -16.8 ps over
 5 endpoints, hold -22.4 ps at the fast corner over 70 and -18.9 ps at the
 slow corner over 8, 12 slew misses, the port register window 0.9 ps over
-at the fast corner and one DRC marker.  Runs p12a and p12c are a fourth
-and a fifth ECO round, each on a copy of the last round's work folder, on
-seven threads, from a copy of the working tree with the script changes of
-commit 6a3b75d and the fix after it, each reading sign-off's extraction of
-the round before.
+at the fast corner and one DRC marker.  Runs p12a, p12c and p12d are a
+fourth, a fifth and a sixth ECO round, each on a copy of the last round's
+work folder, on seven threads, from a copy of the working tree with the
+script changes of commit 6a3b75d (round 4) and of commit 7a14f64 (rounds
+5 and 6), each reading sign-off's extraction of the round before.
 
 Causes read before the rounds
 -----------------------------
@@ -40,7 +40,7 @@ ps at ``qry_data[41]`` after it) showed in the SDC that the ECO reads:
   ratio is 1.6 to 1.7.  Wire delay shrinks less from the slow to the fast
   corner than buffer delay.  The cause is the trunk's repeater spacing
   (``TRUNK_SPACING = 150``); a shorter spacing needs a new tree and every
-  stage after it, which did not fit this session.
+  stage after it, which has not been run.
 
 Round 4: run p12a
 -----------------
