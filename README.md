@@ -74,7 +74,7 @@ its late change at b944b67 (`runs/engine_pass11.rst`).
 | Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 47 nets rerouted, one driver swapped to SLVT, no cell added or moved; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | ECO on run p12d, `make -C checks/eco eco` |
 | Late change sign-off | sign-off | whole run on the late change of run p12d: `SIGNOFF FAIL yt_engine_eco (not signed off): 28 passed; failed: record; open: ir, electrical`; frozen, slack (the base's +2.5 / +0.7 ps), clocks, DRC, LVS and the rest pass; one slew miss (`output735/A`, 327.6 ps against 320 ps, on a rerouted AXI4 net) stands under its pending row; `record` failed on four figures recorded from run e12's late change (cell area 7,718.8 against 7,030.1 um2, wire length, exceptions), renewed since by `--only placement,exceptions,routing,slack,power,constrained --record` on the same layout at commit 54dac80 (no whole run since) | `signoff run signoff/yt_engine_eco.toml` at commit b944b67, late change of run p12d |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| CI | about 20 minutes | 11 of 11 targets pass in 19.3 minutes beside a sign-off DRC run (17.3 minutes at fe28fb7) | `bash .ci/run` in a clean clone with an empty HOME, commit d20f8ba |
+| CI | about 20 minutes | 11 of 11 targets pass in 18.1 minutes beside a sign-off run of eight threads (19.3 minutes at d20f8ba) | `bash .ci/run` in a clean clone with an empty HOME, commit 54dac80 |
 
 ## RTL freeze
 
