@@ -68,8 +68,8 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
        still in reset, and is lost.  ARVALID stays high for cycles after the
        shared AXI reset is asserted.
      - high
-     - ``rst_ahb_n`` is used directly by the slave, and only its copy into
-       ``clk_core`` is synchronized.  The core reset synchronizer has
+     - ``rst_ahb_n`` is used directly by the slave and does not enter the
+       core domain.  The core reset synchronizer has
        asynchronous-clear flops outside the scan chains, and its output forces
        ARVALID, RREADY, ``qry_ready`` and ``res_valid`` low at once.
      - ``+test=reset_ahb``, with an AHB write in the first cycle after
@@ -129,8 +129,9 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
      - high
      - A query parity travels with the threshold and with every block, and a
        block is skipped only against a threshold of its own parity.  The top
-       keeps at most two unfinished queries, so one parity bit cannot confuse
-       query N with query N+2 (Query overlap).
+       sends term records for at most two unfinished queries, and a third
+       waits in the term table, so one parity bit cannot confuse query N with
+       query N+2 (Query overlap).
      - ``+case=overlap``
    * - S2
      - An AHB reset arrives while the core half is capturing a register
@@ -148,8 +149,12 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
        RREADY for every slice behind it.
      - high
      - The landing buffer holds four beats, about 2,600 flip-flops a slice
-       with its input register.  With grouped returns in request order across
-       IDs the workload measured 4.78 cycles a block.  A controller that
+       with its input register.  Grouped returns in request order across IDs
+       never stall the port while each slice's blocks come back at least 18
+       cycles apart, and the workload measured 4.78 cycles a block.  Blocks
+       of one slice granted at its full rate, 16 cycles apart, can hold
+       RREADY low for a few cycles, because a landing credit returns a few
+       cycles after its beat is written (Landing buffer).  A controller that
        also reorders across IDs can still fill one slice's buffer, and the
        held beat then blocks RREADY for every slice.  The workload measured
        6.31 cycles a block in that case.  The sustained rate is therefore

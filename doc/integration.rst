@@ -251,10 +251,52 @@ The outside figure is the input or output delay that the engine is timed
 against, counted from the mean clock arrival at its registers.  The chip's
 path from or to the pin must fit in it, with the clock pin advanced by the
 insertion delay above.  Minimum input and output delays are 0 ps, and hold
-uncertainty is 8 ps.  Every input drives its port register through at most
-a buffer, and every output comes from a register through at most a buffer.
-Each input is taken as driven by ``BUFx2_ASAP7_75t_L``, and each output
-drives 4 fF.
+uncertainty is 8 ps.  Each input is taken as driven by ``BUFx2_ASAP7_75t_L``,
+and each output drives 4 fF.
+
+``qry_data``, ``res_data``, ``m_axi_araddr``, ``m_axi_arid``,
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` meet their port register
+through at most a buffer.  The other functional ports pass the logic below,
+which sign-off times within the inside figure.
+
+.. list-table:: Logic between a pin and its port register
+   :header-rows: 1
+
+   * - Ports
+     - Logic
+   * - ``qry_valid``
+     - The query port's handshake: the take, the last-word compare and the
+       term count update.  This is the engine's worst setup path (+2.5 ps at
+       the slow corner into ``u_query/port_left[4]`` on run p12d).
+   * - ``res_ready``
+     - The result port's handshake, into the output valid, the output
+       word's clock gate enable, the spare word and the end of the result
+       stream.
+   * - ``m_axi_arready``
+     - The AR handshake, which steers the AR register and its spare entry.
+   * - ``m_axi_rvalid``
+     - The R handshake, into the port register's valid bit and the
+       registered RREADY.
+   * - ``m_axi_rdata``, ``m_axi_rid``
+     - The port register's load-enable multiplexer, selected by the
+       registered RREADY.
+   * - ``m_axi_rresp``
+     - The compare with OKAY, then the same multiplexer.
+   * - ``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``
+     - The address-phase handshake (the transfer accept), into the slave's
+       state, ``ahb_hreadyout`` and ``ahb_hresp`` registers and the
+       address-phase load enables.
+   * - ``ahb_haddr[11:2]``, ``ahb_hwrite``
+     - The address-phase load-enable multiplexer, selected by the transfer
+       accept.
+   * - ``ahb_haddr[1:0]``, ``ahb_hsize``
+     - The size and alignment check, then the same multiplexer.
+   * - ``ahb_hwdata``
+     - The request data's load-enable multiplexer, selected from registers.
+   * - ``rst_ahb_n``
+     - The slave's synchronous reset and its load enables.
+   * - ``qry_ready``, ``res_valid``, ``m_axi_arvalid``, ``m_axi_rready``
+     - An AND with the core reset synchronizer's output, after the register.
 
 In functional mode ``scan_en`` is low, so every scan flop takes its D input
 and the core scan inputs reach no flop's selected input.  Setup from

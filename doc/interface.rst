@@ -262,7 +262,9 @@ ended.
      - This descriptor ends the slice's list for the term.
 
 A descriptor with ``last`` below ``first`` holds no block.  It is used for an
-empty list, together with ``last_in_list``, and is never fetched.
+empty list, together with ``last_in_list``, and is never fetched.  It may
+also stand anywhere inside a list.  The blocks of a list may come in any
+document order.
 
 A posting block is four beats (256 bytes) from ``block_addr * 256``.  Beat k
 holds postings ``32*k`` to ``32*k+31``; posting j of a beat is bits
@@ -354,8 +356,10 @@ Registers
      - RO
      - 0
      - Bit 0 ``READY``: every slice has finished its clear pass.  Bit 1
-       ``BUSY``: a query is in the engine.  Bit 2 ``ERROR``: ``ERROR.AXI``
-       or any slice's ``SSTATUS.ERROR`` is set.
+       ``BUSY``: set from the cycle after a query's header is taken until
+       its last result word has been taken, a query waiting in the term
+       table included.  Bit 2 ``ERROR``: ``ERROR.AXI`` or any slice's
+       ``SSTATUS.ERROR`` is set.
    * - 0x008
      - ``ERROR``
      - W1C
@@ -421,7 +425,9 @@ so a read always comes from exactly one slice.
      - ``SSTATUS``
      - mixed
      - 0
-     - Bit 0 ``ERROR`` (W1C): an error response hit this slice's data.
+     - Bit 0 ``ERROR`` (W1C): set by an error response on a posting beat
+       of this slice, or on a descriptor beat that this slice's list takes
+       (the region's first beat, or a later one while the list is open).
        Bit 1 ``CLEAR_DONE`` (RO).  Bit 2 ``IDLE`` (RO): no term, block or
        update is in the slice.
    * - 0x108
@@ -487,7 +493,10 @@ Resets
 ------
 
 Each reset must be held for at least 12 ``clk_core`` cycles and 5 ``clk_ahb``
-cycles.
+cycles.  These lengths hold with both clocks at their rated frequencies, at
+any phase.  With ``clk_ahb`` stopped and ``rst_ahb_n`` held low, the core
+works without the register port, and a core reset needs only its 12
+``clk_core`` cycles.
 
 A core reset alone (``rst_core_n`` low) forces ``qry_ready``, ``res_valid``,
 ``m_axi_arvalid`` and ``m_axi_rready`` low at once, without waiting for a
@@ -507,6 +516,8 @@ the handshake to idle and leaves every core register as it is.
 A register write in flight when either reset arrives takes effect completely
 or not at all.  Its address and data are held in registers that no reset
 clears, and the core half captures them only while the request is stable.
+A write in flight when the core reset arrives never takes effect after it,
+so the register holds its reset value whatever the response.
 
 Both resets together act as each alone.
 
@@ -561,9 +572,11 @@ Requests that meet
      - ``qry_ready`` stays low until the term table is free.
    * - A new query's header offered while two earlier queries are in the
        engine
-     - ``qry_ready`` stays low until the older one's last result word has
-       been taken, so at most two queries are ever in the engine and the
-       query parity that separates them is never reused too early.
+     - The header and terms are taken into the term table.  The new
+       query's term records and descriptor reads wait until the older
+       query's last result word has been taken, so at most two queries are
+       ever fetched or scored and the query parity is never reused too
+       early.
    * - An error response on a descriptor beat
      - Every slice list still open in that region ends there; the query
        result has ``failed`` set and ``ERROR`` records the address.

@@ -28,7 +28,7 @@ It then sends one term record per term to all slices in order
 ``term_parity``).  A slice holds up to eight records in its term FIFO, and the
 top sends a record only while every slice has a FIFO credit.  The term table
 is free again once its last record has been sent, and ``qry_ready`` then
-rises for the next query within the limit given under Query overlap.
+rises for the next query.
 
 Every query accepted by the top flips a one-bit query parity.  The parity
 travels with the term records, the blocks, the updates, the write-backs, the
@@ -41,9 +41,11 @@ Descriptor fetch
 For each term in order, ``yt_fetch`` reads the term's descriptor region as
 single-beat reads with ARID 8 and broadcasts each beat to all slices
 (``beat_desc``, with ``beat_first`` on the first beat and ``beat_final`` on
-the region's final beat).  Beat i of a region holds descriptor i of every
-slice, one 64-bit lane per slice, so a term costs as many descriptor beats as
-its longest slice list, and one beat carries up to eight blocks.
+the region's final beat).  The fetch reads every beat of the region, even
+after every list has ended or after an error response.  Beat i of a region
+holds descriptor i of every slice, one 64-bit lane per slice, so a term costs
+as many descriptor beats as its region, which the host sizes to its longest
+slice list, and one beat carries up to eight blocks.
 
 Each slice writes its own lane into its 256-entry descriptor ring
 (``fakeram_256x64``) while its list for the term is open.  The list opens on
@@ -130,12 +132,16 @@ global route).
 Landing buffer
 ~~~~~~~~~~~~~~
 
-``yt_land`` holds four beats of 512 bits, so a controller that returns a whole
-block for one ID back to back, in request order across IDs, never stalls the
-port.  It writes each beat into the posting buffers at 128 bits a cycle (four
-cycles a beat), even 64-bit words into buffer 0 and odd words into buffer 1, at
-row ``slot * 16 + beat * 4 + chunk``.  It pulses ``land_release`` when a beat
-has been written.
+``yt_land`` holds four beats of 512 bits.  It writes each beat into the
+posting buffers at 128 bits a cycle (four cycles a beat), even 64-bit words
+into buffer 0 and odd words into buffer 1, at row ``slot * 16 + beat * 4 +
+chunk``.  It pulses ``land_release`` when a beat has been written.
+
+A controller that returns a whole block for one ID back to back, in request
+order across IDs, never stalls the port while each slice's blocks come back
+at least 18 cycles apart.  Blocks of one slice granted at its full rate, 16
+cycles apart, can hold ``m_axi_rready`` low for a few cycles, because a
+landing credit returns a few cycles after its beat is written.
 
 Decode
 ~~~~~~
@@ -274,10 +280,10 @@ their parity differs, and they are not decoded until the slice's sweep of N
 has ended.
 
 The parity is one bit, so it can tell only two queries apart.  The top
-therefore accepts the header of a query only while at most one earlier query
-has not finished its result stream.  Without that limit a short query N+1
-would let blocks of query N+2, which carry N's parity, be tested against N's
-threshold.
+therefore sends a query's term records only while at most one earlier query
+has not finished its result stream.  A third query waits in the term table.
+Without that limit a short query N+1 would let blocks of query N+2, which
+carry N's parity, be tested against N's threshold.
 
 Errors
 ~~~~~~
@@ -688,8 +694,8 @@ tear a register write.
 
 ``rst_ahb_n`` is the fabric's HRESETn, asserted asynchronously and released on
 a ``clk_ahb`` edge.  The AHB-Lite slave uses it directly as a synchronous
-reset, so a transfer in the first cycle after release is accepted.  Its copy
-into ``clk_core`` passes ``yt_sync``.  ``rst_core_n`` enters ``yt_reset_sync``,
+reset, so a transfer in the first cycle after release is accepted.  It does
+not enter the core domain.  ``rst_core_n`` enters ``yt_reset_sync``,
 whose two flops clear asynchronously and are left out of the scan chains.  Its
 output forces ``qry_ready``, ``res_valid``, ``m_axi_arvalid`` and
 ``m_axi_rready`` low at once, reaches the rest of the core domain as a
@@ -1324,10 +1330,15 @@ Port budgets
      - 1,040 ps
      - 990.5 ps
 
-The inside budgets leave no room for logic or a long wire between a pin and
-the core, so every port is registered next to its pins, with at most a buffer
-between.  The inside path is then a clock-to-output, a buffer and a short
-wire, about 120 ps, or a buffer, a wire and a setup time, about 70 ps.  Both
+The inside budgets leave no room for a long wire between a pin and the core,
+so every port is registered next to its pins.  For a port that meets its
+register through at most a buffer, the inside path is a clock-to-output, a
+buffer and a short wire, about 120 ps, or a buffer, a wire and a setup time,
+about 70 ps.  The other ports pass logic.  The handshake inputs pass their
+port's handshake logic before their registers, data inputs held by a load
+enable pass its multiplexer, and the four outputs that the core reset forces
+low pass an AND with the reset synchronizer's output after their registers.
+The integration notes list, under Port budgets, the logic at every port.  Both
 budgets count from the mean clock arrival at the registers, and the
 integrator advances the engine's clock pin by the insertion delay (Clock
 tree).  The 512-bit read data is registered at the port, on the spine and in
@@ -1493,8 +1504,8 @@ Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
 The sustained workload (``+test=workload``) runs 8 queries of 12 terms.  Each
-term has lists of about 4 blocks in every slice, uniform over the slices, which
-is 384 blocks and 1,536 posting beats a query.  The AXI4 model answers after
+term has a list of 4 blocks in every slice, which is 384 blocks and 1,536
+posting beats a query.  The AXI4 model answers after
 200 cycles and returns in request order across IDs, with up to one block (four
 beats) per ID back to back.  The host is always ready.  The figure is the
 workload's cycles, from the first query word to the last result word, over the
