@@ -126,6 +126,8 @@ taken or a core reset starts.  ``res_valid`` comes from a register and does
 not depend on ``res_ready`` in the same cycle.
 
 Every query returns exactly 32 result words in rank order, rank 0 first.
+The first word of a query is offered only after every beat that the query
+has read has returned, the last beats of its descriptor regions included.
 Documents are ranked by score, highest first, and equal scores by lower
 document number.  Only documents with a nonzero score are ranked.  A rank with
 no document has ``valid`` clear and its score and document zero.
@@ -153,8 +155,11 @@ no document has ``valid`` clear and its score and document zero.
      - The rank holds a document.
    * - 54
      - ``failed``
-     - An AXI4 error response was received for a beat of this query.  The
-       ranking may then miss postings.
+     - An AXI4 error response was received for a beat of this query: a
+       beat of one of its blocks, or any beat of one of its terms'
+       descriptor regions, including beats that no open list takes.  The
+       bit is the same in all 32 words of the query and is never set for
+       another query.  The ranking may then miss postings.
    * - 55
      - ``last``
      - Set on rank 31.

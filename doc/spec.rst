@@ -240,8 +240,11 @@ the previous query's threshold.
 Sweep
 ~~~~~
 
-When every slice has reported ``score_done`` for the query, the top pulses
-``sweep_start``.  Each slice clears its local top-16 and reads words 0 to 127
+The top pulses a slice's ``sweep_start`` as soon as that slice has reported
+``score_done`` for the query whose result comes next, without waiting for the
+other slices.  A slice that has swept goes on to decode the next query's
+blocks, frees their ring slots and requests more, so the port stays busy
+while the slices with longer lists finish.  Each slice clears its local top-16 and reads words 0 to 127
 of all eight banks, 16 scores a cycle, writing zeros to the same words through
 the write ports in the same pass.  Every nonzero score that beats the
 threshold pair is offered as a sweep candidate (``cand_sweep`` high).  A slice
@@ -264,10 +267,17 @@ with 2,048 qualifying scores takes about 5,120 cycles.
 Result stream
 ~~~~~~~~~~~~~
 
-After every slice's ``sweep_done`` the merger sends its 32 entries in rank
-order as result words, with ``failed`` set if any slice reported
-``score_failed`` or a descriptor beat of the query had an error response.  It
-then empties its list and switches the threshold to the next query's parity.
+After every slice's ``sweep_done``, and once no descriptor region of the
+query's parity is left in the fetch's queue, the merger sends its 32 entries
+in rank order as result words.  The fetch reads every beat of a region, also
+beats that no open list takes, and keeps the region's queue entry until its
+last beat has returned.  ``yt_ctrl`` keeps one failed flag for each parity,
+set by ``score_failed`` or by an error response on a descriptor beat of that
+parity, and cleared at the end of the result stream.  Because the result
+waits for the query's last descriptor beat, the flag is final before the
+first word and the same in all 32 words, and a late error cannot mark the
+next query of that parity.  After the last word the merger empties its list
+and switches the threshold to the next query's parity.
 
 Query overlap
 ~~~~~~~~~~~~~
@@ -410,7 +420,7 @@ direction.
    * - ``sweep_start``
      - in
      - 1
-     - Pulse, sweep the query last reported in ``score_done``.
+     - Pulse, sweep the query whose scores the banks hold.
    * - ``score_done``, ``score_failed``
      - out
      - 1, 1

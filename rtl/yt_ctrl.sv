@@ -10,10 +10,11 @@ module yt_ctrl
   input  logic [SLICES-1:0] score_failed,
   input  logic [SLICES-1:0] sweep_done,
   input  logic [SLICES-1:0] clear_done,
-  output logic              sweep_start,
+  output logic [SLICES-1:0] sweep_start,
 
   input  logic              desc_failed,
   input  logic              desc_failed_parity,
+  input  logic [1:0]        desc_busy,
 
   input  logic              merger_busy,
   input  logic              result_done,
@@ -24,9 +25,8 @@ module yt_ctrl
   output logic              ready
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     SCORE,
-    SWEEP,
     RESULT
   } state_t;
 
@@ -37,6 +37,7 @@ module yt_ctrl
   logic [1:0][SLICES-1:0] done_set;
   logic [1:0]             failed;
   logic [1:0]             failed_set;
+  logic [SLICES-1:0]      sweep_sent;
   logic [SLICES-1:0]      swept;
 
   // reset synchronizer and pipeline
@@ -68,6 +69,10 @@ module yt_ctrl
   end
 
   // query sequencing
+  // Each slice sweeps as soon as it has finished the current query, so that
+  // it can go on to the next query's blocks while other slices still score.
+  // The result waits for every sweep and for the last descriptor beat of the
+  // query's regions, whose error marks the whole query as failed.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       state <= SCORE;
@@ -75,26 +80,24 @@ module yt_ctrl
       done_parity <= '0;
       done <= '0;
       failed <= '0;
+      sweep_sent <= '0;
       swept <= '0;
-      sweep_start <= 1'b0;
+      sweep_start <= '0;
       result_start <= 1'b0;
     end else begin
       done_parity <= done_parity ^ score_done;
       done <= done | done_set;
       failed <= failed | failed_set;
       swept <= swept | sweep_done;
-      sweep_start <= 1'b0;
+      sweep_start <= '0;
       result_start <= 1'b0;
       case (state)
         SCORE: begin
-          if (&done[parity]) begin
+          sweep_start <= done[parity] & ~sweep_sent;
+          sweep_sent <= sweep_sent | done[parity];
+          if (&swept && !merger_busy && !desc_busy[parity]) begin
             done[parity] <= '0;
-            sweep_start <= 1'b1;
-            state <= SWEEP;
-          end
-        end
-        SWEEP: begin
-          if (&swept && !merger_busy) begin
+            sweep_sent <= '0;
             swept <= '0;
             result_start <= 1'b1;
             state <= RESULT;

@@ -43,7 +43,7 @@ module yt_engine
   // resets and sequencing
   logic                               rst_sync_n;
   logic                               rst_n;
-  logic                               sweep_start;
+  logic [SLICES-1:0]                  sweep_start;
   logic                               result_start;
   logic                               result_failed;
   logic                               result_done;
@@ -77,6 +77,7 @@ module yt_engine
   logic [BEAT_ADDR_W-1:0]             err_addr;
   logic                               desc_failed;
   logic                               desc_failed_parity;
+  logic [1:0]                         desc_busy;
   logic                               post_issued;
   logic                               desc_issued;
 
@@ -139,7 +140,7 @@ module yt_engine
   logic [SLICES-1:0][DOC_W-1:0]       slice_thr_doc;
   logic [SLICES-1:0]                  slice_thr_parity;
   logic [SLICES-1:0]                  slice_cand_taken;
-  logic                               slice_sweep_start;
+  logic [SLICES-1:0]                  slice_sweep_start;
   logic [SLICES-1:0]                  slice_reg_write;
   logic [2:0]                         slice_reg_addr;
   logic [31:0]                        slice_reg_wdata;
@@ -172,6 +173,7 @@ module yt_engine
     .sweep_start        (sweep_start),
     .desc_failed        (desc_failed),
     .desc_failed_parity (desc_failed_parity),
+    .desc_busy          (desc_busy),
     .merger_busy        (merger_busy),
     .result_done        (result_done),
     .result_start       (result_start),
@@ -243,6 +245,7 @@ module yt_engine
     .err_addr           (err_addr),
     .desc_failed        (desc_failed),
     .desc_failed_parity (desc_failed_parity),
+    .desc_busy          (desc_busy),
     .post_issued        (post_issued),
     .desc_issued        (desc_issued)
   );
@@ -439,7 +442,7 @@ module yt_engine
     .cand_score   (slice_cand_score[0]),
     .cand_doc     (slice_cand_doc[0]),
     .cand_taken   (slice_cand_taken[0]),
-    .sweep_start  (slice_sweep_start),
+    .sweep_start  (slice_sweep_start[0]),
     .score_done   (slice_score_done[0]),
     .score_failed (slice_score_failed[0]),
     .sweep_done   (slice_sweep_done[0]),
@@ -485,7 +488,7 @@ module yt_engine
     .cand_score   (slice_cand_score[1]),
     .cand_doc     (slice_cand_doc[1]),
     .cand_taken   (slice_cand_taken[1]),
-    .sweep_start  (slice_sweep_start),
+    .sweep_start  (slice_sweep_start[1]),
     .score_done   (slice_score_done[1]),
     .score_failed (slice_score_failed[1]),
     .sweep_done   (slice_sweep_done[1]),
@@ -531,7 +534,7 @@ module yt_engine
     .cand_score   (slice_cand_score[2]),
     .cand_doc     (slice_cand_doc[2]),
     .cand_taken   (slice_cand_taken[2]),
-    .sweep_start  (slice_sweep_start),
+    .sweep_start  (slice_sweep_start[2]),
     .score_done   (slice_score_done[2]),
     .score_failed (slice_score_failed[2]),
     .sweep_done   (slice_sweep_done[2]),
@@ -577,7 +580,7 @@ module yt_engine
     .cand_score   (slice_cand_score[3]),
     .cand_doc     (slice_cand_doc[3]),
     .cand_taken   (slice_cand_taken[3]),
-    .sweep_start  (slice_sweep_start),
+    .sweep_start  (slice_sweep_start[3]),
     .score_done   (slice_score_done[3]),
     .score_failed (slice_score_failed[3]),
     .sweep_done   (slice_sweep_done[3]),
@@ -623,7 +626,7 @@ module yt_engine
     .cand_score   (slice_cand_score[4]),
     .cand_doc     (slice_cand_doc[4]),
     .cand_taken   (slice_cand_taken[4]),
-    .sweep_start  (slice_sweep_start),
+    .sweep_start  (slice_sweep_start[4]),
     .score_done   (slice_score_done[4]),
     .score_failed (slice_score_failed[4]),
     .sweep_done   (slice_sweep_done[4]),
@@ -669,7 +672,7 @@ module yt_engine
     .cand_score   (slice_cand_score[5]),
     .cand_doc     (slice_cand_doc[5]),
     .cand_taken   (slice_cand_taken[5]),
-    .sweep_start  (slice_sweep_start),
+    .sweep_start  (slice_sweep_start[5]),
     .score_done   (slice_score_done[5]),
     .score_failed (slice_score_failed[5]),
     .sweep_done   (slice_sweep_done[5]),
@@ -715,7 +718,7 @@ module yt_engine
     .cand_score   (slice_cand_score[6]),
     .cand_doc     (slice_cand_doc[6]),
     .cand_taken   (slice_cand_taken[6]),
-    .sweep_start  (slice_sweep_start),
+    .sweep_start  (slice_sweep_start[6]),
     .score_done   (slice_score_done[6]),
     .score_failed (slice_score_failed[6]),
     .sweep_done   (slice_sweep_done[6]),
@@ -761,7 +764,7 @@ module yt_engine
     .cand_score   (slice_cand_score[7]),
     .cand_doc     (slice_cand_doc[7]),
     .cand_taken   (slice_cand_taken[7]),
-    .sweep_start  (slice_sweep_start),
+    .sweep_start  (slice_sweep_start[7]),
     .score_done   (slice_score_done[7]),
     .score_failed (slice_score_failed[7]),
     .sweep_done   (slice_sweep_done[7]),

@@ -41,6 +41,7 @@ module yt_fetch
   output logic [BEAT_ADDR_W-1:0]             err_addr,
   output logic                               desc_failed,
   output logic                               desc_failed_parity,
+  output logic [1:0]                         desc_busy,
   output logic                               post_issued,
   output logic                               desc_issued
 );
@@ -448,5 +449,26 @@ module yt_fetch
   end
 
   assign desc_failed = err_valid && err_desc;
+
+  // regions of each query parity still in the queue
+  // busy also covers the error capture stages, so that a query's result
+  // starts only after the failed flag has seen its last descriptor beat
+  logic [1:0][3:0]                 region_count;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      region_count <= '0;
+      desc_busy <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        region_count[p] <= region_count[p]
+                         + {3'd0, desc_push && desc_parity == 1'(p)}
+                         - {3'd0, desc_return && return_final && return_parity == 1'(p)};
+        desc_busy[p] <= region_count[p] != 4'd0
+                     || (err_pending && pending_desc && pending_parity == 1'(p))
+                     || (desc_failed && desc_failed_parity == 1'(p));
+      end
+    end
+  end
 
 endmodule

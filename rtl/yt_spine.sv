@@ -43,8 +43,8 @@ module yt_spine
   input  logic [SLICES-1:0]                  cand_taken,
   output logic [SLICES-1:0]                  slice_cand_taken,
 
-  input  logic                               sweep_start,
-  output logic                               slice_sweep_start,
+  input  logic [SLICES-1:0]                  sweep_start,
+  output logic [SLICES-1:0]                  slice_sweep_start,
 
   input  logic [SLICES-1:0]                  reg_write,
   input  logic [2:0]                         reg_addr,
