@@ -7,6 +7,7 @@ module yt_xcheck_tb;
   localparam int RESET_CORE_CYCLES = 12;
   localparam int RESET_AHB_CYCLES = 5;
   localparam int RUN_CYCLES = 400;
+  localparam int READY_CYCLES = 140;
   localparam real ASSERT_TIME = 0.1;
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -70,7 +71,7 @@ module yt_xcheck_tb;
   int unknown = 0;
   int core_edges = 0;
   int ahb_edges = 0;
-  int ready_cycle = -1;
+  int ready_edge = -1;
 
   task automatic sample(input string name, input logic value);
     if (value !== 1'b0 && value !== 1'b1) begin
@@ -88,8 +89,18 @@ module yt_xcheck_tb;
       sample("res_valid", res_valid);
       sample("m_axi_arvalid", m_axi_arvalid);
       sample("m_axi_rready", m_axi_rready);
-      if (ready_cycle < 0 && qry_ready === 1'b1) begin
-        ready_cycle = core_edges;
+    end
+  end
+
+  // qry_ready must be high just after rising edge 140 of clk_core, edge 1
+  // being the first after rst_core_n rises
+  initial begin
+    @(posedge rst_core_n);
+    for (int core_edge = 1; core_edge <= RUN_CYCLES; core_edge++) begin
+      @(posedge clk_core);
+      #(0.01);
+      if (ready_edge < 0 && qry_ready === 1'b1) begin
+        ready_edge = core_edge;
       end
     end
   end
@@ -135,12 +146,15 @@ module yt_xcheck_tb;
     if (unknown > 0) begin
       $display("FAIL xcheck: %0d unknown control output samples in %0d clk_core and %0d clk_ahb edges",
           unknown, core_edges, ahb_edges);
-    end else if (ready_cycle < 0) begin
+    end else if (ready_edge < 0) begin
       $display("FAIL xcheck: qry_ready never rose in %0d clk_core edges, so the clear pass was not covered",
           core_edges);
+    end else if (ready_edge > READY_CYCLES) begin
+      $display("FAIL xcheck: qry_ready rose at clk_core edge %0d after the core reset, later than edge %0d",
+          ready_edge, READY_CYCLES);
     end else begin
-      $display("PASS xcheck: control outputs known at %0d clk_core and %0d clk_ahb edges after reset, qry_ready high from edge %0d",
-          core_edges, ahb_edges, ready_cycle);
+      $display("PASS xcheck: control outputs known at %0d clk_core and %0d clk_ahb edges after reset, qry_ready rose at edge %0d of at most %0d",
+          core_edges, ahb_edges, ready_edge, READY_CYCLES);
     end
     $finish;
   end

@@ -70,7 +70,7 @@ its late change at b944b67 (`runs/engine_pass11.rst`).
 | Static drop, slice plus top | at most 3% per rail | with sign-off's engine figure VDD 0.92% + 2.42% = 3.34%, VSS 0.86% + 2.41% = 3.27% (fails); with the own solve's 1.40% and 1.37%, 2.32% and 2.23% | same run |
 | Engine outline | 1.6:1, bounding box at most 309,500 um2 | 703.188 x 439.56 um (1.600:1), 309,093 um2 | `make -C checks floorplan`, fourth pass placement |
 | Channels between slices | at most 12 um | 11.916 um | same run |
-| Reset to `qry_ready` | at most 140 cycles | 139 | `checks/xcheck` |
+| Reset to `qry_ready` | at most 140 cycles | rises after the 138th `clk_core` edge | `make -C checks xcheck` on the RTL of commits 8d1920e and e6e6971 |
 | Late change (`yt_engine_eco`): pins moved, nets rerouted, strip empty, slices identical | own check | 41 pins moved 56.268 um west, 47 nets rerouted (5 of them at twice the spacing), no cell added, moved or swapped; strip, strip GDS and slice checks pass (532,980 merged polygons of the slice identical in both revisions) | late change on run p12d built by `make signoff`, run rel20, `make -C checks/eco eco` |
 | Late change sign-off | sign-off | `SIGNOFF OPEN yt_engine_eco (not signed off): 30 passed; open: ir`; frozen, electrical (the earlier slew miss gone), slack (the base's +2.5 / +0.7 ps), DRC, LVS and record pass | whole `signoff run`, run rel20 at commit 0faea4d |
 | Make signoff | every step passes | fails on `floorplan:yt_slice` (49.5% against 44 to 48% on the final layout), `flat-timing`, `insertion` and `targets` (IR split); every sign-off run, scan, xcheck, the own IR solve and the late change's checks pass | run rel20 at commit 0faea4d |
