@@ -334,12 +334,14 @@ cycles of running clocks.
 Scan
 ----
 
-Scan shift is a mode of its own, with ``scan_en`` high and both clock pins
-driven by the tester at 10 ns.  ``scan_en`` is held low in functional
-operation.  Every flop is a mux-scan flop except the reset synchronizer's two
-flops and the first flop of each synchronizer.  The flops have only an
-inverting output, so a chain inverts when it passes an odd number of
-inverting stages.
+Scan shift is a mode of its own, with both clock pins driven by the tester
+at 10 ns.  ``scan_en`` is high while the chains shift and is held low in
+functional operation.  The shift mode's timing does not hold ``scan_en``, so
+its path from the pin to every SE pin and clock gate, in the slices too, is
+timed against those clocks with the scan pins' input delay.  Every flop is a
+mux-scan flop except the reset synchronizer's two flops and the first flop of
+each synchronizer.  The flops have only an inverting output, so a chain
+inverts when it passes an odd number of inverting stages.
 
 .. list-table::
    :header-rows: 1

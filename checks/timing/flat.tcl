@@ -39,26 +39,8 @@ foreach vt {L R SL} {
 }
 lappend libraries [file join $lib_dir fakeregfile_128x64.lib] [file join $lib_dir fakeram_256x64.lib]
 suppress_msg 1212
-
-# An ICG cell whose ENA or SE is held at 1 passes no rising edge in OpenSTA,
-# because the condition on its falling arc disables the default arc. In shift
-# every clock gate is held open by scan_en, so a copy of the sequential
-# Liberty without that condition is read instead.
-set mended [file join $report_dir liberty_${mode}_$corner]
-file mkdir $mended
 foreach library $libraries {
-    need_file $library "Liberty file"
-    if {[string match *_SEQ_* [file tail $library]]} {
-        set handle [open $library]
-        set text [read $handle]
-        close $handle
-        regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-        set library [file join $mended [file tail $library]]
-        set handle [open $library w]
-        puts -nonewline $handle $text
-        close $handle
-    }
-    read_liberty $library
+    read_liberty [need_file $library "Liberty file"]
 }
 
 # both levels, the slices as their netlist
@@ -140,6 +122,48 @@ foreach end $edge_ends {
 }
 sta::redirect_file_end
 set edge_slack [sta::time_sta_ui [[lindex $edge_ends 0] slack]]
+
+# scan enable
+# In shift scan_en is free, so its paths into the top's SE pins and clock
+# gates and through each slice's scan_en pin into the slice must be timed.
+# A search frees the path ends of the one before, so each is read at once.
+set enable_ok 1
+if {$mode eq "shift"} {
+    set enable [get_ports scan_en]
+    set top_loads {}
+    foreach pin [get_pins -hierarchical -quiet */SE] {
+        if {[lindex [split [get_full_name $pin] /] 0] ni $slices} {
+            lappend top_loads $pin
+        }
+    }
+    sta::redirect_file_begin $base.enable.rpt
+    set top_slack none
+    if {[llength $top_loads]} {
+        set ends [find_timing_paths -path_delay $side -from $enable -to $top_loads -sort_by_slack]
+        if {[llength $ends]} {
+            sta::report_path_end [lindex $ends 0]
+            set top_slack [format "%.1f ps" [sta::time_sta_ui [[lindex $ends 0] slack]]]
+        }
+    }
+    set slice_slacks {}
+    foreach slice $slices {
+        set ends [find_timing_paths -path_delay $side -from $enable -through [get_pins $slice/scan_en] -sort_by_slack]
+        if {[llength $ends]} {
+            sta::report_path_end [lindex $ends 0]
+            lappend slice_slacks [sta::time_sta_ui [[lindex $ends 0] slack]]
+        }
+    }
+    sta::redirect_file_end
+    set slice_slack none
+    if {[llength $slice_slacks]} {
+        set slice_slack [format "%.1f ps" [tcl::mathfunc::min {*}$slice_slacks]]
+    }
+    if {$top_slack eq "none" || [llength $slice_slacks] != [llength $slices]} {
+        set enable_ok 0
+    }
+    puts [format "flat %s %s: scan_en %s slack %s into the top's SE pins, %s through %d of %d slice pins" \
+        $mode $corner $check $top_slack $slice_slack [llength $slice_slacks] [llength $slices]]
+}
 
 # unconstrained endpoints
 check_setup -verbose -unconstrained_endpoints > $base.unconstrained.rpt
@@ -223,6 +247,6 @@ puts "flat $mode $corner: clocks [expr {$::clock_tree_built ? "propagated" : "id
 if {[llength $reference]} {
     puts "flat $mode $corner: port budgets count from [join $reference {, }]"
 }
-set ok [expr {$slack >= 0.0 && $unconstrained == 0 && $unannotated == 0 && $clock_over == 0 && $slew_over == 0}]
+set ok [expr {$slack >= 0.0 && $unconstrained == 0 && $unannotated == 0 && $clock_over == 0 && $slew_over == 0 && $enable_ok}]
 puts [format "%s flat %s %s %s: worst slack %.1f ps, across slice edges %.1f ps, TNS %.1f ps, %d violating, %d unconstrained endpoints, %d loaded nets without parasitics, %d slew misses" \
     [expr {$ok ? "ok" : "fail"}] $mode $corner $check $slack $edge_slack $tns $violations $unconstrained $unannotated $slew_over]

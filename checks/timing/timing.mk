@@ -15,7 +15,7 @@ PLACED_SLICE_ODB ?= $(PROJECT_ROOT)/build/yt_slice/results/asap7/yt_slice/base/3
 PLACED_ENGINE_ODB ?= $(PROJECT_ROOT)/build/yt_engine/results/asap7/yt_engine/base/3_5_place_dp.odb
 PLACED := $(TIMING_WORK)/placed
 
-.PHONY: flat-timing flat-timing-placed flat-timing-estimate bad-flat-timing placed-netlists
+.PHONY: flat-timing flat-timing-placed flat-timing-estimate bad-flat-timing bad-flat-enable placed-netlists
 
 flat-timing:
 	cd $(PROJECT_ROOT) && ENGINE_NETLIST=$(ENGINE_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
@@ -54,6 +54,21 @@ bad-flat-timing: placed-netlists
 	    | tee $(TIMING_WORK)/bad_flat_timing.log
 	grep -q '^fail flat func slow setup: .* [1-9][0-9]* unconstrained endpoints' $(TIMING_WORK)/bad_flat_timing.log
 	grep -q '^FAIL flat-timing' $(TIMING_WORK)/bad_flat_timing.log
+
+# A copy of the engine's SDC holds scan_en at 0 in shift too. The target
+# passes only when the shift setup session then finds no timed path from
+# scan_en into the top or the slices, and fails.
+BAD_ENABLE := $(TIMING_WORK)/flat_bad_enable
+bad-flat-enable: placed-netlists
+	mkdir -p $(BAD_ENABLE)
+	sed 's/^if {$$mode eq "func" && \(\[info exists ::env(SIGNOFF_MODE)\]\)} {$$/if {\1} {/' \
+	    $(PROJECT_ROOT)/flow/yt_engine/yt_engine.sdc > $(BAD_ENABLE)/yt_engine.sdc
+	cd $(PROJECT_ROOT) && ENGINE_NETLIST=$(PLACED)/yt_engine.v SLICE_NETLIST=$(PLACED)/yt_slice.v \
+	    CLOCK_TREE_BUILT=0 SESSIONS=shift:slow SDC=$(BAD_ENABLE)/yt_engine.sdc REPORT_DIR=$(BAD_ENABLE) \
+	    checks/timing/run.sh | tee $(TIMING_WORK)/bad_flat_enable.log
+	grep -q "^flat shift slow: scan_en setup slack none into the top's SE pins, none through 0 of 8 slice pins" \
+	    $(TIMING_WORK)/bad_flat_enable.log
+	grep -q '^FAIL flat-timing' $(TIMING_WORK)/bad_flat_enable.log
 
 # clock insertion delay of both levels, flat, on the final layouts, against
 # the specification's bound at each corner

@@ -9,9 +9,12 @@ set corner $::env(CORNERS)
 set views $::env(VIEW_DIR)
 file mkdir $views
 
-# The views are written in the functional mode, where scan_en is held, so
-# that they carry no arc from it. The timing model would also count the
-# clock port's driving cell into every arc, so that line is left out.
+# The views are written in the functional mode, with scan_en left free so
+# that they carry its setup and hold checks for the shift mode of the level
+# above, which holds scan_en at 0 in func. The scan inputs' checks then also
+# take the scan flops' conditions for SE high, which are a few ps tighter.
+# The timing model would also count the clock port's driving cell into every
+# arc, so that line is left out.
 set ::env(SIGNOFF_MODE) func
 set source [open $::env(SDC_FILE)]
 set constraints [open $::env(RESULTS_DIR)/views.sdc w]
@@ -23,6 +26,7 @@ foreach line [split [read $source] \n] {
 close $source
 close $constraints
 load_design $::env(VIEW_SOURCE).odb views.sdc
+unset_case_analysis [get_ports scan_en]
 
 # A source from the clock-tree stage on carries the tree, so the arcs hold
 # its insertion delay. A finished one also brings extracted parasitics.

@@ -7,9 +7,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # clocks
 # In shift both clock ports come from the tester at 10 ns.
+set tester_period 10000.0
 if {$mode eq "shift"} {
-    set core_period 10000.0
-    set ahb_period 10000.0
+    set core_period $tester_period
+    set ahb_period $tester_period
 } else {
     set core_period 888.8
     set ahb_period 2000.0
@@ -22,10 +23,12 @@ set_clock_uncertainty -setup 60 [get_clocks clk_ahb]
 set_clock_uncertainty -hold 8 [get_clocks clk_ahb]
 
 # scan enable
-# Sign-off holds scan_en at 0 in func and at 1 in shift. The flow names no mode
-# and leaves it free, so that the shift paths get hold repair as well.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Sign-off holds scan_en at 0 in func, where it never changes. In shift it is
+# left free, so that its paths to every SE pin and clock gate, the slices'
+# included, are timed against the tester clocks. The flow names no mode and
+# leaves it free as well, so that those paths get hold repair.
+if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -107,22 +110,20 @@ if {$mode eq "func"} {
     set_false_path -setup -from $scan_core_inputs
 }
 
-# The flow times the free scan enable against the core clock. Its true
-# budget is that of the 10 ns shift clock, so there it gets the whole core
-# cycle to spread, rather than a scan pin's share.
+# scan_en takes a scan pin's share of the core clock. It changes only in
+# shift, so the flow, which has only the functional clocks, gives it the
+# share of the tester cycle and bounds its setup by that cycle, as shift
+# does. Against the core cycle, counted from the registers' mean arrival
+# into clock gates and AHB-Lite flops clocked far earlier, no route would
+# fit. Its hold stays timed against the core clock.
+set scan_enable [get_ports scan_en]
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_input_delay {*}$core -max [expr {0.4 * $core_period}] [get_ports scan_en]
+    set_input_delay {*}$core -max [expr {0.4 * $core_period}] $scan_enable
 } else {
-    set_input_delay {*}$core -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -max [expr {0.4 * $tester_period}] $scan_enable
+    set_max_delay $tester_period -from $scan_enable
 }
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-# Scan enable changes only in shift, whose 10 ns cycle sign-off times in its
-# own mode. On the built tree the flow would time it from the registers'
-# mean arrival into clock gates and AHB-Lite flops clocked far earlier, so
-# its setup is left out there. Its hold stays, for the shift paths.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_false_path -setup -from [get_ports scan_en]
-}
+set_input_delay {*}$core -min 0 $scan_enable
 
 # asynchronous core reset
 # rst_core_n clears the reset synchronizer at once, and through it the four
@@ -133,10 +134,19 @@ set_false_path -hold -from [get_ports rst_core_n]
 
 # clock crossings
 # Every crossing passes a yt_sync or is held stable behind a synchronized
-# request, so it needs to arrive within one core period.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+# request, so it needs to arrive within one core period. In shift the bound
+# from the core starts at its registers, so that scan_en keeps the tester
+# cycle into the AHB-Lite slave's SE pins. Elsewhere scan_en needs no such
+# room, and the flow's scan swap would drop its rebuilt flops from a register
+# list, so the bound starts at the clock.
+if {$mode eq "shift"} {
+    set core_launch [all_registers -clock clk_core]
+} else {
+    set core_launch [get_clocks clk_core]
+}
+set_max_delay 888.8 -ignore_clock_latency -from $core_launch -to [get_clocks clk_ahb]
 # The clocks are asynchronous, so no hold relation exists between them.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+set_false_path -hold -from $core_launch -to [get_clocks clk_ahb]
 # The same bound holds from the AHB-Lite slave into the core.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 # No hold relation in this direction either.

@@ -16,10 +16,12 @@ set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # scan enable
-# Sign-off holds scan_en at 0 in func and at 1 in shift. The flow names no mode
-# and leaves it free, so that the shift paths get hold repair as well.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Sign-off holds scan_en at 0 in func, where it never changes. In shift it is
+# left free, so that its own path to every SE pin and clock gate is timed
+# against the tester clock. The flow names no mode and leaves it free as well,
+# so that the shift paths get hold repair.
+if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads
