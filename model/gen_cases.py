@@ -67,9 +67,9 @@ class IndexBuilder:
                           block_max=highest if block_max is None else block_max,
                           count=len(postings), last_in_list=False)
 
-    def region_lanes(self, lists, close_final=True):
+    def region_lanes(self, lists, close_final=True, beats=1):
         """Descriptor words of a region, one list of beats per slice."""
-        beats = max(1, max(len(descriptors) for descriptors in lists))
+        beats = max(beats, max(len(descriptors) for descriptors in lists))
         lanes = []
         for descriptors in lists:
             if not descriptors:
@@ -85,8 +85,8 @@ class IndexBuilder:
             lanes.append(words)
         return lanes
 
-    def region(self, lists, close_final=True, offset=None):
-        lanes = self.region_lanes(lists, close_final)
+    def region(self, lists, close_final=True, offset=None, beats=1):
+        lanes = self.region_lanes(lists, close_final, beats)
         beats = len(lanes[0])
         if offset is None:
             offset = self.reserve(beats)
@@ -95,7 +95,7 @@ class IndexBuilder:
         return self.base + offset, beats
 
     def term(self, slice_postings, per_block=BLOCK_POSTINGS, max_impact=None,
-             close_final=True, first_slack=0, last_slack=0):
+             close_final=True, first_slack=0, last_slack=0, region_beats=1):
         """Blocks and descriptor region of one term; slice_postings holds the
         sorted (doc, impact) list of each slice, or a list of blocks."""
         lists = []
@@ -115,7 +115,7 @@ class IndexBuilder:
                 descriptors.append(self.block(postings, first, last))
             lists.append(descriptors)
         highest = max([d.block_max for descriptors in lists for d in descriptors], default=0)
-        desc_base, desc_beats = self.region(lists, close_final)
+        desc_base, desc_beats = self.region(lists, close_final, beats=region_beats)
         return IndexTerm(desc_base, desc_beats, highest if max_impact is None else max_impact)
 
     def image(self, error_beats=()):
@@ -170,6 +170,7 @@ class CaseSpec:
     skip_disable: bool = False
     error_beats: tuple = ()
     range_tags: tuple = ()
+    late: tuple = None
 
 
 def write_case(root, name, spec):
@@ -183,7 +184,8 @@ def write_case(root, name, spec):
     flags = model.FLAG_FAILED if failed else 0
     if spec.skip_disable:
         flags |= model.FLAG_SKIP_DISABLE
-    meta = model.meta_words(queries, words, image, spec.error_beats, spec.latency, outcomes, flags)
+    meta = model.meta_words(queries, words, image, spec.error_beats, spec.latency, outcomes, flags,
+                            spec.late)
     model.write_hex(directory / "meta.hex", meta, 16, NOTE)
     model.write_hex(directory / "image.hex", image.beats, 128, NOTE)
     model.write_hex(directory / "queries.hex", words, 16, NOTE)
@@ -214,9 +216,10 @@ def case_workload(rng):
         top = rng.randint(180, 255)
         slices = []
         for _ in range(SLICES):
-            docs = sample_docs(rng, 4 * BLOCK_POSTINGS)
+            count = rng.randint(3, 5)
+            docs = sample_docs(rng, count * BLOCK_POSTINGS)
             postings = [(doc, skewed_impact(rng, top)) for doc in docs]
-            blocks = interleave_blocks(postings, 4)
+            blocks = interleave_blocks(postings, count)
             for block in blocks:
                 place = rng.randrange(len(block))
                 block[place] = (block[place][0], top)
@@ -227,7 +230,7 @@ def case_workload(rng):
         chosen = rng.sample(vocabulary, 12)
         terms = by_bound([(rng.randint(40, 255), term) for term in chosen])
         queries.append(query_words(0x10 + tag, terms))
-    return CaseSpec(builder, queries, latency=200)
+    return CaseSpec(builder, queries, latency=200, skip_disable=True)
 
 
 def case_basic(rng):
@@ -527,6 +530,27 @@ def case_errors(rng):
     return CaseSpec(builder, queries, latency=64, skip_disable=True, error_beats=tuple(error_beats))
 
 
+def case_lateerror(rng):
+    builder = IndexBuilder(0x4B70000, rng)
+
+    def one_block_each():
+        slices = []
+        for _ in range(SLICES):
+            start = rng.randrange(0, SLICE_DOCS - 256)
+            docs = sample_docs(rng, rng.randint(16, 64), start, start + 256)
+            slices.append([[(doc, rng.randint(1, 255)) for doc in docs]])
+        return slices
+
+    # every list ends on beat 0 of a 32-beat region, whose beats 1 to 31 come
+    # back late and beat 20 with an error
+    long_region = builder.term(one_block_each(), region_beats=model.MAX_REGION_BEATS)
+    queries = [query_words(0xC0, [(200, long_region)])]
+    for tag in (0xC1, 0xC2):
+        queries.append(query_words(tag, [(rng.randint(50, 255), builder.term(one_block_each()))]))
+    late = (long_region.desc_base + 1, model.MAX_REGION_BEATS - 1, 3000)
+    return CaseSpec(builder, queries, latency=20, error_beats=(long_region.desc_base + 20,), late=late)
+
+
 def case_overlap(rng):
     builder = IndexBuilder(0xF2A8000, rng)
 
@@ -751,19 +775,21 @@ CASES = {
     "random": (case_random, 10),
     "rangemax": (case_rangemax, 11),
     "prefetch": (case_prefetch, 12),
+    "lateerror": (case_lateerror, 13),
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description="write the test cases")
     parser.add_argument("--out", default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--seed", type=int, help="draw every case from this seed instead of its own")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
 
     print("case          queries  beats  blocks  skip-eligible  failed")
     for name in arguments.cases:
         function, seed = CASES[name]
-        spec = function(random.Random(seed))
+        spec = function(random.Random(seed if arguments.seed is None else arguments.seed))
         outcomes, image = write_case(arguments.out, name, spec)
         blocks = sum(len(outcome.blocks) for outcome in outcomes)
         eligible = sum(len(outcome.eligible) for outcome in outcomes)

@@ -25,7 +25,10 @@ META_BLOCKS = 6
 META_FLAGS = 7
 META_ELIGIBLE = 8
 META_MORE_ERRORS = range(9, 16)
-META_WORDS = 16
+META_LATE_BEAT = 16
+META_LATE_BEATS = 17
+META_LATE_LATENCY = 18
+META_WORDS = 19
 FLAG_FAILED = 1
 FLAG_SKIP_DISABLE = 2
 
@@ -175,10 +178,9 @@ def term_lists(image, term):
     for beat in range(term.desc_beats):
         address = term.desc_base + beat
         if not open_slices:
-            # the top may fetch beats past the end of every list, so an error
-            # there has no fixed outcome
-            if image.fails(address):
-                raise CaseError(f"error beat {address:#x} lies past the end of every list")
+            # the whole region is read, so an error past every list's end
+            # still fails the query
+            failed |= image.fails(address)
             continue
         data = image.read(address)
         if data is None:
@@ -370,14 +372,14 @@ def error_beats_of(meta):
     return [meta[index] for index in [META_ERROR_BEAT, *META_MORE_ERRORS] if index < len(meta)]
 
 
-def meta_words(queries, words, image, error_beats, latency, outcomes, flags):
+def meta_words(queries, words, image, error_beats, latency, outcomes, flags, late=None):
     if len(error_beats) > 1 + len(META_MORE_ERRORS):
         raise CaseError(f"{len(error_beats)} error beats")
     errors = list(error_beats) + [NO_ERROR] * (1 + len(META_MORE_ERRORS) - len(error_beats))
     meta = [len(queries), len(words), image.base, len(image.beats), errors[0], latency,
             sum(len(outcome.blocks) for outcome in outcomes), flags,
             sum(len(outcome.eligible) for outcome in outcomes)]
-    return meta + errors[1:]
+    return meta + errors[1:] + list(late or (NO_ERROR, 0, 0))
 
 
 def load_case(directory):

@@ -8,6 +8,7 @@ module yt_tb;
   localparam int IMAGE_BEATS = 1 << 16;
   localparam int MAX_CASES = 12;
   localparam int STALL_LIMIT = 20000;
+  localparam real BLOCK_INTERVAL_LIMIT = 5.0;
 
   // engine registers
   localparam logic [11:0] ID = 12'h000;
@@ -184,10 +185,11 @@ module yt_tb;
   int knob_qry_gap;
   int knob_res_stall;
   int knob_decerr;
+  int knob_late_latency;
 
   // case in use
   string case_name;
-  logic [63:0] meta [16];
+  logic [63:0] meta [19];
   int query_count;
   int word_count;
   int query_start [MAX_QUERIES + 1];
@@ -198,6 +200,9 @@ module yt_tb;
   int case_skipped;
   int slice_skipped [SLICES];
   int case_latency;
+  logic [27:0] case_late_beat;
+  int case_late_beats;
+  int case_late_latency;
   bit case_failed;
   bit case_skip_disable;
 
@@ -215,6 +220,16 @@ module yt_tb;
   longint errors_before [9];
   logic [11:0] unmapped [6];
   int reset_order [3];
+
+  // beats that each query reads, and the queries now offered
+  logic [MAX_QUERIES-1:0] desc_queries [IMAGE_BEATS];
+  logic [MAX_QUERIES-1:0] post_queries [IMAGE_BEATS];
+  int range_first;
+  int range_stop;
+  int result_query;
+  int errors_attributed;
+  bit query_error [MAX_QUERIES];
+  bit query_shared_error [MAX_QUERIES];
 
   function automatic void fail(string message);
     errors++;
@@ -512,6 +527,9 @@ module yt_tb;
     u_axi.base = meta[2][27:0];
     u_axi.beats = int'(meta[3]);
     case_latency = int'(meta[5]);
+    case_late_beat = meta[16][27:0];
+    case_late_beats = meta[16] == '1 ? 0 : int'(meta[17]);
+    case_late_latency = int'(meta[18]);
     case_blocks = int'(meta[6]);
     case_failed = meta[7][0];
     case_skip_disable = meta[7][1];
@@ -535,8 +553,11 @@ module yt_tb;
     $readmemh({dir, "/image.hex"}, u_axi.image);
     $readmemh({dir, "/queries.hex"}, u_query.words);
     $readmemh({dir, "/expect.hex"}, u_result.expected);
-    for (int i = 0; i < u_axi.beats; i++)
+    for (int i = 0; i < u_axi.beats; i++) begin
       u_axi.owner[i] = '0;
+      desc_queries[i] = '0;
+      post_queries[i] = '0;
+    end
 
     // walk the queries and their descriptor lists
     query_start[0] = 0;
@@ -561,6 +582,7 @@ module yt_tb;
             continue;
           end
           u_axi.owner[u_axi.index_of(beat)][8] = 1;
+          desc_queries[u_axi.index_of(beat)][q] = 1;
         end
         for (int s = 0; s < SLICES; s++) begin
           for (int i = 0; i < region_beats; i++) begin
@@ -578,9 +600,10 @@ module yt_tb;
               blocks++;
               for (int k = 0; k < 4; k++) begin
                 beat = {descriptor[25:0], 2'(k)};
-                if (in_image(beat))
+                if (in_image(beat)) begin
                   u_axi.owner[u_axi.index_of(beat)][s] = 1;
-                else
+                  post_queries[u_axi.index_of(beat)][q] = 1;
+                end else
                   fail($sformatf("case %s: posting beat %h outside the image", name, beat));
               end
             end
@@ -601,6 +624,9 @@ module yt_tb;
     $display("case %s: %0d queries, %0d query words, %0d image beats, %0d blocks, latency %0d, %0d error beats, skip %s",
              name, query_count, word_count, u_axi.beats, blocks, case_latency, u_axi.error_beats,
              case_skip_disable ? string'("disabled") : string'("enabled"));
+    if (case_late_beats > 0)
+      $display("case %s: beats %h to %h answered after %0d cycles", name, case_late_beat,
+               case_late_beat + 28'(case_late_beats - 1), knob_late_latency >= 0 ? knob_late_latency : case_late_latency);
   endtask
 
   function automatic bit is_error_beat(logic [27:0] beat);
@@ -620,21 +646,102 @@ module yt_tb;
     bit back_to_back;
     sustained = test == "workload" || name == "conflictfree";
     u_axi.latency = knob_latency >= 0 ? knob_latency : case_latency;
+    u_axi.late_beat = case_late_beat;
+    u_axi.late_beats = case_late_beats;
+    u_axi.late_latency = knob_late_latency >= 0 ? knob_late_latency : case_late_latency;
     u_axi.jitter = knob_jitter >= 0 ? knob_jitter : sustained ? 0 : 8;
     u_axi.ar_stall_pct = knob_ar_stall >= 0 ? knob_ar_stall : sustained ? 0 : 10;
     u_axi.r_gap_pct = knob_r_gap >= 0 ? knob_r_gap : sustained ? 0 : 10;
     u_axi.reorder = knob_reorder >= 0 ? knob_reorder != 0 : !sustained;
     u_axi.grouped = knob_grouped >= 0 ? knob_grouped != 0 : test == "workload";
-    back_to_back = sustained || name == "overlap" || name == "prefetch";
+    back_to_back = sustained || name == "overlap" || name == "prefetch" || name == "lateerror";
     u_query.gap_pct = knob_qry_gap >= 0 ? knob_qry_gap : back_to_back ? 0 : 25;
     u_result.stall_pct = knob_res_stall >= 0 ? knob_res_stall : back_to_back ? 0 : 30;
   endtask
 
   // offer queries [first, stop) and take their results
   task automatic start_queries(int first, int stop);
+    range_first = first;
+    range_stop = stop;
+    result_query = first;
+    for (int q = first; q < stop; q++) begin
+      query_error[q] = 0;
+      query_shared_error[q] = 0;
+    end
     u_result.start(32 * first, 32 * stop);
     u_query.start(query_start[first], query_start[stop]);
   endtask
+
+  // error responses by query
+  function automatic bit header_taken(int q);
+    return q >= range_first && q < range_stop && u_query.accepted > query_start[q] - query_start[range_first];
+  endfunction
+
+  function automatic bit reads(int q, logic [27:0] beat, int id);
+    if (!in_image(beat))
+      return 0;
+    return id == 8 ? desc_queries[u_axi.index_of(beat)][q] : post_queries[u_axi.index_of(beat)][q];
+  endfunction
+
+  function automatic void attribute_error(logic [27:0] beat, int id);
+    int owners;
+    int owner;
+    owners = 0;
+    owner = -1;
+    for (int q = result_query; q < range_stop; q++)
+      if (header_taken(q) && reads(q, beat, id)) begin
+        owners++;
+        owner = q;
+      end
+    if (owners == 0)
+      fail($sformatf("error response on beat %h (ARID %0d) after the first result word of every query that reads it",
+                     beat, id));
+    else if (owners == 1)
+      query_error[owner] = 1;
+    else
+      for (int q = result_query; q < range_stop; q++)
+        if (header_taken(q) && reads(q, beat, id))
+          query_shared_error[q] = 1;
+  endfunction
+
+  function automatic void check_first_word(int q);
+    logic [27:0] beat;
+    bit later;
+    bit reported;
+    reported = 0;
+    for (int id = 0; id < 9 && !reported; id++)
+      for (int k = 0; k < u_axi.outstanding(id) && !reported; k++) begin
+        beat = u_axi.pending_beat(id, k);
+        later = 0;
+        for (int next = q + 1; next < range_stop; next++)
+          later |= header_taken(next) && reads(next, beat, id);
+        if (!later) begin
+          fail($sformatf("query %0d: first result word offered while beat %h (ARID %0d) of this or an earlier query is outstanding",
+                         q, beat, id));
+          reported = 1;
+        end
+      end
+    if (query_error[q] && !res_data[54])
+      fail($sformatf("query %0d: failed clear, but a beat of the query had an error response", q));
+    if (!query_error[q] && !query_shared_error[q] && res_data[54])
+      fail($sformatf("query %0d: failed set, but no beat of the query had an error response", q));
+  endfunction
+
+  // a query's first result word waits for its own reads
+  always @(negedge clk_core) begin
+    if (rst_core_n && range_stop > range_first) begin
+      while (errors_attributed < u_axi.error_log_count) begin
+        attribute_error(u_axi.logged_error_beat(errors_attributed), u_axi.logged_error_id(errors_attributed));
+        errors_attributed++;
+      end
+      if (res_valid && result_query < range_stop && u_result.next_word == 32 * result_query) begin
+        check_first_word(result_query);
+        result_query++;
+      end
+    end else begin
+      errors_attributed = u_axi.error_log_count;
+    end
+  end
 
   task automatic wait_results(string what);
     while (u_result.next_word < u_result.total_words) begin
@@ -903,22 +1010,45 @@ module yt_tb;
     end
   endtask
 
+  // the workload with whole blocks back to back, then with single beats, both in request order
   task automatic test_workload();
-    longint cycles;
-    longint blocks;
     power_up();
     load_case(case_names[0]);
     configure(case_names[0]);
+    if (case_skip_disable)
+      slice_write(8'hFF, SCTRL, 32'd1);
+    if (knob_grouped < 0) begin
+      measure_workload(1, "workload");
+      measure_workload(0, "workload_single");
+    end else begin
+      measure_workload(knob_grouped != 0, "workload");
+    end
+    check_engine_counters();
+    check_idle_status();
+  endtask
+
+  task automatic measure_workload(bit grouped, string figure);
+    longint cycles;
+    longint blocks;
+    real interval;
+    bit all [SLICES];
+    u_axi.grouped = grouped;
     clear_slice_counters(8'hFF);
     run_queries(0, query_count);
     cycles = u_result.last_cycle - u_query.first_cycle;
     blocks = (sum_reads(u_axi.total_requested, 0, 8) - sum_reads(requested_before, 0, 8)) / 4;
-    $display("workload: %0d cycles, %0d blocks fetched of %0d listed, %.3f cycles a block", cycles, blocks, case_blocks,
-             blocks > 0 ? real'(cycles) / real'(blocks) : 0.0);
-    $display("FIGURE workload_cycles %0d", cycles);
-    $display("FIGURE workload_blocks %0d", blocks);
+    interval = blocks > 0 ? real'(cycles) / real'(blocks) : 0.0;
+    $display("%s: %s returns, %0d cycles, %0d blocks fetched of %0d listed, %.3f cycles a block", figure,
+             grouped ? string'("grouped") : string'("single"), cycles, blocks, case_blocks, interval);
+    $display("FIGURE %s_cycles %0d", figure, cycles);
+    $display("FIGURE %s_blocks %0d", figure, blocks);
+    if (blocks == 0 || interval > BLOCK_INTERVAL_LIMIT)
+      fail($sformatf("%s: %.3f cycles a block fetched, above the specification's %.1f", figure, interval,
+                     BLOCK_INTERVAL_LIMIT));
     settle();
-    check_engine_counters();
+    for (int s = 0; s < SLICES; s++)
+      all[s] = 1;
+    check_slice_counters(0, query_count, all);
   endtask
 
   task automatic test_errors();
@@ -1419,6 +1549,10 @@ module yt_tb;
     first_time = 0;
     unmapped = '{12'h024, 12'h0FC, 12'h118, 12'h11C, 12'h120, 12'hFFC};
     reset_order = '{CORE, AHB, BOTH};
+    range_first = 0;
+    range_stop = 0;
+    result_query = 0;
+    errors_attributed = 0;
     last_progress = 0;
     release_cycle = 0;
     queries_since_reset = 0;
@@ -1450,6 +1584,7 @@ module yt_tb;
     knob_qry_gap = plusarg_or("qry_gap", -1);
     knob_res_stall = plusarg_or("res_stall", -1);
     knob_decerr = plusarg_or("decerr", 0);
+    knob_late_latency = plusarg_or("late_latency", -1);
     u_axi.decerr = knob_decerr != 0;
     power_up_extra = test == "reset_min" ? 0 : 4;
     case_count = 0;

@@ -21,6 +21,7 @@ module yt_tb_axi #(
   localparam int LIMIT = 32;
   localparam int SLOTS = 64;
   localparam int LOG_BEATS = 8192;
+  localparam int ERROR_LOG = 256;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
@@ -37,6 +38,9 @@ module yt_tb_axi #(
   // controller behaviour
   int latency;
   int jitter;
+  logic [27:0] late_beat;
+  int late_beats;
+  int late_latency;
   int ar_stall_pct;
   int r_gap_pct;
   bit reorder;
@@ -89,6 +93,11 @@ module yt_tb_axi #(
 
   // ERR_ADDR takes the address only when the first error since the clear is a descriptor beat
   logic [27:0] err_addr_model;
+
+  // every error response of the run, for the bench to attribute to its query
+  logic [27:0] error_log_beat [ERROR_LOG];
+  logic [3:0] error_log_id [ERROR_LOG];
+  int error_log_count;
 
   int errors;
   string first_message;
@@ -169,6 +178,18 @@ module yt_tb_axi #(
     return total;
   endfunction
 
+  function automatic logic [27:0] logged_error_beat(int index);
+    return error_log_beat[index % ERROR_LOG];
+  endfunction
+
+  function automatic int logged_error_id(int index);
+    return int'(error_log_id[index % ERROR_LOG]);
+  endfunction
+
+  function automatic logic [27:0] pending_beat(int id, int position);
+    return ring_addr[id][(ring_head[id] + position) % SLOTS];
+  endfunction
+
   function automatic int index_of(logic [27:0] beat);
     return int'(beat) - int'(base);
   endfunction
@@ -191,6 +212,10 @@ module yt_tb_axi #(
     decerr = 0;
     latency = 20;
     jitter = 0;
+    late_beat = '0;
+    late_beats = 0;
+    late_latency = 0;
+    error_log_count = 0;
     ar_stall_pct = 0;
     r_gap_pct = 0;
     reorder = 0;
@@ -271,6 +296,8 @@ module yt_tb_axi #(
       return;
     slot = (ring_head[id] + ring_count[id]) % SLOTS;
     due = latency + (jitter > 0 ? int'(next_random() % (jitter + 1)) : 0);
+    if (late_beats > 0 && beat >= late_beat && beat < late_beat + 28'(late_beats))
+      due = late_latency;
     ring_addr[id][slot] = beat;
     ring_due[id][slot] = cycle + longint'(due);
     ring_order[id][slot] = order;
@@ -297,6 +324,9 @@ module yt_tb_axi #(
     if (rresp != OKAY) begin
       error_returns[id]++;
       total_error_returns[id]++;
+      error_log_beat[error_log_count % ERROR_LOG] = beat;
+      error_log_id[error_log_count % ERROR_LOG] = 4'(id);
+      error_log_count++;
       if (!first_error_seen) begin
         first_error_seen = 1;
         first_error_id = 4'(id);
