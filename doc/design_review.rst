@@ -50,7 +50,8 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
        the short loop from the skid buffer, and a slice is granted at most once
        in four cycles.
      - ``+test=workload`` at 200 cycles of read latency, against the
-       ``block_interval_cycles`` goal (4.78 cycles a block measured)
+       ``block_interval_cycles`` goal (5.001 cycles a block measured with
+       whole blocks returned back to back, 4.771 with single beats)
    * - R4
      - Lanes fed in lock step with one register each wait for the busiest
        bank.  With random documents a slice reaches 3.1 updates a cycle (41.6
@@ -94,9 +95,10 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
      - Descriptor regions are interleaved, beat i holding descriptor i of
        every slice, and are fetched once for all slices.  The next query's
        intake, descriptors and first blocks overlap the sweep and the result
-       stream.  The per-query overhead is estimated at 141 cycles, 8.1%
-       (Sustained workload).
-     - ``+test=workload``, 4.78 cycles a block measured
+       stream, and each slice sweeps as soon as it has finished a query, so
+       a query boundary costs no port time while another slice still scores
+       (Sweep, Sustained workload).
+     - ``+test=workload``, 5.001 and 4.771 cycles a block measured
    * - R8
      - Macros clocked 40 ps late turn the 50 ps macro hold into a 98 ps
        requirement, about 2,300 delay cells a slice.
@@ -151,7 +153,7 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
      - The landing buffer holds four beats, about 2,600 flip-flops a slice
        with its input register.  Grouped returns in request order across IDs
        never stall the port while each slice's blocks come back at least 18
-       cycles apart, and the workload measured 4.78 cycles a block.  Blocks
+       cycles apart, and the workload measured 5.001 cycles a block.  Blocks
        of one slice granted at its full rate, 16 cycles apart, can hold
        RREADY low for a few cycles, because a landing credit returns a few
        cycles after its beat is written (Landing buffer).  A controller that

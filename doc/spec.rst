@@ -100,9 +100,13 @@ reserved block requests its four beats in order (``req_addr`` is
 
 The fetch arbiter issues one single-beat AXI4 read per cycle, round robin over
 the descriptor fetch and the slices' requests, with ARID equal to the slice
-index.  It grants a slice at most once in any four cycles, so that in-order
-returns for one slice never arrive faster than its landing buffer drains.  A
-slice can have 32 beats outstanding (eight slots of four beats), and the
+index.  A slice whose request is beat 1, 2 or 3 of a block goes ahead of the
+others, so that a block's four grants span 12 cycles and its ring slot is
+held less long.  A first beat still waits a bounded time, because requests
+for beats 1 to 3 come only from blocks already started, at most three each,
+and first beats take their turns round robin.  The arbiter grants a slice at most once in any four cycles,
+since its next request arrives four cycles after a grant.  A slice can have
+32 beats outstanding (eight slots of four beats), and the
 engine 256 posting beats and 32 descriptor beats.
 
 The AR register has one spare entry behind it.  The arbiter grants whenever
@@ -1504,72 +1508,73 @@ Throughput
      - By construction
    * - Sustained workload
      - At most 5 cycles a block fetched
-     - 4.78 measured (``+test=workload``), 4.69 estimated
+     - 5.001 with whole blocks back to back, 4.771 with single beats,
+       measured (``+test=workload``); not met
 
 With eight slices busy the port gives each slice one block per 32 cycles,
-against the 21 cycles that a slice needs at 6.06 updates a cycle, so the port
-is the bottleneck whenever at least six slices have work.
+against the 21 cycles that a slice needs at 6.06 updates a cycle.  A slice's
+eight ring slots, each held for about 290 cycles at 200 cycles of latency,
+hold it to one block in 34 to 36 cycles, so at that latency the slots of the
+busiest slice, and not the port, set the sustained rate (Sustained workload).
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-The sustained workload (``+test=workload``) runs 8 queries of 12 terms.  Each
-term has a list of 4 blocks in every slice, which is 384 blocks and 1,536
-posting beats a query.  The AXI4 model answers after
-200 cycles and returns in request order across IDs, with up to one block (four
-beats) per ID back to back.  The host is always ready.  The figure is the
-workload's cycles, from the first query word to the last result word, over the
-blocks fetched.
+The sustained workload (``+test=workload``) runs 8 queries of 12 terms drawn
+from a vocabulary of 24.  Each list has 3, 4 or 5 blocks, drawn uniformly for
+every term and slice, and ``SCTRL.SKIP_DISABLE`` is set, so every listed block
+is fetched.  The case holds 3,019 blocks (12,076 posting beats) and 467
+descriptor beats.  The AXI4 model answers after 200 cycles and returns in
+request order across IDs, once with single beats and once with each block's
+four beats back to back as soon as all four are due.  The host is always
+ready.  The figure is the workload's cycles, from the first query word to the
+last result word, over the blocks fetched.
 
-A ring slot is held from reservation to the end of decode.  At the full port
-rate a slice is granted one beat in 8 cycles, so a slot is held for about 8
-cycles of grant wait, 24 cycles for the four requests, 200 cycles of latency
-and 8 cycles to land and decode the last beat, about 240 cycles in all.  Eight
-slots cover 8 x 32 = 256 cycles of a slice's share of the port, so the port
-does not wait for slots in steady state.
+A ring slot is held from reservation to the end of decode.  On the workload a
+block waits 13 to 31 cycles from its reservation to its first grant, its four
+grants span 12 cycles, since a slice in the middle of a block is granted
+first, and its slot is freed 252 to 268 cycles after the last grant: the
+latency, the return path, four beats landing at four cycles each, and 16
+rows of decode.  Eight slots held about 290 cycles let a busy slice take one
+block in about 34 cycles with single beats and 36 with whole blocks, which is
+less than its share of the port.
 
-At a query boundary the next query's blocks fill the freed slots but cannot
-be decoded until the sweep has ended.  The port idles until the first of them
-frees its slot.  The gap is the slot hold time (240) plus the completion and
-sweep start signalling (6), the sweep (about 130) and the first block's decode
-(21), less the 256 cycles that the ring covers, about 141 cycles.  Descriptor
-beats are about 60 a query, because each of the 12 terms takes as many beats
-as the longest of its eight lists, about 5.
+Each slice sweeps as soon as it has finished a query and then decodes the
+next query's blocks, so a query boundary costs no port time while another
+slice still scores.  A third query's term records wait for the oldest result,
+so the slices drift apart by at most one query, and the slice with the most
+blocks sets the workload's length.  With about 640 cycles for the start (the
+intake, the first descriptor read and the first skip decisions) and the end
+(the last slot hold, the sweep and the 32 result words):
 
 .. list-table:: Sustained workload (estimate)
    :header-rows: 1
 
    * - Item
-     - Cycles
-   * - Posting beats, 8 x 1,536
-     - 12,288
-   * - Descriptor beats, 8 x 60
-     - 480
-   * - Query boundaries, 7 x 141
-     - 987
-   * - Start, first query to its first block request
-     - 226
-   * - End, last block request to last result word
-     - 413
+     - Single beats
+     - Whole blocks
+   * - Start and end
+     - 640
+     - 640
+   * - Busiest slice, 402 blocks at 34.2 and 36.0 cycles
+     - 13,748
+     - 14,472
    * - Total
-     - 14,394
-   * - Cycles a block, over 3,072 blocks
-     - 4.69
+     - 14,388
+     - 15,112
+   * - Cycles a block, over 3,019 blocks
+     - 4.77
+     - 5.01
 
-The start covers the intake, the latency of the first descriptor read and the
-first skip decisions.  The end covers the last block's slot hold, the sweep and
-the 32 result words.
-
-The workload run measured 14,685 cycles for 3,072 blocks, 4.78 cycles a block,
-which is 291 cycles above the estimate.  Every listed block was fetched, so
-the case as built skips none.
-
-The per-query overhead is the boundary gap, estimated at 141 cycles, which is
-8.1% of the 1,737 cycles a query takes in steady state, under its limit of
-10%.  The figure counts blocks fetched, while the overhead does not shrink
-when blocks are skipped.  The run spent 2,397 cycles beyond its 12,288
-posting beats, so the workload stays within 5 cycles a block while at least
-2,397 of its 3,072 blocks are fetched.  No more than about 22% may be skipped.
+The workload run measured 14,403 cycles (4.771 a block) with single beats
+and 15,097 cycles (5.001) with whole blocks, so the limit is missed by a
+fraction of a cycle.  Over six draws of the case (``model/gen_cases.py
+--seed 1`` to ``6``) the busiest slice holds 390 to 440 blocks, 12.8 to
+14.3% of the total, and the workload takes 4.634 to 5.129 cycles a block with
+single beats and 4.823 to 5.301 with whole blocks, the most where the busiest
+slice's share is largest.  Meeting the limit for every draw needs a slot held
+for less time than a block's round trip, or more blocks in flight than
+slots, which changes the slice.
 
 Known limits
 ~~~~~~~~~~~~

@@ -161,10 +161,23 @@ module yt_fetch
   logic [BEAT_ADDR_W-1:0]          win_addr;
   logic [3:0]                      win_id;
 
+  logic [SOURCES-1:0]              mid_block;
+  logic [SOURCES-1:0]              eligible;
+
+  always_comb begin
+    mid_block = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      mid_block[s] = req_addr[s][1:0] != 2'd0;
+    end
+  end
+
   assign request = {desc_request, req_valid & ~(granted_1 | granted_2 | granted_3)};
 
-  assign masked = request & round_mask;
-  assign pick = masked != '0 ? masked : request;
+  // A slice in the middle of a block goes first, so that a block's four
+  // requests follow each other closely and its ring slot is held less long.
+  assign eligible = (request & mid_block) != '0 ? request & mid_block : request;
+  assign masked = eligible & round_mask;
+  assign pick = masked != '0 ? masked : eligible;
   assign winner = pick & (~pick + SOURCES'(1));
   // A spare entry behind the AR register lets the arbiter grant on its own
   // registered state, so m_axi_arready only steers the two AR entries.
