@@ -2,7 +2,9 @@ Yellowtail-SDE design review
 ============================
 
 The architecture was reviewed against the requirements before design work
-began (R1 to R10), and again once those fixes were in (S1 to S4).  Each row
+began (R1 to R10), and again once those fixes were in (S1 to S4).  Later
+changes to the sweep, the result stream and the fetch arbiter were reviewed
+in the same way (T1 to T7).  Each row
 gives the failing case, its severity, the fix now in the design or the reason
 for none, and the test or run that covers it.  Testbench runs are named by
 their ``+test`` and ``+case`` plusargs, and flow items by the stage whose run
@@ -182,6 +184,95 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
        port registers at 639 to 733 ps, and the third at 666 to 755 ps.
      - Sign-off timing of the port budgets and the port register skew, and
        the own insertion check on the final layouts
+
+Sweep and arbiter review
+------------------------
+
+Three later changes were read against the requirements and the
+specification alone, working concrete cases (T1 to T7): each slice sweeps as
+soon as it has finished a query, a result waits for the query's last
+descriptor beat, and the fetch arbiter grants a slice in the middle of a
+block first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A slice with empty lists for query N+1 reports ``score_done`` twice
+       before its sweep of N.  A controller with one done bit a slice loses
+       the second report and hangs, one that clears it at ``sweep_start``
+       sweeps N+1's scores into N's list, and a sweep started with N's result
+       stream sweeps against the wrong list.
+     - high
+     - ``yt_ctrl`` sorts each slice's reports by a bit that flips with each
+       report, so the k-th report and its ``score_failed`` belong to the k-th
+       query.  A slice's ``sweep_start`` is pulsed only for the query whose
+       list the merger holds, and never during a result stream (Sweep).
+     - ``+test=cases`` with ``+case=basic,sweep20,ties,fewdocs,prefetch,random``
+       and ``+test=reset_min +case=fewdocs``, where a slice reports the next
+       query before its sweep 42 and 75 times (counted by a display in a
+       scratch copy of ``yt_ctrl``), and every result word is checked
+   * - T2
+     - The result starts while the last sweep candidate still waits for a
+       merger turn behind the next query's scoring candidates.
+     - medium
+     - A slice pulses ``sweep_done`` only once its sweep credits are back,
+       so the merger has taken every candidate, and the result also waits
+       until the merger has applied them.  Scoring candidates of the other
+       parity are dropped before the merger's arbiter (Result stream).
+     - Every bench run checks each result word
+   * - T3
+     - A block whose first beat has an error frees its slot at once, and its
+       later beats land in a slot that the next block has reserved.
+     - medium
+     - The slot of a block with an error is freed without decode only once
+       all four beats have landed; the specification's wording was wrong
+       (Decode).
+     - ``+test=errors +case=errors``
+   * - T4
+     - The fetch queue's entry and exit were not stated: an entry leaving at
+       the R handshake lets the result start before a late error reaches the
+       failed flag, and one entering at the header would make query N wait
+       for N+2's reads.
+     - low
+     - A region enters the queue when its term record is sent and leaves
+       when its final beat leaves the skid buffer, and the result also waits
+       for the two stages of error capture (Result stream).
+     - ``+case=lateerror`` at about 3,000 and 900 cycles of lateness
+   * - T5
+     - A slice that finishes query N early scores N+1's blocks against a
+       zero threshold, so it skips none of them, and its scoring candidates
+       are dropped; its own sweep of N+1 then starts against a low threshold
+       and offers more candidates.  Before, at most its eight ring slots ran
+       ahead.
+     - medium
+     - None yet.  The cost in skipped blocks and sweep length has not been
+       measured: the sustained workload fetches every block.
+     - Open: a workload with skipping enabled
+   * - T6
+     - The arbiter's stated reason for a bounded wait of a first beat was
+       false: first beats of two slices requested together are granted one
+       after the other.
+     - low
+     - Reason restated: beats 1 to 3 come only from started blocks, and
+       first beats and descriptor reads take turns round robin; the
+       descriptor fetch waits longer for its turn (Posting fetch and fetch
+       credits).
+     - The bench's stall watchdog on every run
+   * - T7
+     - The workload estimate reused the measured runs and counted the last
+       slot hold twice.
+     - low
+     - The table is labelled as fitted to the runs, the start and end
+       allowance is 415 cycles without the slot hold, and the slot hold is
+       given as measured, 277 to 311 cycles (Sustained workload).
+     - ``+test=workload``
 
 Clock plan review
 -----------------

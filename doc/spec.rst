@@ -33,7 +33,9 @@ rises for the next query.
 Every query accepted by the top flips a one-bit query parity.  The parity
 travels with the term records, the blocks, the updates, the write-backs, the
 candidates and the merger's threshold, and it separates the query being
-scored from the next one, whose blocks are fetched ahead.
+scored from the next one, whose blocks are fetched ahead.  After reset the
+query parity, the merger's list and every slice's bank owner start at the
+first query's parity.
 
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
@@ -104,10 +106,12 @@ index.  A slice whose request is beat 1, 2 or 3 of a block goes ahead of the
 others, so that a block's four grants span 12 cycles and its ring slot is
 held less long.  A first beat still waits a bounded time, because requests
 for beats 1 to 3 come only from blocks already started, at most three each,
-and first beats take their turns round robin.  The arbiter grants a slice at most once in any four cycles,
-since its next request arrives four cycles after a grant.  A slice can have
-32 beats outstanding (eight slots of four beats), and the
-engine 256 posting beats and 32 descriptor beats.
+and first beats and descriptor reads take their turns round robin.  With
+every slice busy the descriptor fetch therefore waits longer for its turn
+than it would without the priority.  The arbiter grants a slice at most
+once in any four cycles, since its next request arrives four cycles after a
+grant.  A slice can have 32 beats outstanding (eight slots of four beats),
+and the engine 256 posting beats and 32 descriptor beats.
 
 The AR register has one spare entry behind it.  The arbiter grants whenever
 the spare entry is empty, and a grant made while ARREADY is low waits there.
@@ -156,7 +160,8 @@ posting's document is ``first + gap`` and each later one is the previous
 document plus its gap.  Postings past ``count`` are masked.  A block whose
 parity differs from the bank owner parity (the query whose scores the banks
 hold) waits until this slice's sweep of that query has finished.  A slot is
-freed after its last row is read, or at once if one of its beats had an error
+freed after its last row is read, or without decode once all four of its
+beats have landed if one of them had an error
 response.
 
 Lanes and crossbar
@@ -244,11 +249,18 @@ the previous query's threshold.
 Sweep
 ~~~~~
 
-The top pulses a slice's ``sweep_start`` as soon as that slice has reported
-``score_done`` for the query whose result comes next, without waiting for the
-other slices.  A slice that has swept goes on to decode the next query's
-blocks, frees their ring slots and requests more, so the port stays busy
-while the slices with longer lists finish.  Each slice clears its local top-16 and reads words 0 to 127
+``yt_ctrl`` counts each slice's ``score_done`` reports in order: a bit for
+each slice flips with every report, so the k-th report, and the
+``score_failed`` beside it, belong to the k-th query since reset, also when a
+slice with empty lists finishes the next query before another slice has
+finished the current one.  The top pulses a slice's ``sweep_start`` once that
+slice has reported the query whose list the merger holds, without waiting
+for the other slices, and never while a result stream is being sent.  A
+slice that has swept goes on to decode the next query's blocks, frees their
+ring slots and requests more, so the port stays busy while the slices with
+longer lists finish.
+
+A sweeping slice clears its local top-16 and reads words 0 to 127
 of all eight banks, 16 scores a cycle, writing zeros to the same words through
 the write ports in the same pass.  Every nonzero score that beats the
 threshold pair is offered as a sweep candidate (``cand_sweep`` high).  A slice
@@ -260,8 +272,12 @@ stale threshold only lets more scores qualify, so the merger ends the sweep
 holding the exact top 32 of the query.
 
 The sweep takes 128 cycles plus a few cycles of pipeline when few scores
-qualify, which is the normal case because the scoring candidates have already
-brought the threshold near its final value.  In the worst case every one of
+qualify, which is the normal case when the scoring candidates have already
+brought the threshold near its final value.  A slice that finishes a query
+while the merger still holds the query before it scores that query's blocks
+against a zero threshold, since their parity differs, so it skips none of
+them, its scoring candidates are dropped, and its own sweep starts against
+whatever threshold the merger's new list has reached.  In the worst case every one of
 the 16,384 scores qualifies, for example with scores rising in sweep order.
 The merger takes one candidate a cycle, so the sweep then lasts at most
 16,384 cycles plus the pipeline, about 14.6 us.  A single slice is limited by
@@ -271,11 +287,15 @@ with 2,048 qualifying scores takes about 5,120 cycles.
 Result stream
 ~~~~~~~~~~~~~
 
-After every slice's ``sweep_done``, and once no descriptor region of the
-query's parity is left in the fetch's queue, the merger sends its 32 entries
-in rank order as result words.  The fetch reads every beat of a region, also
-beats that no open list takes, and keeps the region's queue entry until its
-last beat has returned.  ``yt_ctrl`` keeps one failed flag for each parity,
+After every slice's ``sweep_done``, once the merger has applied every sweep
+candidate that it holds, and once no descriptor region of the query's parity
+is left in the fetch's queue or its error capture, the merger sends its 32
+entries in rank order as result words.  A region enters the queue when its
+term record is sent, and the fetch reads every beat of it, also beats that no
+open list takes.  It leaves the queue when its final beat leaves the skid
+buffer, and two cycles later any error of that beat has reached the failed
+flag.  A slice pulses ``sweep_done`` only once its sweep credits are back, so
+the merger has taken every sweep candidate of that slice by then.  ``yt_ctrl`` keeps one failed flag for each parity,
 set by ``score_failed`` or by an error response on a descriptor beat of that
 parity, and cleared at the end of the result stream.  Because the result
 waits for the query's last descriptor beat, the flag is final before the
@@ -433,7 +453,8 @@ direction.
    * - ``sweep_done``
      - out
      - 1
-     - Pulse, the sweep has finished and every sweep candidate has been sent.
+     - Pulse, the sweep has finished and the merger has taken every sweep
+       candidate.
    * - ``clear_done``
      - out
      - 1
@@ -1513,8 +1534,8 @@ Throughput
 
 With eight slices busy the port gives each slice one block per 32 cycles,
 against the 21 cycles that a slice needs at 6.06 updates a cycle.  A slice's
-eight ring slots, each held for about 290 cycles at 200 cycles of latency,
-hold it to one block in 34 to 36 cycles, so at that latency the slots of the
+eight ring slots, each held for 277 to 311 cycles at 200 cycles of latency,
+hold it to one block in 35 to 39 cycles, so at that latency the slots of the
 busiest slice, and not the port, set the sustained rate (Sustained workload).
 
 Sustained workload
@@ -1534,37 +1555,40 @@ A ring slot is held from reservation to the end of decode.  On the workload a
 block waits 13 to 31 cycles from its reservation to its first grant, its four
 grants span 12 cycles, since a slice in the middle of a block is granted
 first, and its slot is freed 252 to 268 cycles after the last grant: the
-latency, the return path, four beats landing at four cycles each, and 16
-rows of decode.  Eight slots held about 290 cycles let a busy slice take one
-block in about 34 cycles with single beats and 36 with whole blocks, which is
-less than its share of the port.
+latency, the return path, the last beat landing and 16 rows of decode.  A
+slot is therefore held 277 to 311 cycles, and eight slots let a busy slice
+take one block in 35 to 39 cycles, which is less than its share of the port.
 
 Each slice sweeps as soon as it has finished a query and then decodes the
 next query's blocks, so a query boundary costs no port time while another
 slice still scores.  A third query's term records wait for the oldest result,
 so the slices drift apart by at most one query, and the slice with the most
-blocks sets the workload's length.  With about 640 cycles for the start (the
-intake, the first descriptor read and the first skip decisions) and the end
-(the last slot hold, the sweep and the 32 result words):
+blocks sets the workload's length.  The table below is fitted to the two
+runs, with about 415 cycles for the start (the intake, the first descriptor
+read and the first skip decisions) and the end (the last sweep and the 32
+result words).  The fitted time a block of the busiest slice lies at the low
+end of the range above.  The busiest slice also waits for its own sweeps at
+query boundaries, and the eight-record term FIFO couples the slices; neither
+is counted separately.
 
-.. list-table:: Sustained workload (estimate)
+.. list-table:: Sustained workload (fitted to the runs)
    :header-rows: 1
 
    * - Item
      - Single beats
      - Whole blocks
    * - Start and end
-     - 640
-     - 640
-   * - Busiest slice, 402 blocks at 34.2 and 36.0 cycles
-     - 13,748
-     - 14,472
+     - 415
+     - 415
+   * - Busiest slice, 402 blocks at 34.8 and 36.5 cycles
+     - 13,990
+     - 14,673
    * - Total
-     - 14,388
-     - 15,112
+     - 14,405
+     - 15,088
    * - Cycles a block, over 3,019 blocks
      - 4.77
-     - 5.01
+     - 5.00
 
 The workload run measured 14,403 cycles (4.771 a block) with single beats
 and 15,097 cycles (5.001) with whole blocks, so the limit is missed by a

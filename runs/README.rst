@@ -378,3 +378,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 (sign-off's DRC on all three layouts)
      - as runs s5e2 and p12d; the late change built anew as on run e14
      - release.rst
+   * - yt_engine
+     - RTL bench only, sustained workload with lists of 3 to 5 blocks, commits 8d1920e to 7c84e60 (not laid out)
+     -
+     -
+     -
+     -
+     -
+     -
+     - workload.rst

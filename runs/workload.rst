@@ -43,12 +43,12 @@ a scratch copy of ``yt_sched`` gave the hold of a ring slot on draw 3::
    u_slice0: reserve->grant0 13.4  grant0->grant3 12.0  grant3->release 255.7  slots used 7.97
    u_slice3: reserve->grant0 31.4  grant0->grant3 12.0  grant3->release 261.9  slots used 6.81
 
-A slot is held about 290 cycles, so eight slots let a busy slice take one
-block in 34 to 36 cycles.  The slices drift apart by at most one query, so
+A slot is held 277 to 311 cycles, so eight slots let a busy slice take one
+block in 35 to 39 cycles.  The slices drift apart by at most one query, so
 the slice with the most blocks over the workload sets its length.  The
 busiest slice holds 402 blocks on draw 1 and 390 to 440 on the others, and
-the workload length follows about 640 + 34.2 x its blocks with single beats
-and 640 + 36.0 x its blocks with whole blocks.
+fitted to the two runs of draw 1 the workload takes about 415 + 34.8 x its
+blocks with single beats and 415 + 36.5 x its blocks with whole blocks.
 
 Trials
 ------

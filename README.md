@@ -28,6 +28,17 @@ own solve stands in); its late change (`yt_engine_eco`) is `SIGNOFF OPEN` with 3
 own checks of insertion, flat timing, the IR split and the slice's final
 utilization fail.  Each miss stands below and in `signoff/pending`.
 
+The RTL, the constraints and the engine's ECO rounds have changed since
+release 1.0 (commits e6e6971 to 7c84e60, listed under RTL freeze): each
+slice sweeps as soon as it has finished a query, a query's result waits for
+its last descriptor beat, the fetch arbiter grants a slice in the middle of a
+block first, scan enable is timed in shift, and make's ECO rounds name no
+cell by a run's counter numbers.  No layout of the present RTL has been
+signed off: the figures of runs s5e2, p12d and rel20 below are those of
+release 1.0.  The sustained workload misses its limit on the specified case
+(5.001 cycles a block), so the bench, and with it sign-off's coverage and
+mutant checks, stand in `signoff/pending`.
+
 ## Targets and results
 
 Figures name their run.  Run s5e2 is at commit f48fb15 and run e6 as its
@@ -45,12 +56,12 @@ its late change at b944b67 (`runs/engine_pass11.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, cycles per block fetched | at most 5.0 | 4.78 (14,685 / 3,072) | bench `+test=workload`, unchanged through commit 77219f7 |
+| Sustained workload, cycles per block fetched | at most 5.0 | 5.001 with whole blocks back to back (15,097 cycles for 3,019 blocks), which fails, and 4.771 with single beats (14,403 / 3,019); five more draws of the case 4.823 to 5.301 and 4.634 to 5.129 (`runs/workload.rst`) | bench `+test=workload` on the RTL of commit 7c84e60 (e6e6971: 5.022 and 4.812; 8d1920e: 5.113 and 4.994) |
 | Conflict-free block in one slice | 16 cycles | 16.0 | bench `+case=conflictfree` |
 | Crossbar updates per cycle, random documents (R4) | at least 5.5 | 6.06 (model), 6.05 (RTL unit run) | `model/yt_model.py crossbar` |
-| Bench runs on RTL | all pass | engine 16 of 16, slice 15 of 15 | `signoff run --only lock,design,bench,coverage,mutants`, commit 7dddcdb |
-| Line and branch coverage | 90% | engine 100% lines, 99.6% branches; slice 100%, 99.6% | same runs |
-| Mutants caught, all / control | 85% / 70% | engine 27 of 30 / 18 of 20; slice 26 of 30 / 15 of 20 | same runs |
+| Bench runs on RTL | all pass | engine 15 of 16, slice 14 of 15: the workload run fails (above) | `signoff run --only lock,design,bench,coverage,mutants`, commit 7c84e60 |
+| Line and branch coverage | 90% | not run by sign-off while a bench run fails; with a scratch configuration whose workload run returns single beats only: engine 100% lines, 99.8% branches; slice 100%, 99.6% | same commit |
+| Mutants caught, all / control | 85% / 70% | not run by sign-off while a bench run fails; with the same scratch configuration: engine 28 of 30 / 18 of 20; slice 28 of 30 / 16 of 20 | same commit |
 | Slice whole sign-off | SIGNOFF PASS | all checks pass on run s5e2; the run failed only on the five pending rows that it closed (setup +2.2 ps, hold +3.0 ps, slew, clock-pin slew, static drop 0.92%) | `signoff run signoff/yt_slice.toml --record`, run s5e2 |
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
@@ -94,10 +105,36 @@ and is listed here with it.
 | 77219f7 | The fetch's read data port register (`port_data`, `port_id`, `port_error`) loads in every cycle in which the registered RREADY (`rready_q`) is high, without the clock gate `u_port_gate`; `port_valid` is unchanged | the engine's fourth pass at global route: setup -321.1 ps at `u_fetch/u_port_gate/u_icg_split17/ENA`, whose enable was `m_axi_rvalid` (320 ps of external delay, then 262 ps of buffering to 32 gate copies) with the registered RREADY (`runs/engine_pass4.rst`); every use of the register waits for `port_valid`, and a load in every cycle without an enable lost the beat held there while the skid buffer is full (bench 5 of 16); bench 16 of 16 (workload 14,685 cycles), coverage (lines 100%, branches 99.6%) and mutants (27 of 30, 18 of 20 in control) pass at the engine, bench, coverage and mutants pass at the slice |
 | 77219f7 | The merger's list entries (`g_list[i].key`) are clocked by `clk_core` and load through their own enable (`entry_enable[i]`), without the clock gates `g_list[i].u_gate` | the engine's fourth-pass tree stage: setup -149.5 ps at `u_merger/g_list[27].u_gate/u_icg_split1/ENA`, an enable from a hit against the whole list in the same cycle, behind the 97.9 ps enable setup of `ICGx8DC` (`runs/engine_pass4.rst`); same bench, coverage and mutant runs as the row above |
 | 77219f7 | The free entry of the fetch's skid buffer takes every beat of the port register, whether the beat is bypassed or not, so that its gate's enable (`g_skid[k].u_gate`) is `port_valid`, the count and the write index, all registers | the fourth pass at global route (run e4's database read again): setup -140.7 ps from `u_fetch/g_skid[0].id[0]` into `u_fetch/g_skid[0].u_gate/u_icg_split29/ENA` through the head, the landing credits and the pop, 72 endpoints; a free entry's contents are never read; bench 16 of 16 (workload 14,685 cycles), coverage and mutants (survivors on the same five lines as before) pass at the engine |
+| e6e6971 | `yt_ctrl` pulses each slice's own `sweep_start` as soon as that slice has reported the current query, and starts the result only once `yt_fetch` holds no descriptor region of the query's parity in its queue or error capture (`desc_busy`); `slice_sweep_start` in `yt_spine` is one register a slice | a query's `failed` flag set by a late error on a region beat that no open list takes marked the next query of that parity or part of its own stream (bench `+case=lateerror`, which fails on 8d1920e); the sustained workload with lists of 3 to 5 blocks took 5.113 cycles a block; bench, coverage and mutants pass at the engine on the earlier workload case (14,444 cycles for 3,072 blocks) |
+| 7c84e60 | The fetch arbiter grants a slice whose request is beat 1 to 3 of a block ahead of first beats | the sustained workload: 5.022 to 5.001 cycles a block with whole blocks, 4.812 to 4.771 with single beats (`runs/workload.rst`); the limit is still missed |
 
 ## Open items
 
 Each miss also stands in `signoff/pending` with its figure.
+
+- The sustained workload takes 5.001 cycles a block on the specified case
+  with whole blocks returned back to back, against at most 5.0, and up to
+  5.301 on other draws (`runs/workload.rst`).  A ring slot is held 277 to
+  311 cycles at 200 cycles of latency, so eight slots hold a busy slice to
+  one block in 35 to 39 cycles, and the slice with the most blocks sets the
+  pace.  No change in the top reached 5.0 on every draw; a shorter slot
+  hold or more blocks in flight than slots changes the slice and needs a
+  design review.  Until then the bench's workload run fails, and sign-off's
+  coverage and mutant checks, which need every run to pass, cannot run.
+- Mutants that survive with the workload run on single beats (scratch
+  configuration, commit 7c84e60): at the engine `yt_thr_copy.sv:13`,
+  `yt_scan.sv:265`, `yt_decode.sv:71` and `yt_decode.sv:138`; at the slice
+  `yt_rangemax.sv:82`, `yt_scan.sv:138`, `yt_sched.sv:325`,
+  `yt_sched.sv:530`, `yt_scan.sv:216` and `yt_lane.sv:25`.  They want
+  better tests.
+- The design review of the sweep and arbiter changes leaves T5 open: a slice
+  that finishes a query early scores the next one's blocks without skipping
+  any, and the cost with skipping enabled has not been measured.
+- No layout of the present RTL has been built to the end: the engine's
+  layout, its ECO rounds (which now find every cell by what it serves and
+  have not run on a new layout), its sign-off and the late change wait for
+  the slice, and `make signoff` from a clean checkout has not been run at
+  this commit.
 
 - The engine after six ECO rounds (run p12d, `runs/engine_pass11.rst`)
   is open in its whole sign-off run on the static drop alone (below).  Its
