@@ -164,12 +164,10 @@ module yt_fetch
   logic [SOURCES-1:0]              mid_block;
   logic [SOURCES-1:0]              eligible;
 
-  always_comb begin
-    mid_block = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      mid_block[s] = req_addr[s][1:0] != 2'd0;
-    end
+  for (genvar s = 0; s < SLICES; s++) begin : g_mid_block
+    assign mid_block[s] = req_addr[s][1:0] != 2'd0;
   end
+  assign mid_block[SLICES] = 1'b0;
 
   assign request = {desc_request, req_valid & ~(granted_1 | granted_2 | granted_3)};
 
