@@ -387,3 +387,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      -
      -
      - workload.rst
+   * - yt_slice
+     - make from an empty build folder to GDS with the slice's ECO, run s14, commit 3eb5410
+     - +4.7
+     - 0
+     - +0.6
+     - 0
+     - 0 after detailed routing
+     - 7,892.5 standard cells; core 49.5% full with macros
+     - slice_rebuild.rst

@@ -130,11 +130,15 @@ Each miss also stands in `signoff/pending` with its figure.
 - The design review of the sweep and arbiter changes leaves T5 open: a slice
   that finishes a query early scores the next one's blocks without skipping
   any, and the cost with skipping enabled has not been measured.
-- No layout of the present RTL has been built to the end: the engine's
-  layout, its ECO rounds (which now find every cell by what it serves and
-  have not run on a new layout), its sign-off and the late change wait for
-  the slice, and `make signoff` from a clean checkout has not been run at
-  this commit.
+- The slice was rebuilt by make from an empty build folder (run s14,
+  `runs/slice_rebuild.rst`, picture `runs/yt_slice_layout6.png`): setup
+  +4.7 ps, hold +0.8 ps, DRC and LVS pass, but its whole sign-off fails on
+  gate-level runs, power, the static drop and the record, each because the
+  workload run fails (now rows in `signoff/pending`; the verdict with them
+  listed has not been run).  The engine's layout, its ECO rounds (which now
+  find every cell by what they serve and have not run on a new layout), its
+  sign-off and the late change have not been built for the present RTL,
+  and `make signoff` from a clean checkout has not been run at this commit.
 
 - The engine after six ECO rounds (run p12d, `runs/engine_pass11.rst`)
   is open in its whole sign-off run on the static drop alone (below).  Its
