@@ -25,7 +25,7 @@ module yt_land
   input  logic [2:0]   slot_free_index,
 
   output logic         post_error,
-  output logic [2:0]   post_error_slot,
+  output logic [3:0]   post_error_slot,
   output logic [1:0]   post_error_beat,
 
   output logic         desc_valid,
@@ -80,7 +80,7 @@ module yt_land
   logic [PTR_W-1:0] read_index;
   logic [PTR_W:0]   fill;
   logic [1:0]       chunk;
-  logic [4:0]       beat_count;
+  logic [5:0]       beat_count;
   logic [LAND_DEPTH-1:0][512:0] entry;
 
   for (genvar i = 0; i < LAND_DEPTH; i++) begin : g_entry
@@ -107,7 +107,8 @@ module yt_land
   logic         head_error;
   logic [127:0] row_data;
 
-  assign draining  = fill != '0;
+  // a block waits until its ring slot's last block has been released
+  assign draining  = fill != '0 && !slot_landed[beat_count[4:2]];
   assign beat_done = draining && chunk == 2'd3;
 
   // wide selects as and-or trees
@@ -125,7 +126,7 @@ module yt_land
   end
 
   assign post_wr_en   = draining;
-  assign post_wr_addr = {beat_count, chunk};
+  assign post_wr_addr = {beat_count[4:0], chunk};
   assign post_wr_even = row_data[63:0];
   assign post_wr_odd  = row_data[127:64];
 
@@ -145,7 +146,7 @@ module yt_land
       end
       if (beat_done) begin
         read_index <= read_index + 1'b1;
-        beat_count <= beat_count + 5'd1;
+        beat_count <= beat_count + 6'd1;
       end
       fill <= fill + (PTR_W + 1)'(post_q) - (PTR_W + 1)'(beat_done);
     end
@@ -178,7 +179,7 @@ module yt_land
       end
       land_release    <= beat_done;
       post_error      <= beat_done && head_error;
-      post_error_slot <= slot;
+      post_error_slot <= beat_count[5:2];
       post_error_beat <= beat_count[1:0];
     end
   end

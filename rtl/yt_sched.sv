@@ -48,8 +48,11 @@ module yt_sched
   output logic [TERM_DEPTH-1:0]         tag_parity,
 
   input  logic                          release_valid,
-  input  logic [2:0]                    release_slot,
   input  logic                          release_error,
+  input  logic                          beat_landed,
+  input  logic                          owner_valid,
+  input  logic                          owner_parity,
+  input  logic                          sw_active,
 
   input  logic                          row_fire,
   input  logic [TAG_W-1:0]              row_tag,
@@ -57,7 +60,7 @@ module yt_sched
   input  logic [BANKS-1:0]              wb_valid,
   input  logic [BANKS-1:0][TAG_W-1:0]   wb_tag,
 
-  input  logic [2:0]                    post_error_slot,
+  input  logic [3:0]                    post_error_slot,
   input  logic [1:0]                    post_error_beat,
   output logic [BEAT_ADDR_W-1:0]        serr_addr,
 
@@ -68,6 +71,7 @@ module yt_sched
 );
 
   localparam int SLOTS = 8;
+  localparam int ENTRIES = 2 * SLOTS;
   localparam int OUT_W = 8;
 
   // term fifo
@@ -215,17 +219,22 @@ module yt_sched
   assign ring_addr    = write_pending ? ring_wr_ptr : ring_rd_ptr;
   assign ring_wr_data = write_word;
 
-  // slot table
-  logic [3:0]              slots_used;
-  logic [2:0]              reserve_ptr;
-  logic [2:0]              free_ptr;
-  logic                    slots_full;
+  // block table: a block takes an entry at the skip decision and ring slot
+  // (entry mod 8) when its first beat lands, and keeps both until released
+  logic [4:0]              slots_used;
+  logic [5:0]              beats_out;
+  logic [5:0]              beats_out_next;
+  logic [3:0]              reserve_ptr;
+  logic [3:0]              free_ptr;
+  logic                    slot_ok;
+  logic                    over_ok;
   logic                    reserve;
-  logic [SLOTS-1:0][BLOCK_ADDR_W-1:0] addr_mem;
+  logic [ENTRIES-1:0][BLOCK_ADDR_W-1:0] addr_mem;
+  logic [ENTRIES-1:0][LOCAL_DOC_W-1:0]  first_mem;
+  logic [ENTRIES-1:0][6:0]              count_mem;
+  logic [ENTRIES-1:0][TAG_W-1:0]        tag_mem;
 
-  assign slots_full = slots_used[3];
-
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_slot
     logic                    slot_clk;
     logic [BLOCK_ADDR_W-1:0] addr;
     logic [LOCAL_DOC_W-1:0]  first;
@@ -234,7 +243,7 @@ module yt_sched
 
     yt_clock_gate u_gate (
       .clk     (clk),
-      .en      (reserve && reserve_ptr == 3'(i)),
+      .en      (reserve && reserve_ptr == 4'(i)),
       .test_en (test_en),
       .gclk    (slot_clk)
     );
@@ -246,10 +255,19 @@ module yt_sched
       tag   <= sched_tag;
     end
 
-    assign addr_mem[i]   = addr;
-    assign slot_first[i] = first;
-    assign slot_count[i] = count;
-    assign slot_tag[i]   = tag;
+    assign addr_mem[i]  = addr;
+    assign first_mem[i] = first;
+    assign count_mem[i] = count;
+    assign tag_mem[i]   = tag;
+  end
+
+  // ring slot i holds the entry in [free_ptr, free_ptr + 8) whose low bits are i
+  for (genvar i = 0; i < SLOTS; i++) begin : g_view
+    logic [3:0] entry;
+    assign entry         = {free_ptr[3] ^ (3'(i) < free_ptr[2:0]), 3'(i)};
+    assign slot_first[i] = first_mem[entry];
+    assign slot_count[i] = count_mem[entry];
+    assign slot_tag[i]   = tag_mem[entry];
   end
 
   // table reads as and-or selects
@@ -264,7 +282,7 @@ module yt_sched
   logic                    release_parity;
   logic [BLOCK_ADDR_W-1:0] request_block;
   logic [BLOCK_ADDR_W-1:0] error_block;
-  logic [2:0]              req_slot_next;
+  logic [3:0]              req_slot_next;
 
   always_comb begin
     sched_weight   = '0;
@@ -286,12 +304,13 @@ module yt_sched
       head_last    = head_last || (head_tag == 3'(t) && last_mem[t]);
       head_parity  = head_parity || (head_tag == 3'(t) && tag_parity[t]);
     end
-    for (int i = 0; i < SLOTS; i++) begin
-      oldest_tag    = oldest_tag | ({TAG_W{free_ptr == 3'(i)}} & slot_tag[i]);
-      release_tag   = release_tag | ({TAG_W{release_slot == 3'(i)}} & slot_tag[i]);
-      request_block = request_block | ({BLOCK_ADDR_W{req_slot_next == 3'(i)}} & addr_mem[i]);
-      error_block   = error_block | ({BLOCK_ADDR_W{post_error_slot == 3'(i)}} & addr_mem[i]);
+    for (int i = 0; i < ENTRIES; i++) begin
+      oldest_tag    = oldest_tag | ({TAG_W{free_ptr == 4'(i)}} & tag_mem[i]);
+      request_block = request_block | ({BLOCK_ADDR_W{req_slot_next == 4'(i)}} & addr_mem[i]);
+      error_block   = error_block | ({BLOCK_ADDR_W{post_error_slot == 4'(i)}} & addr_mem[i]);
     end
+    // blocks are released in ring order, so the released one is the oldest
+    release_tag = oldest_tag;
     for (int t = 0; t < TERM_DEPTH; t++) begin
       release_parity = release_parity || (release_tag == 3'(t) && tag_parity[t]);
     end
@@ -349,7 +368,7 @@ module yt_sched
       ST_LOOK:   consume = block_empty && !desc_ignore;
       ST_DECIDE: consume = skip && !desc_ignore;
       ST_SLOT: begin
-        reserve = !slots_full && !desc_ignore;
+        reserve = slot_ok && !desc_ignore;
         consume = reserve;
       end
       default: ;
@@ -425,7 +444,14 @@ module yt_sched
     end
   end
 
-  // slot reservation and release
+  // reservation and release. A block of the query that owns the banks,
+  // whose decode waits for nothing, may take an entry while all eight ring
+  // slots are held, and its landing then waits for the slot's release. Any
+  // other block takes an entry only while a ring slot is free for it, so a
+  // block that waits for a sweep never holds the port.
+  assign over_ok = owner_valid && sched_parity == owner_parity && !sw_active;
+  assign slot_ok = !slots_used[4] && (!slots_used[3] || over_ok);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slots_used  <= '0;
@@ -433,24 +459,27 @@ module yt_sched
       free_ptr    <= '0;
     end else begin
       if (reserve) begin
-        reserve_ptr <= reserve_ptr + 3'd1;
+        reserve_ptr <= reserve_ptr + 4'd1;
       end
       if (release_valid) begin
-        free_ptr <= free_ptr + 3'd1;
+        free_ptr <= free_ptr + 4'd1;
       end
-      slots_used <= slots_used + 4'(reserve) - 4'(release_valid);
+      slots_used <= slots_used + 5'(reserve) - 5'(release_valid);
     end
   end
 
   // beat requests, four per block in slot order
-  logic [2:0] req_slot;
+  logic [3:0] req_slot;
   logic [1:0] req_beat;
-  logic [3:0] req_blocks;
+  logic [4:0] req_blocks;
   logic       req_block_done;
   logic [1:0] req_beat_next;
 
+  // at most 32 beats of the slice are granted and not yet landed
+  assign beats_out_next = beats_out + 6'(req_grant) - 6'(beat_landed);
+
   assign req_block_done = req_grant && req_beat == 2'd3;
-  assign req_slot_next  = req_slot + 3'(req_block_done);
+  assign req_slot_next  = req_slot + 4'(req_block_done);
   assign req_beat_next  = req_beat + 2'(req_grant);
 
   // a block reserved in this cycle is presented once its slot entry holds
@@ -462,11 +491,13 @@ module yt_sched
       req_blocks <= '0;
       req_valid  <= 1'b0;
       req_addr   <= '0;
+      beats_out  <= '0;
     end else begin
+      beats_out  <= beats_out_next;
       req_slot   <= req_slot_next;
       req_beat   <= req_beat_next;
-      req_blocks <= req_blocks + 4'(reserve) - 4'(req_block_done);
-      req_valid  <= req_blocks != 4'(req_block_done);
+      req_blocks <= req_blocks + 5'(reserve) - 5'(req_block_done);
+      req_valid  <= req_blocks != 5'(req_block_done) && !beats_out_next[5];
       req_addr   <= {request_block, req_beat_next};
     end
   end

@@ -117,7 +117,7 @@ module yt_slice
   logic [7:0]  slot_landed;
   logic [7:0]  slot_error;
   logic        post_error;
-  logic [2:0]  post_error_slot;
+  logic [3:0]  post_error_slot;
   logic [1:0]  post_error_beat;
   logic        desc_valid;
   logic        desc_first;
@@ -126,6 +126,9 @@ module yt_slice
   logic [63:0] desc_lane;
   logic        release_valid;
   logic [2:0]  release_slot;
+  logic        owner_valid;
+  logic        owner_parity;
+  logic        sw_active;
   logic        release_error;
 
   yt_land u_land (
@@ -273,7 +276,10 @@ module yt_slice
     .tag_weight      (tag_weight),
     .tag_parity      (tag_parity),
     .release_valid   (release_valid),
-    .release_slot    (release_slot),
+    .beat_landed     (land_release),
+    .owner_valid     (owner_valid),
+    .owner_parity    (owner_parity),
+    .sw_active       (sw_active),
     .release_error   (release_error),
     .row_fire        (row_valid && row_ready),
     .row_tag         (row_tag),
@@ -290,9 +296,6 @@ module yt_slice
   );
 
   // decode
-  logic owner_valid;
-  logic owner_parity;
-  logic sw_active;
   logic block_scored;
   logic decode_idle;
 
