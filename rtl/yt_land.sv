@@ -24,6 +24,9 @@ module yt_land
   input  logic         slot_free,
   input  logic [2:0]   slot_free_index,
 
+  output logic [3:0]   land_entry,
+  output logic         land_partial,
+
   output logic         post_error,
   output logic [3:0]   post_error_slot,
   output logic [1:0]   post_error_beat,
@@ -107,7 +110,7 @@ module yt_land
   logic         head_error;
   logic [127:0] row_data;
 
-  // a block waits until its ring slot's last block has been released
+  // a block that was requested ahead of its ring slot waits for the slot's release
   assign draining  = fill != '0 && !slot_landed[beat_count[4:2]];
   assign beat_done = draining && chunk == 2'd3;
 
@@ -124,6 +127,9 @@ module yt_land
       end
     end
   end
+
+  assign land_entry   = beat_count[5:2];
+  assign land_partial = beat_count[1:0] != '0;
 
   assign post_wr_en   = draining;
   assign post_wr_addr = {beat_count[4:0], chunk};

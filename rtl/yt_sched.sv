@@ -48,8 +48,10 @@ module yt_sched
   output logic [TERM_DEPTH-1:0]         tag_parity,
 
   input  logic                          release_valid,
+  input  logic [7:0]                    slot_landed,
+  input  logic [3:0]                    land_entry,
+  input  logic                          land_partial,
   input  logic                          release_error,
-  input  logic                          beat_landed,
   input  logic                          owner_valid,
   input  logic                          owner_parity,
   input  logic                          sw_active,
@@ -219,11 +221,8 @@ module yt_sched
   assign ring_addr    = write_pending ? ring_wr_ptr : ring_rd_ptr;
   assign ring_wr_data = write_word;
 
-  // block table: a block takes an entry at the skip decision and ring slot
-  // (entry mod 8) when its first beat lands, and keeps both until released
+  // block table, entry k lands in ring slot k mod 8
   logic [4:0]              slots_used;
-  logic [5:0]              beats_out;
-  logic [5:0]              beats_out_next;
   logic [3:0]              reserve_ptr;
   logic [3:0]              free_ptr;
   logic                    slot_ok;
@@ -444,11 +443,9 @@ module yt_sched
     end
   end
 
-  // reservation and release. A block of the query that owns the banks,
-  // whose decode waits for nothing, may take an entry while all eight ring
-  // slots are held, and its landing then waits for the slot's release. Any
-  // other block takes an entry only while a ring slot is free for it, so a
-  // block that waits for a sweep never holds the port.
+  // Only a block of the query that owns the banks takes an entry while all
+  // eight ring slots are held, so the next query's blocks are decided no
+  // further ahead than the ring allows.
   assign over_ok = owner_valid && sched_parity == owner_parity && !sw_active;
   assign slot_ok = !slots_used[4] && (!slots_used[3] || over_ok);
 
@@ -475,8 +472,17 @@ module yt_sched
   logic       req_block_done;
   logic [1:0] req_beat_next;
 
-  // at most 32 beats of the slice are granted and not yet landed
-  assign beats_out_next = beats_out + 6'(req_grant) - 6'(beat_landed);
+  logic [3:0] slot_ahead;
+  logic       oldest_landing;
+  logic       first_ok;
+
+  // A block's first beat is requested once its ring slot is free, or once
+  // the slot's block is the oldest and has begun to land. That decode, at
+  // most one block long, then ends within the read latency, so the landing
+  // buffer seldom waits for the slot and never for long.
+  assign slot_ahead     = req_slot_next - free_ptr;
+  assign oldest_landing = slot_landed[free_ptr[2:0]] || (land_entry == free_ptr && land_partial);
+  assign first_ok       = !slot_ahead[3] || (slot_ahead == 4'd8 && oldest_landing);
 
   assign req_block_done = req_grant && req_beat == 2'd3;
   assign req_slot_next  = req_slot + 4'(req_block_done);
@@ -491,13 +497,11 @@ module yt_sched
       req_blocks <= '0;
       req_valid  <= 1'b0;
       req_addr   <= '0;
-      beats_out  <= '0;
     end else begin
-      beats_out  <= beats_out_next;
       req_slot   <= req_slot_next;
       req_beat   <= req_beat_next;
       req_blocks <= req_blocks + 5'(reserve) - 5'(req_block_done);
-      req_valid  <= req_blocks != 5'(req_block_done) && !beats_out_next[5];
+      req_valid  <= req_blocks != 5'(req_block_done) && (req_beat_next != '0 || first_ok);
       req_addr   <= {request_block, req_beat_next};
     end
   end

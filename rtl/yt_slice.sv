@@ -118,6 +118,8 @@ module yt_slice
   logic [7:0]  slot_error;
   logic        post_error;
   logic [3:0]  post_error_slot;
+  logic [3:0]  land_entry;
+  logic        land_partial;
   logic [1:0]  post_error_beat;
   logic        desc_valid;
   logic        desc_first;
@@ -151,6 +153,8 @@ module yt_slice
     .slot_error      (slot_error),
     .slot_free       (release_valid),
     .slot_free_index (release_slot),
+    .land_entry      (land_entry),
+    .land_partial    (land_partial),
     .post_error      (post_error),
     .post_error_slot (post_error_slot),
     .post_error_beat (post_error_beat),
@@ -276,7 +280,9 @@ module yt_slice
     .tag_weight      (tag_weight),
     .tag_parity      (tag_parity),
     .release_valid   (release_valid),
-    .beat_landed     (land_release),
+    .slot_landed     (slot_landed),
+    .land_entry      (land_entry),
+    .land_partial    (land_partial),
     .owner_valid     (owner_valid),
     .owner_parity    (owner_parity),
     .sw_active       (sw_active),
