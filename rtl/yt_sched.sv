@@ -52,6 +52,7 @@ module yt_sched
   input  logic [3:0]                    land_entry,
   input  logic                          land_partial,
   input  logic                          release_error,
+  input  logic                          beat_landed,
   input  logic                          owner_valid,
   input  logic                          owner_parity,
   input  logic                          sw_active,
@@ -472,6 +473,8 @@ module yt_sched
   logic       req_block_done;
   logic [1:0] req_beat_next;
 
+  logic [5:0] beats_out;
+  logic [5:0] beats_out_next;
   logic [3:0] slot_ahead;
   logic       oldest_landing;
   logic       first_ok;
@@ -483,6 +486,9 @@ module yt_sched
   assign slot_ahead     = req_slot_next - free_ptr;
   assign oldest_landing = slot_landed[free_ptr[2:0]] || (land_entry == free_ptr && land_partial);
   assign first_ok       = !slot_ahead[3] || (slot_ahead == 4'd8 && oldest_landing);
+
+  // at most 32 beats granted and not yet landed
+  assign beats_out_next = beats_out + 6'(req_grant) - 6'(beat_landed);
 
   assign req_block_done = req_grant && req_beat == 2'd3;
   assign req_slot_next  = req_slot + 4'(req_block_done);
@@ -497,11 +503,13 @@ module yt_sched
       req_blocks <= '0;
       req_valid  <= 1'b0;
       req_addr   <= '0;
+      beats_out  <= '0;
     end else begin
+      beats_out  <= beats_out_next;
       req_slot   <= req_slot_next;
       req_beat   <= req_beat_next;
       req_blocks <= req_blocks + 5'(reserve) - 5'(req_block_done);
-      req_valid  <= req_blocks != 5'(req_block_done) && (req_beat_next != '0 || first_ok);
+      req_valid  <= req_blocks != 5'(req_block_done) && (req_beat_next != '0 || first_ok) && !beats_out_next[5];
       req_addr   <= {request_block, req_beat_next};
     end
   end

@@ -287,6 +287,7 @@ module yt_slice
     .owner_parity    (owner_parity),
     .sw_active       (sw_active),
     .release_error   (release_error),
+    .beat_landed     (land_release),
     .row_fire        (row_valid && row_ready),
     .row_tag         (row_tag),
     .row_mask        (row_mask),
