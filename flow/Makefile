@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(PROJECT_ROOT)/build
 
 # A fixed thread count keeps placement and repair repeatable from run to run.
-NUM_CORES := 8
+NUM_CORES := 12
 
 LEVELS := yt_slice yt_engine
 # The slice's plain views (checks at zero input slew) are written to

@@ -444,11 +444,13 @@ module yt_sched
     end
   end
 
-  // Only a block of the query that owns the banks takes an entry while all
-  // eight ring slots are held, so the next query's blocks are decided no
-  // further ahead than the ring allows.
+  // Entries are numbered mod 16 so that entry k lands in ring slot k mod 8,
+  // but at most ten are held: a block decided further ahead meets an older
+  // threshold and is skipped less often. Only a block of the query that owns
+  // the banks takes a ninth or tenth entry, so the next query's blocks are
+  // decided no further ahead than the ring allows.
   assign over_ok = owner_valid && sched_parity == owner_parity && !sw_active;
-  assign slot_ok = !slots_used[4] && (!slots_used[3] || over_ok);
+  assign slot_ok = slots_used < 5'd8 || (slots_used < 5'd10 && over_ok);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
