@@ -54,7 +54,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=cases +case=basic,sweep20,ties,fewdocs,prefetch,random +seed=1",
-      "+test=cases +case=bankstress,overlap,rangemax,lateerror,conflictfree +seed=2",
+      "+test=cases +case=bankstress,overlap,rangemax,lateerror,conflictfree,slotwait +seed=2",
       "+test=errors +case=errors +seed=3 +decerr=1",
       "+test=cases +case=lateerror +seed=4 +late_latency=900 +res_stall=97",
       "+test=cases +case=random +seed=5 +grouped=1 +ar_stall=30 +r_gap=30 +res_stall=60 +jitter=64",

@@ -47,13 +47,13 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
        engine.  At a 50 ns read latency the engine fetches one block every 17
        cycles.
      - high
-     - A block request reserves one of eight posting-ring slots, so a slice
-       has 32 beats and the engine 256 outstanding.  Landing credit covers only
+     - A slice holds 32 read credits, each from grant to landing, so the
+       engine has 256 posting beats outstanding.  Landing credit covers only
        the short loop from the skid buffer, and a slice is granted at most once
        in four cycles.
      - ``+test=workload`` at 200 cycles of read latency, against the
-       ``block_interval_cycles`` goal (5.001 cycles a block measured with
-       whole blocks returned back to back, 4.771 with single beats)
+       ``block_interval_cycles`` goal (4.734 cycles a block measured with
+       whole blocks returned back to back, 4.533 with single beats)
    * - R4
      - Lanes fed in lock step with one register each wait for the busiest
        bank.  With random documents a slice reaches 3.1 updates a cycle (41.6
@@ -155,13 +155,14 @@ covers them.  Sections cited are those of Yellowtail-SDE specification.
      - The landing buffer holds four beats, about 2,600 flip-flops a slice
        with its input register.  Grouped returns in request order across IDs
        never stall the port while each slice's blocks come back at least 18
-       cycles apart, and the workload measured 5.001 cycles a block.  Blocks
+       cycles apart, and the workload measured 4.734 cycles a block.  Blocks
        of one slice granted at its full rate, 16 cycles apart, can hold
        RREADY low for a few cycles, because a landing credit returns a few
        cycles after its beat is written (Landing buffer).  A controller that
        also reorders across IDs can still fill one slice's buffer, and the
        held beat then blocks RREADY for every slice.  The workload measured
-       6.31 cycles a block in that case.  The sustained rate is therefore
+       5.682 cycles a block in that case with whole blocks.  The sustained
+       rate is therefore
        specified for returns in request order, and reordering across IDs is
        a known limit (Known limits).
      - ``+test=workload``, and the workload with ``+reorder=1`` for the
@@ -269,10 +270,80 @@ block first.
      - The workload estimate reused the measured runs and counted the last
        slot hold twice.
      - low
-     - The table is labelled as fitted to the runs, the start and end
-       allowance is 415 cycles without the slot hold, and the slot hold is
-       given as measured, 277 to 311 cycles (Sustained workload).
+     - The section gives measured figures only, and the estimate was
+       dropped when the block table replaced the slot hold (Sustained
+       workload).
      - ``+test=workload``
+
+Block table review
+------------------
+
+The block table was read against the requirements and the specification
+alone, working concrete cases (B1 to B5).  The reviewer's cycle model, which
+leaves out descriptor beats, gave the figures of B1.  B4 was found while the
+fix of B1 was written, and B5, which the review named as unsettled, by the
+bench's skipping floor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A slice whose every posting falls in one bank decodes a block in 128
+       cycles.  With its reads limited only by 32 credits, its later blocks
+       land on slots whose blocks wait behind seven others, the held beat
+       stops every slice at the skid buffer, and the engine falls to about
+       14 cycles a block (5.4 at 48 cycles of decode).
+     - high
+     - A block's first beat is requested ahead of its ring slot only while
+       the slot's block is the oldest entry and has begun to land, so the
+       wait at landing is at most one decode, and none at 100 cycles of
+       latency or more (Posting fetch and fetch credits).
+     - ``+case=slotwait``, where slice 2 decodes a block in up to 128
+       cycles at 30 cycles of latency
+   * - B2
+     - The specification gave two conditions for the end of a landing wait,
+       the release of the slot's block and a slot without a landed block.
+       Read literally, the second stops beats 1 to 3 of a block once its
+       beat 0 is written.
+     - low
+     - One rule, a beat of entry k is written only once entry k - 8 has
+       been released, and a block's slot is set as landed only after its
+       fourth beat (Posting fetch and fetch credits, Landing buffer).
+     - ``+case=slotwait``, ``+test=errors``
+   * - B3
+     - The wait ends only if a slice requests blocks in table order, one
+       block's four beats before the next block's first, which was not
+       stated.  Otherwise a later block's beat could return ahead of an
+       earlier block's last beat on the same ID and wait for ever.
+     - low
+     - The order is stated (Posting fetch and fetch credits).
+     - Every bench run's stall watchdog
+   * - B4
+     - A first beat requested while the slot's block still lands leaves up
+       to three of that block's beats outstanding beside the next eight
+       blocks' 32, so 35 reads on one ID against the interface's 32.
+     - medium
+     - The slice also stops at 32 beats granted and not yet written, counted
+       from ``req_grant`` to ``land_release`` (Posting fetch and fetch
+       credits).
+     - The bench's AXI4 model counts the reads outstanding on each ID
+   * - B5
+     - With 16 entries held a slice decides blocks up to 16 ahead of their
+       fetch, against an older threshold.  ``+case=rangemax`` at seed 2 then
+       skipped 7 blocks in slice 0 against the bench's floor of 10 (14 with
+       the eight slots).
+     - medium
+     - At most ten entries are held, and only blocks of the query that owns
+       the banks take the ninth and tenth.  Slice 0 skips 13 and 14 again,
+       and the workload figures are those of 16 entries (Posting fetch and
+       fetch credits).
+     - ``+case=rangemax`` and its skipping floor
 
 Clock plan review
 -----------------

@@ -72,7 +72,8 @@ and ``rangemax`` is the highest score written in those ranges, in units of
 clear, the block's query parity equals ``thr_parity``, and ``bound`` is below
 ``thr_score``.  A skipped block is counted in ``BLOCKS_SKIPPED`` and never
 fetched.  An empty descriptor (``last`` below ``first``) is consumed without a
-fetch.  Any other block takes the next posting-ring slot.
+fetch.  Any other block takes the next entry of the block table (Posting
+fetch and fetch credits).
 
 The skip is safe for the following reason.  Scores only grow, and every term
 before h has all its updates written, so the score c(d) that the range query
@@ -94,24 +95,48 @@ Posting fetch and fetch credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A posting block is four 64-byte beats.  Each slice has a ring of eight block
-slots in its two posting buffers.  A slot is reserved in ring order after the
-skip decision and is held until the block's last row has been decoded.  A
-reserved block requests its four beats in order (``req_addr`` is
-``block_addr * 4 + beat``), and the slice holds ``req_valid`` and
-``req_addr`` until ``req_grant``.
+slots in its two posting buffers and a block table.  After the skip decision a
+block takes the next table entry, which holds its address, first document,
+count and term tag.  Entries are numbered mod 16, entry k lands in ring slot k
+mod 8, and the block keeps both until its last row has been decoded.  Blocks
+are requested, landed and released in table order, and a block's four beats
+are requested before the next block's first.  The address of a beat is
+``block_addr * 4 + beat`` (``req_addr``), and the slice holds ``req_valid``
+and ``req_addr`` until ``req_grant``.
+
+A block takes an entry while fewer than eight are held, or while fewer than
+ten are held if it belongs to the query that owns the banks (the bank owner
+parity, outside the sweep).  The next query's blocks are therefore decided
+at most eight ahead.  A block decided further ahead of its fetch meets an
+older threshold and is skipped less often.  With ten entries
+``+case=rangemax`` skips as many blocks as with the eight slots alone (14 in
+slice 0), and with sixteen it skipped 7 to 8.
+
+A block's first beat is requested once its ring slot is free, or once the
+slot's block is the oldest entry and has begun to land.  In the second case
+the landing buffer holds the new block's first beat until the older block has
+been released.  The older block belongs to the query that owns the banks,
+since more than eight entries are held, so its decode waits for nothing
+outside the slice.  That decode takes at most about 128 cycles (every posting
+in one bank) and starts once its last beat has landed, so at 100 cycles of
+read latency or more the slot is free before the new block arrives.  A beat of
+entry k is written only once entry k - 8 has been released.  The slice also
+stops requesting while 32 of its beats are granted and not yet written into
+the posting buffers, counted from ``req_grant`` to ``land_release``, so it
+never has more than 32 reads outstanding.
 
 The fetch arbiter issues one single-beat AXI4 read per cycle, round robin over
 the descriptor fetch and the slices' requests, with ARID equal to the slice
 index.  A slice whose request is beat 1, 2 or 3 of a block goes ahead of the
-others, so that a block's four grants span 12 cycles and its ring slot is
-held less long.  A first beat still waits a bounded time, because requests
+others, so that a block's four grants span 12 cycles and its reads are
+outstanding less long.  A first beat still waits a bounded time, because requests
 for beats 1 to 3 come only from blocks already started, at most three each,
 and first beats and descriptor reads take their turns round robin.  With
 every slice busy the descriptor fetch therefore waits longer for its turn
 than it would without the priority.  The arbiter grants a slice at most
 once in any four cycles, since its next request arrives four cycles after a
-grant.  A slice can have 32 beats outstanding (eight slots of four beats),
-and the engine 256 posting beats and 32 descriptor beats.
+grant.  A slice can have 32 beats outstanding, and the engine 256 posting
+beats and 32 descriptor beats.
 
 The AR register has one spare entry behind it.  The arbiter grants whenever
 the spare entry is empty, and a grant made while ARREADY is low waits there.
@@ -143,7 +168,10 @@ Landing buffer
 ``yt_land`` holds four beats of 512 bits.  It writes each beat into the
 posting buffers at 128 bits a cycle (four cycles a beat), even 64-bit words
 into buffer 0 and odd words into buffer 1, at row ``slot * 16 + beat * 4 +
-chunk``.  It pulses ``land_release`` when a beat has been written.
+chunk``.  It pulses ``land_release`` when a beat has been written.  A beat
+is written only while its ring slot holds no landed block, so the first beat
+of a block requested ahead of its slot waits in the buffer until the slot's
+older block is released.
 
 A controller that returns a whole block for one ID back to back, in request
 order across IDs, never stalls the port while each slice's blocks come back
@@ -1529,14 +1557,15 @@ Throughput
      - By construction
    * - Sustained workload
      - At most 5 cycles a block fetched
-     - 5.001 with whole blocks back to back, 4.771 with single beats,
-       measured (``+test=workload``); not met
+     - 4.673 with whole blocks back to back, 4.576 with single beats,
+       measured (``+test=workload``)
 
 With eight slices busy the port gives each slice one block per 32 cycles,
-against the 21 cycles that a slice needs at 6.06 updates a cycle.  A slice's
-eight ring slots, each held for 277 to 311 cycles at 200 cycles of latency,
-hold it to one block in 35 to 39 cycles, so at that latency the slots of the
-busiest slice, and not the port, set the sustained rate (Sustained workload).
+against the 21 cycles that a slice needs at 6.06 updates a cycle.  A slice
+alone, with eight blocks between grant and landing, takes one block in about
+27 cycles at 200 cycles of latency with single beats and 30 with whole
+blocks, so the port, not the slice, sets the rate while every slice is busy
+(Sustained workload).
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -1551,54 +1580,44 @@ four beats back to back as soon as all four are due.  The host is always
 ready.  The figure is the workload's cycles, from the first query word to the
 last result word, over the blocks fetched.
 
-A ring slot is held from reservation to the end of decode.  On the workload a
-block waits 13 to 31 cycles from its reservation to its first grant, its four
-grants span 12 cycles, since a slice in the middle of a block is granted
-first, and its slot is freed 252 to 268 cycles after the last grant: the
-latency, the return path, the last beat landing and 16 rows of decode.  A
-slot is therefore held 277 to 311 cycles, and eight slots let a busy slice
-take one block in 35 to 39 cycles, which is less than its share of the port.
+A ring slot takes its next block's first grant once its own block has begun
+to land.  Counters in a scratch copy of the slice read 219 cycles from a
+block's first grant to its last beat's write with single beats and 237 to
+239 with whole blocks, where the first beats wait for the fourth.  Eight
+slots therefore let a slice alone take one block in about 27 or 30 cycles,
+faster than its 32-cycle share of the port with all eight slices busy.  On
+the committed draw 70 to 141 blocks of each slice were requested ahead of
+their ring slots with single beats, and 106 to 235 with whole blocks.
 
-Each slice sweeps as soon as it has finished a query and then decodes the
-next query's blocks, so a query boundary costs no port time while another
-slice still scores.  A third query's term records wait for the oldest result,
-so the slices drift apart by at most one query, and the slice with the most
-blocks sets the workload's length.  The table below is fitted to the two
-runs, with about 415 cycles for the start (the intake, the first descriptor
-read and the first skip decisions) and the end (the last sweep and the 32
-result words).  The fitted time a block of the busiest slice lies at the low
-end of the range above.  The busiest slice also waits for its own sweeps at
-query boundaries, and the eight-record term FIFO couples the slices; neither
-is counted separately.
+The port is busy for 12,543 cycles with the case's beats.  The rest of the
+measured time is the start (the intake, the first descriptor read and the
+first skip decisions), the end (the last sweep and the 32 result words) and
+the query boundaries.  At a boundary the slices with the most blocks of the
+query finish alone at that rate, while the others, which have
+swept, fetch the next query's blocks into their free ring slots.
 
-.. list-table:: Sustained workload (fitted to the runs)
+.. list-table:: Sustained workload
    :header-rows: 1
 
-   * - Item
+   * - Draw
+     - Blocks
+     - Busiest slice
      - Single beats
      - Whole blocks
-   * - Start and end
-     - 415
-     - 415
-   * - Busiest slice, 402 blocks at 34.8 and 36.5 cycles
-     - 13,990
-     - 14,673
-   * - Total
-     - 14,405
-     - 15,088
-   * - Cycles a block, over 3,019 blocks
-     - 4.77
-     - 5.00
+   * - 1 (the case)
+     - 3,019
+     - 402
+     - 13,816 cycles, 4.576
+     - 14,109 cycles, 4.673
+   * - 2 to 6
+     - 3,053 to 3,147
+     - 390 to 440
+     - 4.538 to 4.813
+     - 4.591 to 4.977
 
-The workload run measured 14,403 cycles (4.771 a block) with single beats
-and 15,097 cycles (5.001) with whole blocks, so the limit is missed by a
-fraction of a cycle.  Over six draws of the case (``model/gen_cases.py
---seed 1`` to ``6``) the busiest slice holds 390 to 440 blocks, 12.8 to
-14.3% of the total, and the workload takes 4.634 to 5.129 cycles a block with
-single beats and 4.823 to 5.301 with whole blocks, the most where the busiest
-slice's share is largest.  Meeting the limit for every draw needs a slot held
-for less time than a block's round trip, or more blocks in flight than
-slots, which changes the slice.
+The other draws come from ``model/gen_cases.py --seed 2`` to ``6``.  The
+most cycles a block fall where the busiest slice's share is largest (draw 3,
+440 of 3,077 blocks, 4.977 with whole blocks).
 
 Known limits
 ~~~~~~~~~~~~
@@ -1607,8 +1626,17 @@ The sustained rate holds for a controller that returns in request order
 across IDs.  A controller that reorders returns across IDs can deliver a beat
 for a slice whose landing buffer is full.  The top then holds that beat at
 the head of the skid buffer, and with it ``m_axi_rready``, so every slice
-waits.  The workload with reordering across IDs (``+reorder=1``) measured 6.31
-cycles a block, above the limit of 5.
+waits.  The workload with reordering across IDs (``+reorder=1``) measured
+5.682 cycles a block with whole blocks, above the limit of 5, and 4.567 with
+single beats.
+
+At read latencies below about 100 cycles a block requested ahead of its ring
+slot can reach the landing buffer before the older block's decode has ended.
+Its first beat then waits there, and once two more beats are held behind it
+in the skid buffer ``m_axi_rready`` falls for the rest of that decode, at
+most about 128 cycles.  At 30 cycles of latency (``+case=slotwait``) slice
+2's landing buffer waits 1,017 cycles in all, counted in a scratch copy of
+``yt_land``.  The port is then not what limits the rate.
 
 Late change
 -----------

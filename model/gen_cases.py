@@ -551,6 +551,36 @@ def case_lateerror(rng):
     return CaseSpec(builder, queries, latency=20, error_beats=(long_region.desc_base + 20,), late=late)
 
 
+def case_slotwait(rng):
+    builder = IndexBuilder(0x2D58000, rng)
+
+    def one_bank_blocks(count, postings):
+        """Block k holds postings of bank k mod 8 only, on consecutive words."""
+        blocks = []
+        for index in range(count):
+            start = index // model.BANKS * postings // 2
+            docs = bank_docs(index % model.BANKS, range(start, start + postings // 2))
+            blocks.append([(doc, rng.randint(1, 255)) for doc in docs])
+        return blocks
+
+    def few(count):
+        return [(doc, rng.randint(1, 255)) for doc in sample_docs(rng, count)]
+
+    # long one-bank lists in slice 2, short lists elsewhere
+    first = [few(rng.randint(20, 60)) for _ in range(SLICES)]
+    first[2] = one_bank_blocks(16, 128)
+    second = [[] for _ in range(SLICES)]
+    second[2] = one_bank_blocks(12, 100)
+    queries = [query_words(0xD0, [(200, builder.term(first)), (150, builder.term(second))])]
+
+    # the other query parity, in slices 2 and 6
+    third = [few(rng.randint(20, 60)) for _ in range(SLICES)]
+    third[2] = one_bank_blocks(20, 80)
+    third[6] = one_bank_blocks(16, 128)
+    queries.append(query_words(0xD1, [(230, builder.term(third))]))
+    return CaseSpec(builder, queries, latency=30, skip_disable=True)
+
+
 def case_overlap(rng):
     builder = IndexBuilder(0xF2A8000, rng)
 
@@ -776,6 +806,7 @@ CASES = {
     "rangemax": (case_rangemax, 11),
     "prefetch": (case_prefetch, 12),
     "lateerror": (case_lateerror, 13),
+    "slotwait": (case_slotwait, 14),
 }
 
 

@@ -9,7 +9,8 @@ import yt_model as model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ["workload", "basic", "ties", "sweep20", "fewdocs", "bankstress",
-              "conflictfree", "errors", "overlap", "random", "rangemax", "prefetch"]
+              "conflictfree", "errors", "overlap", "random", "rangemax", "prefetch",
+              "slotwait"]
 
 
 # brute-force scorer, written apart from the model

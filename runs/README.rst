@@ -379,7 +379,7 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - as runs s5e2 and p12d; the late change built anew as on run e14
      - release.rst
    * - yt_engine
-     - RTL bench only, sustained workload with lists of 3 to 5 blocks, commits 8d1920e to 7c84e60 (not laid out)
+     - RTL bench only, sustained workload with lists of 3 to 5 blocks, commits 8d1920e to 10170c2 (not laid out)
      -
      -
      -
@@ -396,3 +396,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after detailed routing
      - 7,892.5 standard cells; core 49.5% full with macros
      - slice_rebuild.rst
+   * - yt_engine
+     - global route, run t15, commit 10170c2, on the plain views of run s14's slice, four threads
+     - -32.5
+     - -40.3
+     - -14.8 (the flow's own report, one corner)
+     - 0
+     - not run
+     - 199,093 with the slices, 65% utilization
+     - engine_trial_t15.rst
