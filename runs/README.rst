@@ -405,3 +405,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - not run
      - 199,093 with the slices, 65% utilization
      - engine_trial_t15.rst
+   * - yt_slice
+     - make from an empty build folder to GDS with the slice's ECO, run s15, commit 10170c2, twelve threads
+     - +6.2 (the flow's final report)
+     - 0
+     - +2.4 (the flow's final report)
+     - 0
+     - 0 after detailed routing
+     - 11,743.9 with macros, 58,621 instances
+     - slice_rebuild.rst

@@ -1,5 +1,65 @@
-Slice rebuilt by make from an empty build folder (run s14)
-==========================================================
+Slice rebuilt by make from an empty build folder (runs s14 and s15)
+===================================================================
+
+Run s15: commit 10170c2
+-----------------------
+
+``make -f flow/Makefile yt_slice-final`` ran at commit 10170c2 (the slice
+with its block table) in an empty build folder, on twelve threads, from
+04:41 to 07:28: the same stages as run s14 below.  The flow's stage times
+add up to 9,056 s: placement 1,330, clock tree 2,341, global route with
+repair 1,982, detailed route 2,537 and the final report 426.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Note
+   * - Detailed placement (ideal clocks)
+     - -46.7
+     - not read
+     -
+   * - Global route
+     - +0.6
+     - not read
+     - 4,819 and 616 hold buffers in the two repairs, the first ending at
+       -13.3 ps on ``u_scan/buffer_score[361]``'s scan input
+   * - Detailed route
+     -
+     -
+     - 0 violations after 7 iterations, 42 minutes
+   * - Finish before the ECO
+     - -20.3
+     - +2.7
+     - the ECO's reading on that stage's own extraction
+   * - ECO and finish
+     - +6.2
+     - +2.4
+     - 82 cells to SLVT, no cell added; no slew, capacitance or fanout
+       violation; 58,621 instances, 11,743.9 um2
+
+The first hold repair started from -35.0 ps at the landing buffer's data
+registers (``u_land/data_q``, 4,241 endpoints); run s14 needed 622 hold
+buffers in all.  The ECO's own lines::
+
+   eco: slow corner parasitics from .../yt_slice/base/6_final.spef
+   eco: before
+   worst slack max -20.32
+   worst slack min 2.68
+   eco: setup round 0, 71 endpoints below 5.0 ps, 62 cells to SLVT
+   eco: 0 cells added or resized (0 clock drivers), 82 swapped to SLVT, 0 hold cells
+   eco: after the edits, on the parasitics read
+   worst slack max 6.20
+   worst slack min 2.66
+
+Picture: ``yt_slice_layout7.png`` (``make -f flow/Makefile yt_slice-layout``).
+The slice's views were then written from this database for the engine.
+Its whole sign-off has not been run.
+
+Run s14: commit 3eb5410
+-----------------------
 
 ``make -f flow/Makefile yt_slice-final`` ran at commit 3eb5410 (the slice's
 RTL and flow are those of release 1.0; the slice SDC's case analysis on

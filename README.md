@@ -29,15 +29,15 @@ own checks of insertion, flat timing, the IR split and the slice's final
 utilization fail.  Each miss stands below and in `signoff/pending`.
 
 The RTL, the constraints and the engine's ECO rounds have changed since
-release 1.0 (commits e6e6971 to 7c84e60, listed under RTL freeze): each
+release 1.0 (commits e6e6971 to 10170c2, listed under RTL freeze): each
 slice sweeps as soon as it has finished a query, a query's result waits for
 its last descriptor beat, the fetch arbiter grants a slice in the middle of a
-block first, scan enable is timed in shift, and make's ECO rounds name no
-cell by a run's counter numbers.  No layout of the present RTL has been
-signed off: the figures of runs s5e2, p12d and rel20 below are those of
-release 1.0.  The sustained workload misses its limit on the specified case
-(5.001 cycles a block), so the bench, and with it sign-off's coverage and
-mutant checks, stand in `signoff/pending`.
+block first, a slice's block table lets a block's reads start while its ring
+slot's block still lands, scan enable is timed in shift, and make's ECO
+rounds name no cell by a run's counter numbers.  The sustained workload
+meets its limit on the specified case (4.673 cycles a block).  No layout of
+the present RTL has been signed off: the figures of runs s5e2, p12d and
+rel20 below are those of release 1.0.
 
 ## Targets and results
 
@@ -56,12 +56,12 @@ its late change at b944b67 (`runs/engine_pass11.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, cycles per block fetched | at most 5.0 | 5.001 with whole blocks back to back (15,097 cycles for 3,019 blocks), which fails, and 4.771 with single beats (14,403 / 3,019); five more draws of the case 4.823 to 5.301 and 4.634 to 5.129 (`runs/workload.rst`) | bench `+test=workload` on the RTL of commit 7c84e60 (e6e6971: 5.022 and 4.812; 8d1920e: 5.113 and 4.994) |
+| Sustained workload, cycles per block fetched | at most 5.0 | 4.673 with whole blocks back to back (14,109 cycles for 3,019 blocks) and 4.576 with single beats (13,816 / 3,019); five more draws of the case 4.591 to 4.977 and 4.538 to 4.813 (`runs/workload.rst`) | bench `+test=workload` on the RTL of commit 10170c2 (7c84e60: 5.001 and 4.771; 8d1920e: 5.113 and 4.994) |
 | Conflict-free block in one slice | 16 cycles | 16.0 | bench `+case=conflictfree` |
 | Crossbar updates per cycle, random documents (R4) | at least 5.5 | 6.06 (model), 6.05 (RTL unit run) | `model/yt_model.py crossbar` |
-| Bench runs on RTL | all pass | engine 15 of 16, slice 14 of 15: the workload run fails (above) | `signoff run --only lock,design,bench,coverage,mutants`, commit 7c84e60 |
-| Line and branch coverage | 90% | not run by sign-off while a bench run fails; with a scratch configuration whose workload run returns single beats only: engine 100% lines, 99.8% branches; slice 100%, 99.6% | same commit |
-| Mutants caught, all / control | 85% / 70% | not run by sign-off while a bench run fails; with the same scratch configuration: engine 28 of 30 / 18 of 20; slice 28 of 30 / 16 of 20 | same commit |
+| Bench runs on RTL | all pass | engine 16 of 16, slice 15 of 15 | `signoff run --only lock,design,bench,coverage,mutants`, commit 10170c2 |
+| Line and branch coverage | 90% | engine 100% lines, 99.8% branches; slice 100% lines, 99.6% branches | same runs |
+| Mutants caught, all / control | 85% / 70% | engine 28 of 30 / 18 of 20; slice 26 of 30 / 16 of 20 | same runs |
 | Slice whole sign-off | SIGNOFF PASS | all checks pass on run s5e2; the run failed only on the five pending rows that it closed (setup +2.2 ps, hold +3.0 ps, slew, clock-pin slew, static drop 0.92%) | `signoff run signoff/yt_slice.toml --record`, run s5e2 |
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
@@ -107,39 +107,47 @@ and is listed here with it.
 | 77219f7 | The free entry of the fetch's skid buffer takes every beat of the port register, whether the beat is bypassed or not, so that its gate's enable (`g_skid[k].u_gate`) is `port_valid`, the count and the write index, all registers | the fourth pass at global route (run e4's database read again): setup -140.7 ps from `u_fetch/g_skid[0].id[0]` into `u_fetch/g_skid[0].u_gate/u_icg_split29/ENA` through the head, the landing credits and the pop, 72 endpoints; a free entry's contents are never read; bench 16 of 16 (workload 14,685 cycles), coverage and mutants (survivors on the same five lines as before) pass at the engine |
 | e6e6971 | `yt_ctrl` pulses each slice's own `sweep_start` as soon as that slice has reported the current query, and starts the result only once `yt_fetch` holds no descriptor region of the query's parity in its queue or error capture (`desc_busy`); `slice_sweep_start` in `yt_spine` is one register a slice | a query's `failed` flag set by a late error on a region beat that no open list takes marked the next query of that parity or part of its own stream (bench `+case=lateerror`, which fails on 8d1920e); the sustained workload with lists of 3 to 5 blocks took 5.113 cycles a block; bench, coverage and mutants pass at the engine on the earlier workload case (14,444 cycles for 3,072 blocks) |
 | 7c84e60 | The fetch arbiter grants a slice whose request is beat 1 to 3 of a block ahead of first beats | the sustained workload: 5.022 to 5.001 cycles a block with whole blocks, 4.812 to 4.771 with single beats (`runs/workload.rst`); the limit is still missed |
+| 7ff774b | `yt_sched` keeps a block table numbered mod 16 over the eight ring slots, a block takes its ring slot when it lands, and `yt_land` holds a beat until its slot is released | the sustained workload: eight slots held 277 to 311 cycles each let a busy slice take one block in 35 to 39 cycles (`runs/workload.rst`); 5.001 to 4.734 cycles a block with whole blocks |
+| 1869a45 | A block's first beat is requested ahead of its ring slot only while the slot's block is the oldest entry and has begun to land (`slot_landed`, `land_entry`, `land_partial`) | design review B1: with 7ff774b's 32 read credits alone a slice whose decode takes 128 cycles a block could hold the whole port; workload 4.673 and 4.576 |
+| c57ff70 | `yt_sched` also stops requesting at 32 beats granted and not yet landed | design review B4: 35 reads could be outstanding on one ID against the interface's 32; no workload figure changed |
+| 10170c2 | At most ten block-table entries are held, the ninth and tenth only by blocks of the query that owns the banks | design review B5: with 16 held, `+case=rangemax` skipped 7 blocks in slice 0 against the bench's floor of 10; with ten 13, and no workload figure changed |
 
 ## Open items
 
 Each miss also stands in `signoff/pending` with its figure.
 
-- The sustained workload takes 5.001 cycles a block on the specified case
-  with whole blocks returned back to back, against at most 5.0, and up to
-  5.301 on other draws (`runs/workload.rst`).  A ring slot is held 277 to
-  311 cycles at 200 cycles of latency, so eight slots hold a busy slice to
-  one block in 35 to 39 cycles, and the slice with the most blocks sets the
-  pace.  No change in the top reached 5.0 on every draw; a shorter slot
-  hold or more blocks in flight than slots changes the slice and needs a
-  design review.  Until then the bench's workload run fails, and sign-off's
-  coverage and mutant checks, which need every run to pass, cannot run.
-- Mutants that survive with the workload run on single beats (scratch
-  configuration, commit 7c84e60): at the engine `yt_thr_copy.sv:13`,
-  `yt_scan.sv:265`, `yt_decode.sv:71` and `yt_decode.sv:138`; at the slice
-  `yt_rangemax.sv:82`, `yt_scan.sv:138`, `yt_sched.sv:325`,
-  `yt_sched.sv:530`, `yt_scan.sv:216` and `yt_lane.sv:25`.  They want
-  better tests.
+- The sustained workload's margin is thin on some draws of the case: 4.977
+  cycles a block with whole blocks on draw 3, whose busiest slice holds
+  14.3% of the blocks (`runs/workload.rst`).
+- At read latencies below about 100 cycles a block requested ahead of its
+  ring slot can wait in the landing buffer for up to one decode, about 128
+  cycles with every posting in one bank, and `m_axi_rready` falls while it
+  waits (`+case=slotwait`: 1,017 cycles in slice 2 at 30 cycles, scratch
+  counter).  The port does not set the rate at such latencies.
+- Mutants that survive sign-off's mutant check at commit 10170c2: at the
+  engine `yt_thr_copy.sv:13`, `yt_scan.sv:265`, `yt_decode.sv:71` and
+  `yt_decode.sv:138`; at the slice `yt_sched.sv:532`, `yt_rangemax.sv:82`,
+  `yt_xbar.sv:152`, `yt_scan.sv:138`, `yt_sched.sv:344`, `yt_sched.sv:575`,
+  `yt_scan.sv:216` and `yt_lane.sv:25`.  They want better tests.
 - The design review of the sweep and arbiter changes leaves T5 open: a slice
   that finishes a query early scores the next one's blocks without skipping
-  any, and the cost with skipping enabled has not been measured.
-- The slice was rebuilt by make from an empty build folder (run s14,
-  `runs/slice_rebuild.rst`, picture `runs/yt_slice_layout6.png`): setup
-  +4.7 ps, hold +0.8 ps, DRC and LVS pass, but its whole sign-off fails on
-  gate-level runs, power, the static drop and the record, each because the
-  workload run fails (now rows in `signoff/pending`; the verdict with them
-  listed has not been run).  The engine's layout, its ECO rounds (which now
+  any, and the cost with skipping enabled has been measured only on
+  `+case=rangemax`, where it is that of the eight slots (B5).
+- The model's brute-force scorer (`model/test_model.py`) leaves out the
+  lateerror case, whose failed flags come from an error on a descriptor
+  beat that no list takes, which the scorer does not model; the reference
+  model checks that case.
+- The slice of commit 10170c2 was built by make from an empty build folder
+  (run s15, `runs/slice_rebuild.rst`, picture `runs/yt_slice_layout7.png`):
+  the flow's final report reads setup +6.2 ps, no hold, slew or capacitance
+  violation, and detailed routing ends with no violation.  Its whole
+  sign-off has not been run.  The engine's layout, its ECO rounds (which
   find every cell by what they serve and have not run on a new layout), its
   sign-off and the late change have not been built for the present RTL,
   and `make signoff` from a clean checkout has not been run at this commit.
-
+  A trial of the engine through global route on run s14's slice views (run
+  t15, `runs/engine_trial_t15.rst`) read setup -32.5 ps into a slice pin
+  and hold -14.8 ps at `res_ready`, before any ECO round.
 - The engine after six ECO rounds (run p12d, `runs/engine_pass11.rst`)
   is open in its whole sign-off run on the static drop alone (below).  Its
   margins are thin: setup +2.5 ps at the slow corner (`qry_valid` into
@@ -197,7 +205,7 @@ Each miss also stands in `signoff/pending` with its figure.
   with sign-off's extraction by an uncommitted script, not a project
   check).  Sign-off does not measure the window, and the slice passes it.
 - With a controller that reorders returns across IDs, the workload measured
-  6.31 cycles a block: a beat for a slice whose landing buffer is full holds
+  5.682 cycles a block with whole blocks: a beat for a slice whose landing buffer is full holds
   RREADY for every slice.  The sustained workload is defined with returns in
   request order, up to one block per ID back to back.
 - Neither SDC sets `set_max_transition -clock_path`, so the own clock slew
