@@ -42,25 +42,31 @@ $(foreach level,$(LEVELS),$(level)-cts):
 $(foreach level,$(LEVELS),$(level)-grt):
 	$(call orfs,$(@:-grt=)) grt
 
+$(foreach level,$(LEVELS),$(level)-route):
+	$(call orfs,$(@:-route=)) route
+
 # The slice's ECO runs on the routed database between the route and finish
 # stages. It times with extracted parasitics, so the finish stage runs once
 # ahead of it: sign-off's extraction from that run is read when it is newer,
-# the finish stage's own otherwise. The ECO rewrites 5_route.odb, and the
-# finish stage after it then builds the final views again. The slice's
-# sign-off layout is the ECO's. Its detailed routing took about three hours on
-# four threads and ended clean. That run read an earlier sign-off run's
-# parasitics, and a build from a clean checkout reads the finish stage's own,
-# so a rebuild can pick other cells. SLICE_ECO=0 leaves the ECO out.
+# the finish stage's own otherwise, as in a build from a clean checkout. The
+# ECO rewrites 5_route.odb, and the finish stage after it then builds the
+# final views again. It reads the slice's SDC against the present tree
+# (ECO_SDC), so that port budgets count from the same register as sign-off's.
+# The route stage's SDC counted them from a register 26 ps later, and run s15
+# then read over 10 ps of hold slack at spine inputs that sign-off missed by
+# 4.8 ps. SLICE_ECO=0 leaves the ECO out.
 SLICE_ECO ?= 1
 ECO_PARASITICS ?= $(BUILD)/signoff/yt_slice/parasitics
 ECO_yt_slice_1 = $(call orfs,yt_slice) finish && $(call orfs,yt_slice) run \
-    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS)
+    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS) \
+    ECO_SDC=$(PROJECT_ROOT)/flow/yt_slice/yt_slice.sdc
 ECO_yt_slice_0 = true
 ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
 # The engine's ECO runs in rounds, each on the last round's routed database
 # and sign-off's extraction of it, the finish stage's own when no sign-off
-# run is newer. Every step finds its cells by what they serve: a register
-# pattern, a clock tap, a port, or the paths that miss.
+# run is newer. Every round reads the engine's SDC against the present tree,
+# as the slice's ECO does, and every step finds its cells by what they serve:
+# a register pattern, a clock tap, a port, or the paths that miss.
 # The first clocks the spine's broadcast registers early on leaf buffers of
 # their own (the term registers about 90 ps, the beat registers 40 ps, whose
 # broadcast into the far slices is the longest path of the top), moves the
@@ -69,34 +75,29 @@ ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
 # repairs every endpoint below 5 ps of setup slack and delays every one below
 # 5 ps of hold slack. The second repeats the repairs with a setup margin of
 # 10 ps. The third moves the port registers' leaves to within 20 ps of the
-# registers' mean clock arrival, then repairs again. The fourth reads the SDC
-# again against the present tree, so that port budgets count from the
-# register nearest the present mean, takes back the first round's hold cells
-# at u_spine/reg_rdata so that their delay goes where the short paths have
-# room, and repairs again. The fifth counts each pin's hold cells once from
-# the slacks read before any goes in, and splits the nets that their largest
-# driver leaves over the slew target.
+# registers' mean clock arrival, then repairs again. The fourth takes back
+# the first round's hold cells at u_spine/reg_rdata so that their delay goes
+# where the short paths have room, and repairs again. The fifth counts each
+# pin's hold cells once from the slacks read before any goes in, and splits
+# the nets that their largest driver leaves over the slew target.
 ENGINE_ECO ?= 1
 ENGINE_ECO_PARASITICS ?= $(BUILD)/signoff/yt_engine/parasitics
 ENGINE_ECO_REPAIRS = ECO_SLVT_SHARE=0.22 ECO_SETUP_REPAIR=1 ECO_HOLD_ALL=1 ECO_CLOCK_SIZE=1 \
-    ECO_HOLD_TRIGGER=5 ECO_SLEW_TARGET=300 ECO_SLICE_SLEW_TARGET=140
-ECO_yt_engine_1 = $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
-    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=5 ECO_EARLY_CLOCK="u_spine/slice_term_* 90 u_spine/slice_beat_data* 40" && \
-    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
-    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10 && \
-    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
-    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10 ECO_PORT_WINDOW=20 ECO_PORT_NAMES="qry_* res_* m_axi_*" && \
-    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
-    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10 ECO_SDC=$(PROJECT_ROOT)/flow/yt_engine/yt_engine.sdc \
-    ECO_HOLD_UNDO="u_spine/reg_rdata*" ECO_HOLD_POINT=room && \
-    $(call orfs,yt_engine) finish && $(call orfs,yt_engine) run \
-    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_8_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-    $(ENGINE_ECO_REPAIRS) ECO_SETUP_MARGIN=10 ECO_SDC=$(PROJECT_ROOT)/flow/yt_engine/yt_engine.sdc \
-    ECO_HOLD_POINT=room ECO_HOLD_COUNT=once ECO_SLEW_SPLIT=1
+    ECO_HOLD_TRIGGER=5 ECO_SLEW_TARGET=300 ECO_SLICE_SLEW_TARGET=140 ECO_SDC=$(PROJECT_ROOT)/flow/yt_engine/yt_engine.sdc
+ENGINE_ECO_ROUND_1 = ECO_SETUP_MARGIN=5 ECO_EARLY_CLOCK="u_spine/slice_term_* 90 u_spine/slice_beat_data* 40"
+ENGINE_ECO_ROUND_2 = ECO_SETUP_MARGIN=10
+ENGINE_ECO_ROUND_3 = ECO_SETUP_MARGIN=10 ECO_PORT_WINDOW=20 ECO_PORT_NAMES="qry_* res_* m_axi_*"
+ENGINE_ECO_ROUND_4 = ECO_SETUP_MARGIN=10 ECO_HOLD_UNDO="u_spine/reg_rdata*" ECO_HOLD_POINT=room
+ENGINE_ECO_ROUND_5 = ECO_SETUP_MARGIN=10 ECO_HOLD_POINT=room ECO_HOLD_COUNT=once ECO_SLEW_SPLIT=1
+ENGINE_ECO_ROUNDS = 1 2 3 4 5
+# one round, with the finish stage ahead of it for its extraction
+.PHONY: $(foreach round,$(ENGINE_ECO_ROUNDS),yt_engine-eco-$(round))
+$(foreach round,$(ENGINE_ECO_ROUNDS),yt_engine-eco-$(round)):
+	$(call orfs,yt_engine) finish
+	$(call orfs,yt_engine) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_$(shell echo $$(( $(@:yt_engine-eco-%=%) + 3 )))_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
+	    $(ENGINE_ECO_REPAIRS) $(ENGINE_ECO_ROUND_$(@:yt_engine-eco-%=%))
+ECO_yt_engine_1 = $(foreach round,$(ENGINE_ECO_ROUNDS),$(MAKE) -f $(PROJECT_ROOT)/flow/Makefile yt_engine-eco-$(round) &&) true
 ECO_yt_engine_0 = true
 ECO_yt_engine = $(ECO_yt_engine_$(ENGINE_ECO))
 $(foreach level,$(LEVELS),$(level)-final):
@@ -104,7 +105,7 @@ $(foreach level,$(LEVELS),$(level)-final):
 	$(ECO_$(@:-final=))
 	$(call orfs,$(@:-final=)) finish
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-grt $(level)-final)
+.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-grt $(level)-route $(level)-final)
 
 $(foreach level,$(LEVELS),$(level)-clean):
 	rm -rf $(BUILD)/$(@:-clean=)

@@ -406,11 +406,11 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 199,093 with the slices, 65% utilization
      - engine_trial_t15.rst
    * - yt_slice
-     - make from an empty build folder to GDS with the slice's ECO, run s15, commit 10170c2, twelve threads
-     - +6.2 (the flow's final report)
+     - make from an empty build folder to GDS with the slice's ECO, run s15, commit 10170c2, twelve threads; ECO and finish again with the SDC against the tree
+     - +6.6 (the flow's final report)
      - 0
-     - +2.4 (the flow's final report)
+     - +3.6 (the flow's final report)
      - 0
      - 0 after detailed routing
-     - 11,743.9 with macros, 58,621 instances
+     - 11,744 with macros, 58,622 instances
      - slice_rebuild.rst

@@ -34,29 +34,52 @@ repair 1,982, detailed route 2,537 and the final report 426.
      - -20.3
      - +2.7
      - the ECO's reading on that stage's own extraction
-   * - ECO and finish
+   * - ECO and finish, first
      - +6.2
      - +2.4
-     - 82 cells to SLVT, no cell added; no slew, capacitance or fanout
-       violation; 58,621 instances, 11,743.9 um2
+     - 82 cells to SLVT, no cell added
+   * - ECO and finish, with the SDC against the tree
+     - +6.6
+     - +3.6
+     - 82 cells to SLVT, 3 to a slower flavor, 1 hold cell
 
 The first hold repair started from -35.0 ps at the landing buffer's data
 registers (``u_land/data_q``, 4,241 endpoints); run s14 needed 622 hold
-buffers in all.  The ECO's own lines::
+buffers in all.
 
-   eco: slow corner parasitics from .../yt_slice/base/6_final.spef
+Sign-off's first run on this layout (``signoff run signoff/yt_slice.toml -j
+4``, stopped after its routing check) failed only on hold at the spine
+inputs, the same path in both modes::
+
+   FAIL  slack        30 of 36 items passed
+        fail hold/func/FF: -0.004838 ns (at least 0), thr_doc[4] to thr_doc_q[4]$_DFF_P_/D; 3 of 20848 endpoints miss
+
+The input delay of the spine ports counts from the register nearest the
+mean clock arrival.  Sign-off picks it on the routed tree
+(``u_scan/g_list[1].score[0]``, 153.9 ps at FF), while the ECO read the
+route stage's SDC, whose reference (``u_accum/g_lane[4].u_lane/bank[0]``)
+the flow had picked before routing and which now sits about 26 ps later, so
+the ECO saw more than 10 ps of hold slack at ``thr_doc_q``.  The slice's ECO
+now reads the slice's SDC against the present tree (``ECO_SDC``), and the
+engine's rounds do the same.  The ECO stage and the finish stage after it
+were run again on the same routed database (``5_3_fillcell.odb``), with the
+finish stage's own extraction, as in a build from a clean checkout::
+
+   eco: constraints from .../flow/yt_slice/yt_slice.sdc against the present tree
    eco: before
    worst slack max -20.32
-   worst slack min 2.68
-   eco: setup round 0, 71 endpoints below 5.0 ps, 62 cells to SLVT
-   eco: 0 cells added or resized (0 clock drivers), 82 swapped to SLVT, 0 hold cells
+   worst slack min -4.74
+   eco: 3 drivers of hold misses to a slower flavor
+   eco: hold round 0, 1 pins below the target, 1 delay cells
+   eco: 1 cells added or resized (0 clock drivers), 82 swapped to SLVT, 1 hold cells
    eco: after the edits, on the parasitics read
    worst slack max 6.20
-   worst slack min 2.66
+   worst slack min 1.18
 
-Picture: ``yt_slice_layout7.png`` (``make -f flow/Makefile yt_slice-layout``).
-The slice's views were then written from this database for the engine.
-Its whole sign-off has not been run.
+Detailed routing of the touched nets ended with no violation, and the
+flow's final report reads setup +6.6 ps and hold +3.6 ps, with no slew or
+capacitance violation (58,622 instances, 11,744 um2).  The slice's views
+were written again from this database for the engine.
 
 Run s14: commit 3eb5410
 -----------------------

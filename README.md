@@ -138,16 +138,17 @@ Each miss also stands in `signoff/pending` with its figure.
   beat that no list takes, which the scorer does not model; the reference
   model checks that case.
 - The slice of commit 10170c2 was built by make from an empty build folder
-  (run s15, `runs/slice_rebuild.rst`, picture `runs/yt_slice_layout7.png`):
-  the flow's final report reads setup +6.2 ps, no hold, slew or capacitance
-  violation, and detailed routing ends with no violation.  Its whole
-  sign-off has not been run.  The engine's layout, its ECO rounds (which
-  find every cell by what they serve and have not run on a new layout), its
-  sign-off and the late change have not been built for the present RTL,
-  and `make signoff` from a clean checkout has not been run at this commit.
-  A trial of the engine through global route on run s14's slice views (run
-  t15, `runs/engine_trial_t15.rst`) read setup -32.5 ps into a slice pin
-  and hold -14.8 ps at `res_ready`, before any ECO round.
+  (run s15, `runs/slice_rebuild.rst`, picture `runs/yt_slice_layout7.png`),
+  with its ECO run again once it read the SDC against the present tree: the
+  flow's final report reads setup +6.6 ps and hold +3.6 ps, with no slew or
+  capacitance violation, and detailed routing ends with no violation.  Its
+  whole sign-off has not been run.  The engine's layout, its ECO rounds
+  (which find every cell by what they serve and have not run on a new
+  layout), its sign-off and the late change have not been built for the
+  present RTL, and `make signoff` from a clean checkout has not been run at
+  this commit.  A trial of the engine through global route on run s14's
+  slice views (run t15, `runs/engine_trial_t15.rst`) read setup -32.5 ps
+  into a slice pin and hold -14.8 ps at `res_ready`, before any ECO round.
 - The engine after six ECO rounds (run p12d, `runs/engine_pass11.rst`)
   is open in its whole sign-off run on the static drop alone (below).  Its
   margins are thin: setup +2.5 ps at the slow corner (`qry_valid` into
