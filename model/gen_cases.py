@@ -792,6 +792,134 @@ def case_random(rng):
     return CaseSpec(builder, queries, latency=100)
 
 
+def tie_case(rng, base, tag, tied, held, late):
+    """28 leaders in slices 0 and 1, and four tied documents of one slice that
+    set the threshold, with a later tie that only the sweep can place."""
+    builder = IndexBuilder(base, rng)
+
+    # A scoring candidate that meets a sweep candidate at the merger is
+    # dropped, so the tied slice waits behind zero-impact blocks of 128
+    # cycles until slices 0 and 1 have swept, and its tied documents keep
+    # to one bank.
+    def delay(banks):
+        return [[(doc, 0) for doc in bank_docs(bank, range(64))] for bank in banks]
+
+    def leaders(bank):
+        start = rng.randrange(64, 121)
+        docs = bank_docs(bank, range(start, start + 7))
+        return [[(doc, impact) for doc, impact in zip(docs, rng.sample(range(150, 256), 14))]]
+
+    slices = [[] for _ in range(SLICES)]
+    slices[0] = leaders(1)
+    slices[1] = leaders(3)
+    slices[tied] = delay([4, 3, 2]) + [[(doc, 100) for doc in held]] + delay([7, 0]) + [[(doc, 100) for doc in late]]
+    return CaseSpec(builder, [query_words(tag, [(100, builder.term(slices))])], latency=64, skip_disable=True)
+
+
+def case_tiestep(rng):
+    # the threshold document lies 64 documents above the late tie
+    return tie_case(rng, 0x3B40000, 0xE0, 2, bank_docs(5, [0x3D, 0x3E]), bank_docs(5, [0x3B, 0x3C]))
+
+
+def case_tieword(rng):
+    # the late tie shares the threshold document's bank word
+    return tie_case(rng, 0x3B80000, 0xE1, 5, bank_docs(1, [0x2E]) + bank_docs(1, [0x2F])[:1] + bank_docs(1, [0x30])[1:],
+                    bank_docs(1, [0x30])[:1])
+
+
+def case_rangeround(rng):
+    builder = IndexBuilder(0x3C80000, rng)
+    busy = 3
+    corner = 14 * model.RANGE_DOCS + 4
+    if model.bank_of(corner) != 4:
+        raise model.CaseError("the range 14 document is not in bank 4")
+
+    # term 0: 32 documents at 51,000, and 2,040 on one document of bank 4 in range 14
+    # the leaders keep to one bank of each slice and slice 0 waits behind a
+    # zero-impact block, so that no candidate of theirs meets another
+    first = [[] for _ in range(SLICES)]
+    first[0] = [[(doc, 0) for doc in bank_docs(2, range(64))],
+                [(doc, 200) for doc in bank_docs(5, range(64, 72))]]
+    leaders = bank_docs(1, range(8))
+    first[busy] = [[(doc, 200) for doc in leaders], [(corner, 8)]]
+
+    # term 1: blocks that start in range 0 and so are never skipped, then the
+    # block in range 14 that only its range maximum decides
+    used = set(leaders) | {corner}
+    second = [[] for _ in range(SLICES)]
+    blocks = []
+    for _ in range(24):
+        docs = []
+        low = 0
+        for step in range(8):
+            while True:
+                doc = rng.randrange(low, low + 150 if step else model.RANGE_DOCS)
+                if doc not in used:
+                    break
+            used.add(doc)
+            docs.append(doc)
+            low = doc + 60
+        blocks.append([(doc, rng.randint(1, 190)) for doc in docs])
+    target = sorted(rng.sample([doc for doc in range(14 * model.RANGE_DOCS, 15 * model.RANGE_DOCS)
+                                if doc != corner], 7))
+    blocks.append(sorted([(doc, rng.randint(1, 100)) for doc in target] + [(corner, 190)]))
+    second[busy] = blocks
+    terms = [(255, builder.term(first)), (255, builder.term(second, max_impact=190))]
+    return CaseSpec(builder, [query_words(0xE4, terms)], latency=64)
+
+
+def case_drain(rng):
+    builder = IndexBuilder(0x3D00000, rng)
+    queries = []
+    for index in range(40):
+        slices = []
+        for s in range(SLICES):
+            bank = 1 + (s + index) % 7
+            docs = bank_docs(bank, rng.sample(range(128), 64))
+            slices.append([(doc, rng.randint(1, 60) if position < 88 else rng.randint(150, 255))
+                           for position, doc in enumerate(docs)])
+        queries.append(query_words((0xC8 + index) & 0xFF, [(rng.randint(100, 255), builder.term(slices))]))
+    return CaseSpec(builder, queries, latency=40)
+
+
+def case_phantom(rng):
+    builder = IndexBuilder(0x3E80000, rng)
+    busy = 6
+
+    def bank_run(banks, start):
+        docs = []
+        doc = start
+        for bank in banks:
+            while model.bank_of(doc) != bank:
+                doc += 1
+            docs.append(doc)
+            doc += 1
+        return docs
+
+    # lane 7 queues two updates for one busy bank and then one for another
+    # busy bank, so that the last one is granted alone from its third slot
+    banks = []
+    for repeat in range(5):
+        first, second = rng.sample(range(1, 8), 2)
+        banks += [first] * 4 + [second] * 4
+        banks += [first] * 4 + [second] * 3 + [second]
+        banks += [second] * 4 + [first] * 3 + [first]
+    banks += [0] * (128 - len(banks))
+    slices = [[] for _ in range(SLICES)]
+    slices[busy] = [[(doc, rng.randint(1, 255)) for doc in bank_run(banks, 0)]]
+    queries = [query_words(0xE8, [(rng.randint(50, 255), builder.term(slices))])]
+
+    terms = []
+    for index in range(8):
+        slices = [[] for _ in range(SLICES)]
+        top = rng.randint(200, 255)
+        slices[busy] = [[(doc, top if position == 0 else rng.randint(1, top))
+                         for position, doc in enumerate(docs)] for docs in distinct_bank_rows(rng, 8)]
+        terms.append((rng.randint(50, 255), builder.term(slices)))
+    queries.append(query_words(0xE9, by_bound(terms)))
+    return CaseSpec(builder, queries, latency=20)
+
+
 CASES = {
     "workload": (case_workload, 1),
     "basic": (case_basic, 2),
@@ -807,6 +935,11 @@ CASES = {
     "prefetch": (case_prefetch, 12),
     "lateerror": (case_lateerror, 13),
     "slotwait": (case_slotwait, 14),
+    "tiestep": (case_tiestep, 15),
+    "tieword": (case_tieword, 19),
+    "rangeround": (case_rangeround, 16),
+    "drain": (case_drain, 17),
+    "phantom": (case_phantom, 18),
 }
 
 
