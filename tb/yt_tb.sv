@@ -644,7 +644,7 @@ module yt_tb;
   task automatic configure(string name);
     bit sustained;
     bit back_to_back;
-    sustained = test == "workload" || name == "conflictfree";
+    sustained = test == "workload" || name == "conflictfree" || name == "phantom";
     u_axi.latency = knob_latency >= 0 ? knob_latency : case_latency;
     u_axi.late_beat = case_late_beat;
     u_axi.late_beats = case_late_beats;
@@ -895,8 +895,8 @@ module yt_tb;
                        skip_floor(name, s)));
     if (case_failed)
       check_error_registers();
-    if (name == "conflictfree")
-      measure_block_cycles();
+    if (name == "conflictfree" || name == "phantom")
+      measure_block_cycles(name);
     if (case_skip_disable)
       slice_write(8'hFF, SCTRL, 32'd0);
     $display("case %s: %0d queries checked at %.3f ns", name, query_count, $realtime);
@@ -904,13 +904,15 @@ module yt_tb;
 
   // half of what each slice skips in the case
   function automatic int skip_floor(string name, int s);
+    if (name == "rangeround")
+      return s == 3 ? 1 : 0;
     if (name != "rangemax")
       return 0;
     return s == 0 ? 10 : 4;
   endfunction
 
   // Blocks of the busiest slice are timed from the first quarter on, once its posting ring has filled.
-  task automatic measure_block_cycles();
+  task automatic measure_block_cycles(string name);
     int slice;
     int blocks;
     int first;
@@ -922,16 +924,16 @@ module yt_tb;
         slice = s;
     blocks = u_axi.return_count[slice] / 4;
     if (blocks < 12) begin
-      fail($sformatf("conflictfree: only %0d blocks in slice %0d, too few to measure", blocks, slice));
+      fail($sformatf("%s: only %0d blocks in slice %0d, too few to measure", name, blocks, slice));
       return;
     end
     first = blocks / 4;
     last = blocks - 1;
     cycles = real'(u_axi.return_cycle[slice][4 * last] - u_axi.return_cycle[slice][4 * first]) / real'(last - first);
-    $display("conflictfree: slice %0d, blocks %0d to %0d, %.2f cycles a block", slice, first, last, cycles);
-    $display("FIGURE conflictfree_block_cycles %.2f", cycles);
+    $display("%s: slice %0d, blocks %0d to %0d, %.2f cycles a block", name, slice, first, last, cycles);
+    $display("FIGURE %s_block_cycles %.2f", name, cycles);
     if (cycles > real'((128 + yt_pkg::LANES - 1) / yt_pkg::LANES) + 0.5)
-      fail($sformatf("conflictfree: %.2f cycles a block, more than the %0d of %0d lanes", cycles,
+      fail($sformatf("%s: %.2f cycles a block, more than the %0d of %0d lanes", name, cycles,
                      (128 + yt_pkg::LANES - 1) / yt_pkg::LANES, yt_pkg::LANES));
   endtask
 
