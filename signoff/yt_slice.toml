@@ -14,6 +14,17 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macro/fakeram_256x64.sv"]
 
+# the design's bench holds its twelve runs, so the cases that answer the
+# mutant survivors run here: a tie that only the sweep places, a block that
+# only an exact range maximum skips, term completion with bank 0 idle, and
+# the crossbar rate after lane 7 has queued
+[[extra_bench]]
+top = "yt_tb"
+files = ["rtl/yt_reset_sync.sv", "rtl/yt_ctrl.sv", "rtl/yt_regport.sv", "rtl/yt_regs.sv", "rtl/yt_query.sv",
+         "rtl/yt_fetch.sv", "rtl/yt_merger.sv", "rtl/yt_thr_copy.sv", "rtl/yt_spine.sv", "rtl/yt_engine.sv",
+         "tb/yt_tb_axi.sv", "tb/yt_tb_ahb.sv", "tb/yt_tb_query.sv", "tb/yt_tb_result.sv", "tb/yt_tb.sv"]
+plusargs = ["+test=cases +case=drain,tiestep,tieword,rangeround,phantom +seed=13"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/yt_slice/yt_slice.sdc"]
