@@ -124,11 +124,24 @@ Each miss also stands in `signoff/pending` with its figure.
   cycles with every posting in one bank, and `m_axi_rready` falls while it
   waits (`+case=slotwait`: 1,017 cycles in slice 2 at 30 cycles, scratch
   counter).  The port does not set the rate at such latencies.
-- Mutants that survive sign-off's mutant check at commit 10170c2: at the
-  engine `yt_thr_copy.sv:13`, `yt_scan.sv:265`, `yt_decode.sv:71` and
-  `yt_decode.sv:138`; at the slice `yt_sched.sv:532`, `yt_rangemax.sv:82`,
-  `yt_xbar.sv:152`, `yt_scan.sv:138`, `yt_sched.sv:344`, `yt_sched.sv:575`,
-  `yt_scan.sv:216` and `yt_lane.sv:25`.  They want better tests.
+- Seven mutants survive sign-off's mutant check with the extra bench line
+  (`signoff run --only lock,design,bench,coverage,mutants`: engine 29 of 30
+  and 18 of 20 in control logic, slice 30 of 30 and 16 of 20).  The extra
+  line does not count at a release, where the design's own runs catch 28 of
+  30 and 18 of 20 at the engine and 26 of 30 and 16 of 20 at the slice.  Four
+  change nothing at the ports: `yt_decode.sv:71` (a slot can land only
+  after a term record has set the bank owner), `yt_decode.sv:138` (the
+  widened gate enable loads only pipeline stages whose valid bit is
+  clear), `yt_sched.sv:575` (`head` never passes `sched_ptr`, which never
+  passes `tail`, so a pop never finds the FIFO empty) and `yt_lane.sv:25`
+  (in reset the crossbar's windows are empty, so the lane register leaves
+  at the second edge).  Three change only which scoring candidates reach
+  the merger or which blocks are skipped, never a result, because the
+  sweep sends every score that beats the threshold: `yt_scan.sv:265` and
+  `yt_scan.sv:216` (the local top-16 keeps a stale entry or loses one) and
+  `yt_sched.sv:344` (the head's parity is sampled one cycle before the
+  range query, which only withholds a skip when the head term completes in
+  that cycle).  No skip floor catches them yet.
 - The design review of the sweep and arbiter changes leaves T5 open: a slice
   that finishes a query early scores the next one's blocks without skipping
   any, and the cost with skipping enabled has been measured only on
