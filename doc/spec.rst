@@ -868,10 +868,14 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice core is sized from the synthesized netlist for 46% utilization,
-counting standard cells and macros over the core area, at the planned
-outline's aspect ratio of 1.453 (154 / 106).  The figures below are from the
-first synthesis with LANES = 8.
+The slice core was sized at RTL freeze from the synthesized netlist for 46%
+utilization, counting standard cells and macros over the core area, at the
+planned outline's aspect ratio of 1.453 (154 / 106).  That outline is kept
+since the engine's floorplan rests on it: a core of 126.468 x 183.87 um and a
+die of 128.628 x 186.03 um (23,929 um\ :sup:`2`).  The flow stops if a
+netlist fills more than 48% of it; the netlist with the block table fills
+46.8% at the floorplan.  The figures below are from the first synthesis with
+LANES = 8.
 
 .. list-table:: Slice area (first synthesis, LANES = 8)
    :header-rows: 1
@@ -904,9 +908,8 @@ first synthesis with LANES = 8.
 The plan's core of 106 x 154 um rested on 7,518 um\ :sup:`2` of cells and
 macros at 26,000 cells a slice.  The measured netlist needs 41% more, so the
 core grows at the same aspect ratio.  A margin of four rows (1.08 um) on every
-side gives an outline of 127.98 x 185.22 um.  The floorplan check reads 46.0%
-after the scan swap, and 46.5% after global placement, which adds buffers and
-upsizes cells (first placement).
+side gave an outline of 127.98 x 185.22 um at that synthesis, and the netlist
+at RTL freeze gave the outline above.
 
 The eight banks stand along the south edge, away from the ports, in four
 back-to-back pairs (66.88 um).  Their pin edges face five vertical channels
@@ -1044,12 +1047,16 @@ Slice grid
 ^^^^^^^^^^
 
 The slice's grid has M1 and M2 rails on every row, M5 straps of 0.12 um at a
-5.4 um pitch and M6 straps of 0.288 um at a 5.4 um pitch, which are the
+2.7 um pitch and M6 straps of 0.288 um at a 5.4 um pitch, which are the
 block's supply pins.  Each SRAM macro draws its 3 or 4 mW through the M4
-supply bars across its whole width, so over every macro and its halo the M5
-straps stand at 2.7 um instead, join the bars below and the M6 straps above,
-and the core's M5 straps stop at the halo.  The static drop is judged with
-the block fed at its M6 pins and must stay within the slice's 1% share.
+supply bars across its whole width, so over every macro the M5 straps of a
+macro grid, also at 2.7 um, join the bars below and the M6 straps above, and
+the core's M5 straps stop at the macro's halo.  A row that ends at a halo is
+fed only from the nearest core strap pair, so the core's strap offset is
+chosen to keep every such row end within 2.5 um of a pair.  The macro clock
+buffers stand at those row ends, beside the macros' clock pins.  The static
+drop is judged with the block fed at its M6 pins and must stay within the
+slice's 1% share.
 
 .. list-table:: Slice static drop (workload power)
    :header-rows: 1
@@ -1063,9 +1070,16 @@ the block fed at its M6 pins and must stay within the slice's 1% share.
    * - M5 at 2.7 um over the macros (run s4, sign-off)
      - 1.04%
      - 0.91%
+   * - The same, block table RTL (run s15, sign-off)
+     - 1.36%
+     - 1.02%
+   * - M5 at 2.7 um everywhere (run s16)
+     - not run
+     - not run
 
-The run s4 drop on VDD peaks at a macro clock buffer beside bank 6 rather
-than at the macros, whose own drop fell below 1%.
+The drop of runs s4 and s15 peaks at the macro clock buffer west of bank 6,
+whose row end lay 4.8 um from the nearest core strap pair on run s15, rather
+than at the macros.
 
 Clock tree
 ----------

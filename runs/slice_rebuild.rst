@@ -81,6 +81,44 @@ flow's final report reads setup +6.6 ps and hold +3.6 ps, with no slew or
 capacitance violation (58,622 instances, 11,744 um2).  The slice's views
 were written again from this database for the engine.
 
+Whole sign-off of run s15 (``signoff run signoff/yt_slice.toml -j 4``,
+commit a66235c, 73 minutes)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  gatesim      24 of 25 items passed
+        fail pending/*: nothing fails under the pending row yt_slice:gatesim: remove the row
+   FAIL  power        3 of 4 items passed
+        fail pending/*: nothing fails under the pending row yt_slice:power: remove the row
+   OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 1.3639 % (at most 1), 9.55 mV at clkbuf_leaf_50_clk_core (102.708, 32.67)
+        fail drop/VSS: 1.019 % (at most 1), 7.13 mV at macro_clkbuf_6 (102.708, 32.94)
+   FAIL  goals        0 of 1 items passed
+        fail die_area_um2: 24360 (at most 23950)
+   SIGNOFF FAIL yt_slice (not signed off): 24 passed; failed: gatesim, power, goals; open: ir, record
+
+Timing, DRC, LVS, the gate-level runs (workload included) and power (116.73
+mW) pass, so their pending rows are removed.  Two faults remain, and both
+need a new floorplan:
+
+- The die grew to 129.816 x 187.650 um, since the core was sized from the
+  netlist, which the block table made larger.  The core now keeps the
+  outline of RTL freeze (126.468 x 183.87 um, die 128.628 x 186.03 um), on
+  which the engine's slice pitch rests, and the netlist fills 46.8% of it.
+- Only 13 of 141,271 supply pins see more than 7 mV.  They are the two
+  BUFx16f clock buffers (``macro_clkbuf_6`` and a leaf buffer) at the row
+  end west of bank 6, which the macro grid's halo cut off from the core
+  strap pair at 104.1 um.  The nearest pair stood 4.8 um away, at 98.7 um,
+  and the thin rails carried the buffers' current over that distance.  The
+  core's M5 straps now stand 2.7 um apart, with an offset that keeps every
+  row end beside a halo within 2.5 um of a pair (the pocket west of bank 6
+  at 2.4 um).  M5 carried 12.7% of its routing resource at global route.
+
+Run s16 builds the slice with both changes (``make -f flow/Makefile
+yt_slice-final`` in an empty build folder but for the synthesis, whose
+inputs are unchanged).
+
 Run s14: commit 3eb5410
 -----------------------
 

@@ -37,10 +37,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The core is sized from the synthesized area to hold cells and macros at
-# 46%, with the plan's outline of 106 by 154 um as its shape.
-export SLICE_UTILIZATION = 46
-export SLICE_ASPECT = 1.453
+# The core keeps the outline of the netlist at RTL freeze, sized then for
+# cells and macros at 46% in the plan's shape of 106 by 154 um, since the
+# engine's floorplan and the specification's die area rest on it. Later RTL
+# fills it further, up to the floorplan check's 48%.
+export SLICE_CORE_SIZE = 126.468 183.87
+export SLICE_UTILIZATION_MAX = 48
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/core_size.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl

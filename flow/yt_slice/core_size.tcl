@@ -1,4 +1,4 @@
-# core from the synthesized area
+# core outline and its utilization by the synthesized netlist
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,16 +26,16 @@ foreach inst [$block getInsts] {
 
 # The scan swap comes after sizing, so its growth is counted here.
 set used [expr {$cell_area + $scan_growth + $macro_area}]
-set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {sqrt($used / $utilization / $::env(SLICE_ASPECT))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $::env(SLICE_ASPECT) / $row_height) * $row_height}]
+lassign $::env(SLICE_CORE_SIZE) core_width core_height
+set utilization [expr {100.0 * $used / $core_width / $core_height}]
+if {$utilization > $::env(SLICE_UTILIZATION_MAX)} {
+    error [format "core size: cells and macros fill %.1f%% of the core, over %s%%" $utilization $::env(SLICE_UTILIZATION_MAX)]
+}
 
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -45,4 +45,4 @@ set ::env(CORE_AREA) [lmap value [list $margin $margin [expr {$margin + $core_wi
 
 puts [format "core size: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_growth $macro_area]
 puts [format "core size: core %.3f x %.3f um at %.1f%%, die %.3f x %.3f um" \
-    $core_width $core_height [expr {100.0 * $used / $core_width / $core_height}] $die_width $die_height]
+    $core_width $core_height $utilization $die_width $die_height]

@@ -128,20 +128,21 @@ Each miss also stands in `signoff/pending` with its figure.
   (`signoff run --only lock,design,bench,coverage,mutants`: engine 29 of 30
   and 18 of 20 in control logic, slice 30 of 30 and 16 of 20).  The extra
   line does not count at a release, where the design's own runs catch 28 of
-  30 and 18 of 20 at the engine and 26 of 30 and 16 of 20 at the slice.  Four
-  change nothing at the ports: `yt_decode.sv:71` (a slot can land only
-  after a term record has set the bank owner), `yt_decode.sv:138` (the
-  widened gate enable loads only pipeline stages whose valid bit is
-  clear), `yt_sched.sv:575` (`head` never passes `sched_ptr`, which never
-  passes `tail`, so a pop never finds the FIFO empty) and `yt_lane.sv:25`
-  (in reset the crossbar's windows are empty, so the lane register leaves
-  at the second edge).  Three change only which scoring candidates reach
-  the merger or which blocks are skipped, never a result, because the
-  sweep sends every score that beats the threshold: `yt_scan.sv:265` and
-  `yt_scan.sv:216` (the local top-16 keeps a stale entry or loses one) and
-  `yt_sched.sv:344` (the head's parity is sampled one cycle before the
-  range query, which only withholds a skip when the head term completes in
-  that cycle).  No skip floor catches them yet.
+  30 and 18 of 20 at the engine and 26 of 30 and 16 of 20 at the slice.
+  Four change nothing at the ports by a reading of the RTL (no equivalence
+  proof was run): `yt_decode.sv:71` (a slot can land only after a term
+  record has set the bank owner), `yt_decode.sv:138` (the widened gate
+  enable loads only pipeline stages whose valid bit is clear),
+  `yt_sched.sv:575` (`head` never passes `sched_ptr`, which never passes
+  `tail`, so a pop never finds the FIFO empty) and `yt_lane.sv:25` (in reset
+  the crossbar's windows are empty, so the lane register leaves at the
+  second edge).  Three change only which scoring candidates reach the merger
+  or which blocks are skipped, never a result, because the sweep sends every
+  score that beats the threshold: `yt_scan.sv:265` and `yt_scan.sv:216` (the
+  local top-16 keeps a stale entry or loses one) and `yt_sched.sv:344` (the
+  head's parity is sampled one cycle before the range query, which only
+  withholds a skip when the head term completes in that cycle).  No skip
+  floor catches them yet.
 - The design review of the sweep and arbiter changes leaves T5 open: a slice
   that finishes a query early scores the next one's blocks without skipping
   any, and the cost with skipping enabled has been measured only on
@@ -152,16 +153,21 @@ Each miss also stands in `signoff/pending` with its figure.
   model checks that case.
 - The slice of commit 10170c2 was built by make from an empty build folder
   (run s15, `runs/slice_rebuild.rst`, picture `runs/yt_slice_layout7.png`),
-  with its ECO run again once it read the SDC against the present tree: the
-  flow's final report reads setup +6.6 ps and hold +3.6 ps, with no slew or
-  capacitance violation, and detailed routing ends with no violation.  Its
-  whole sign-off has not been run.  The engine's layout, its ECO rounds
-  (which find every cell by what they serve and have not run on a new
-  layout), its sign-off and the late change have not been built for the
-  present RTL, and `make signoff` from a clean checkout has not been run at
-  this commit.  A trial of the engine through global route on run s14's
-  slice views (run t15, `runs/engine_trial_t15.rst`) read setup -32.5 ps
-  into a slice pin and hold -14.8 ps at `res_ready`, before any ECO round.
+  with its ECO run again once it read the SDC against the present tree. Its
+  whole sign-off passes timing (setup +6.6 ps, hold +0.5 ps), DRC, LVS, the
+  gate-level runs and power, and fails two checks: its die (24,360 um2)
+  exceeds the specification's 23,950, since the core was sized from the
+  grown netlist, and the static drop reads 1.36% on VDD and 1.02% on VSS at
+  two clock buffers 4.8 um from the nearest M5 strap pair. The core now
+  keeps the outline of RTL freeze and its M5 straps stand 2.7 um apart. The
+  slice with both changes (run s16) had not finished at this commit, and has
+  not been signed off. The engine's layout, its ECO rounds (which find every
+  cell by what they serve and have not run on a new layout), its sign-off
+  and the late change have not been built for the present RTL, and `make
+  signoff` from a clean checkout has not been run at this commit. A trial of
+  the engine through global route on run s14's slice views (run t15,
+  `runs/engine_trial_t15.rst`) read setup -32.5 ps into a slice pin and hold
+  -14.8 ps at `res_ready`, before any ECO round.
 - The engine after six ECO rounds (run p12d, `runs/engine_pass11.rst`)
   is open in its whole sign-off run on the static drop alone (below).  Its
   margins are thin: setup +2.5 ps at the slow corner (`qry_valid` into
