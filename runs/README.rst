@@ -414,3 +414,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after detailed routing
      - 11,744 with macros, 58,622 instances
      - slice_rebuild.rst
+   * - yt_slice
+     - whole sign-off of run s15, commit a66235c: fails the die area goal (24,360 um2) and the static drop (1.36%)
+     - +6.6
+     - 0
+     - +0.5
+     - 0
+     - clean (sign-off)
+     - 8,114.3 standard cells, die 24,360 um2
+     - slice_rebuild.rst
