@@ -117,7 +117,12 @@ need a new floorplan:
 
 Run s16 builds the slice with both changes (``make -f flow/Makefile
 yt_slice-final`` in an empty build folder but for the synthesis, whose
-inputs are unchanged).
+inputs are unchanged, twelve threads, from 18:16).  The floorplan reads
+``core 126.468 x 183.870 um at 46.8%, die 128.628 x 186.030 um``.  Detailed
+placement reads setup -31.6 ps with ideal clocks.  Global route ends without
+overflow (M5 at 15.3% against 12.7% on run s15) at setup -0.6 ps, after
+4,804 and 643 hold buffers.  Detailed routing, the ECO, the views and the
+sign-off had not finished at this commit.
 
 Run s14: commit 3eb5410
 -----------------------
