@@ -54,12 +54,16 @@ $(foreach level,$(LEVELS),$(level)-route):
 # (ECO_SDC), so that port budgets count from the same register as sign-off's.
 # The route stage's SDC counted them from a register 26 ps later, and run s15
 # then read over 10 ps of hold slack at spine inputs that sign-off missed by
-# 4.8 ps. SLICE_ECO=0 leaves the ECO out.
+# 4.8 ps. Every endpoint below 5 ps of hold slack gets delay cells
+# (ECO_HOLD_ALL), not only scan inputs and the D pins that input ports reach
+# through buffers: on run s16 the synchronous reset's AND gate stood between
+# req_grant and its register, and sign-off read -9.1 ps of hold at 37 such
+# endpoints that the ECO had not listed. SLICE_ECO=0 leaves the ECO out.
 SLICE_ECO ?= 1
 ECO_PARASITICS ?= $(BUILD)/signoff/yt_slice/parasitics
 ECO_yt_slice_1 = $(call orfs,yt_slice) finish && $(call orfs,yt_slice) run \
     RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PARASITICS=$(ECO_PARASITICS) \
-    ECO_SDC=$(PROJECT_ROOT)/flow/yt_slice/yt_slice.sdc
+    ECO_SDC=$(PROJECT_ROOT)/flow/yt_slice/yt_slice.sdc ECO_HOLD_ALL=1 ECO_HOLD_TRIGGER=5
 ECO_yt_slice_0 = true
 ECO_yt_slice = $(ECO_yt_slice_$(SLICE_ECO))
 # The engine's ECO runs in rounds, each on the last round's routed database

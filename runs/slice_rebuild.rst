@@ -1,5 +1,77 @@
-Slice rebuilt by make from an empty build folder (runs s14 and s15)
-===================================================================
+Slice rebuilt by make from an empty build folder (runs s14 to s16)
+==================================================================
+
+Run s16: commit 773d16c
+-----------------------
+
+Run s16 builds the slice with the outline of RTL freeze and the core's M5
+straps 2.7 um apart (``make -f flow/Makefile yt_slice-final`` in an empty
+build folder but for the synthesis, whose inputs are unchanged, twelve
+threads, from 18:16).  The floorplan reads ``core 126.468 x 183.870 um at
+46.8%, die 128.628 x 186.030 um``.  Detailed placement reads setup -31.6 ps
+with ideal clocks.  Global route ends without overflow (M5 at 15.3% against
+12.7% on run s15) at setup -0.6 ps, after 4,804 and 643 hold buffers.  The
+session's stop ended the first detailed route in its fourth iteration; make
+started it again from the global route's database, and it ended with no
+violation after 5 iterations in 68 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Note
+   * - Finish before the ECO
+     - -9.0
+     - -10.7
+     - the ECO's reading on that stage's own extraction
+   * - ECO and finish
+     - +4.3
+     - not read
+     - 48 cells to SLVT, 560 hold cells, 2,439 nets routed again in 35
+       minutes, 0 violations
+
+Whole sign-off of this layout (``signoff run signoff/yt_slice.toml -j 4
+--record``, 83 minutes beside the engine's flow; the figures it wrote to
+``runs/signoff.csv`` were not kept)::
+
+   FAIL  ir           2 of 3 items passed
+        fail pending/*: nothing fails under the pending row yt_slice:ir: remove the row
+   FAIL  slack        34 of 36 items passed
+        fail hold/func/FF: -0.009053 ns (at least 0), req_grant to req_grant_q$_SDFF_PN0_/D; 37 of 20850 endpoints miss, by 0.03442 ns in all
+        fail hold/shift/FF: -0.009053 ns (at least 0), req_grant to req_grant_q$_SDFF_PN0_/D; 37 of 30972 endpoints miss, by 0.03442 ns in all
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  goals        1 of 2 items passed
+        fail pending/*: nothing fails under the pending row yt_slice:goals: remove the row
+   FAIL  record       0 of 1 items passed
+        fail pending/*: nothing fails under the pending row yt_slice:record: remove the row
+   SIGNOFF FAIL yt_slice (not signed off): 25 passed; failed: ir, slack, goals, record
+
+Both floorplan changes did what they were for: the die is 23,929 um2 and
+the static drop 0.50% on VDD (3.48 mV) and 0.46% on VSS (3.22 mV), against
+1.36% and 1.02% on run s15.  Setup slack is +4.7 ps, power 116.76 mW, cell
+area 8,102.8 um2 and 52,040 endpoints are timed.  The three pending rows
+are removed.
+
+Hold misses by up to 9.1 ps at 37 registers that the spine ports feed
+through the synchronous reset's AND gate (``req_grant``, ``term_valid`` and
+the other control inputs).  The ECO gives delay cells to scan inputs and to
+the D pins that input ports reach through buffers alone, so these pins were
+not on its list; its summary read 0 pins below the target while its worst
+hold slack after the edits stood at -8.52 ps.  Sign-off's reference
+register is not the cause: a session with the fast corner alone, on the
+finish stage's extraction and on sign-off's, reads -9.05 ps at
+``req_grant_q``, and one with both corners loaded, as the ECO has them,
+-8.44 ps.  The slice's ECO now also gives delay cells to every endpoint
+below 5 ps of hold slack (``ECO_HOLD_ALL``, ``ECO_HOLD_TRIGGER = 5``, as
+the engine's rounds have them).
+
+Run s16b repeats the ECO with that setting on the same routed database
+(``5_3_fillcell.odb`` copied to ``5_route.odb``), with the finish stage's
+own extraction, as a build from a clean checkout runs it.
+
 
 Run s15: commit 10170c2
 -----------------------
@@ -114,15 +186,6 @@ need a new floorplan:
   core's M5 straps now stand 2.7 um apart, with an offset that keeps every
   row end beside a halo within 2.5 um of a pair (the pocket west of bank 6
   at 2.4 um).  M5 carried 12.7% of its routing resource at global route.
-
-Run s16 builds the slice with both changes (``make -f flow/Makefile
-yt_slice-final`` in an empty build folder but for the synthesis, whose
-inputs are unchanged, twelve threads, from 18:16).  The floorplan reads
-``core 126.468 x 183.870 um at 46.8%, die 128.628 x 186.030 um``.  Detailed
-placement reads setup -31.6 ps with ideal clocks.  Global route ends without
-overflow (M5 at 15.3% against 12.7% on run s15) at setup -0.6 ps, after
-4,804 and 643 hold buffers.  Detailed routing, the ECO, the views and the
-sign-off had not finished at this commit.
 
 Run s14: commit 3eb5410
 -----------------------
