@@ -423,3 +423,39 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - clean (sign-off)
      - 8,114.3 standard cells, die 24,360 um2
      - slice_rebuild.rst
+   * - yt_slice
+     - make from an empty build folder to GDS with the slice's ECO, run s16, commit 773d16c (outline of RTL freeze, M5 straps 2.7 um apart), twelve threads
+     - +4.3 (the flow's final report)
+     - 0
+     - not read
+     - 0
+     - 0 after detailed routing
+     - 11,732 with macros, 50% utilization
+     - slice_rebuild.rst
+   * - yt_slice
+     - whole sign-off of run s16, commit baffcd7: static drop 0.50% and die 23,929 um2 pass, fails hold at 37 registers behind the reset gate
+     - +4.7
+     - 0
+     - -9.1
+     - 0
+     - clean (sign-off)
+     - 8,102.8 standard cells, die 23,929 um2
+     - slice_rebuild.rst
+   * - yt_slice
+     - run s16b: run s16's ECO again with every endpoint below 5 ps of hold, commit f7172e0
+     - +2.5 (the flow's final report)
+     - 0
+     - not read
+     - 0
+     - 0 after detailed routing
+     - 11,753 with macros, 51% utilization
+     - slice_rebuild.rst
+   * - yt_engine
+     - global route, run e16, commit f7172e0 (RTL of 10170c2), on run s16's slice views, twelve threads
+     - -91.2
+     - -4,241.6
+     - -6.8 (the flow's own report)
+     - 0
+     - not run
+     - 199,606 with the slices, 65% utilization
+     - engine_rebuild.rst

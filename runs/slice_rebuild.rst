@@ -33,7 +33,7 @@ violation after 5 iterations in 68 minutes.
        minutes, 0 violations
 
 Whole sign-off of this layout (``signoff run signoff/yt_slice.toml -j 4
---record``, 83 minutes beside the engine's flow; the figures it wrote to
+--record`` at commit baffcd7, 83 minutes beside the engine's flow; the figures it wrote to
 ``runs/signoff.csv`` were not kept)::
 
    FAIL  ir           2 of 3 items passed
@@ -69,8 +69,34 @@ below 5 ps of hold slack (``ECO_HOLD_ALL``, ``ECO_HOLD_TRIGGER = 5``, as
 the engine's rounds have them).
 
 Run s16b repeats the ECO with that setting on the same routed database
-(``5_3_fillcell.odb`` copied to ``5_route.odb``), with the finish stage's
-own extraction, as a build from a clean checkout runs it.
+(``5_3_fillcell.odb`` copied to ``5_route.odb``, ``make -f flow/Makefile
+yt_slice-final`` in a copy of run s16's build folder), with the finish
+stage's own extraction, as a build from a clean checkout runs it, from
+01:33 to 02:42 beside the engine's flow.  The ECO's own lines::
+
+   eco: before
+   worst slack max -8.97
+   worst slack min -10.72
+   eco: 10210 scan inputs and input port register D pins
+   eco: 4 drivers of hold misses to a slower flavor
+   eco: hold round 0, 587 pins below the target, 587 delay cells
+   eco: hold round 1, 264 pins below the target, 264 delay cells
+   eco: 852 cells added or resized (0 clock drivers), 48 swapped to SLVT, 851 hold cells
+   eco: after the edits, on the parasitics read
+   worst slack max 5.93
+   worst slack min 5.00
+   eco: 1440 nets to route again
+   eco: 1566 more nets touch an M2 pin away from its access point, routed again
+
+Detailed routing of the touched nets ended with no violation in 37 minutes,
+and the flow's final report reads setup +2.5 ps with no slew or capacitance
+violation (11,753 um2, 51% of the core).  The picture is
+``yt_slice_layout8.png``.  The floorplan check reads 50.5% of the core on
+the final layouts of runs s16 and s16b, against 44 to 48% (its pending row
+stands).  The
+slice's views were written again from this database; the engine's flow
+(run e16) had started at 00:50 on run s16's views, and the stages that
+began after 03:00 read run s16b's.
 
 
 Run s15: commit 10170c2

@@ -1,0 +1,46 @@
+Engine rebuilt by make from an empty build folder (run e16)
+===========================================================
+
+Run e16 builds the engine of commit 10170c2 (RTL) with the flow of commit
+f7172e0 in an empty build folder, on twelve threads, one make target a
+stage as ``make -f flow/Makefile yt_engine-final`` runs them
+(``yt_engine-grt``, ``yt_engine-route``, then ``yt_engine-eco-1`` to ``-5``
+and the finish stage), with a copy of the routed database kept after each.
+It started at 00:50 on the slice views of run s16 (``runs/slice_rebuild.rst``),
+beside that slice's whole sign-off on four threads.  The slice views of run
+s16b were renamed into place at about 03:00, while the engine's detailed
+route ran: synthesis, placement, the clock tree and global route with its
+repair read run s16's views, and the ECO rounds read run s16b's.  The two
+differ at the slice pins where run s16b's ECO added hold cells.
+
+Stage times (s): synthesis 26, floorplan 140, placement 1,341, clock tree
+814, global route with repair 4,014 (repair_timing 2,184), beside the
+slice's ECO run s16b on twelve threads from 01:33 to 02:42.
+
+Global route
+------------
+
+Global route ends without overflow (15.8% of the routing resource, design
+area 199,606 um2 at 65% utilization).  The flow's repair after global route
+starts from setup -246.0 ps at ``u_slice4/term_suffix[14]`` and ends at
+-77.7 ps on its own parasitics; the stage's report reads::
+
+   tns max -4241.57
+   worst slack max -91.24
+   Startpoint: u_spine/slice_term_weight[7]$_DFF_P_
+   Endpoint: u_slice4 (rising edge-triggered flip-flop clocked by clk_core)
+                                   -91.24   slack (VIOLATED)
+   Startpoint: qry_data[6] (input port clocked by clk_core)
+   Endpoint: u_query/in_data[6]$_DFF_P_
+                                    -6.76   slack (VIOLATED)
+   u_slice7/reg_addr[0]                  150.00  646.32 -496.32 (VIOLATED)
+   u_slice4/term_suffix[3]               150.00  272.65 -122.65 (VIOLATED)
+
+The setup misses are the spine's term broadcast into the far slices, which
+the first ECO round's early clock on ``u_spine/slice_term_*`` (about 90 ps)
+is for, and the slew misses are slice inputs over the slice views' 150 ps
+budget, which every round sizes to 140 ps.  Trial t15 read -32.5 ps on the
+same path with the plain views of an older slice, whose setup checks take
+no slew.
+
+Detailed routing and the ECO rounds had not ended at this commit.

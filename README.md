@@ -152,22 +152,25 @@ Each miss also stands in `signoff/pending` with its figure.
   beat that no list takes, which the scorer does not model; the reference
   model checks that case.
 - The slice of commit 10170c2 was built by make from an empty build folder
-  (run s15, `runs/slice_rebuild.rst`, picture `runs/yt_slice_layout7.png`),
-  with its ECO run again once it read the SDC against the present tree. Its
-  whole sign-off passes timing (setup +6.6 ps, hold +0.5 ps), DRC, LVS, the
-  gate-level runs and power, and fails two checks: its die (24,360 um2)
-  exceeds the specification's 23,950, since the core was sized from the
-  grown netlist, and the static drop reads 1.36% on VDD and 1.02% on VSS at
-  two clock buffers 4.8 um from the nearest M5 strap pair. The core now
-  keeps the outline of RTL freeze and its M5 straps stand 2.7 um apart. The
-  slice with both changes (run s16) had not finished at this commit, and has
-  not been signed off. The engine's layout, its ECO rounds (which find every
-  cell by what they serve and have not run on a new layout), its sign-off
-  and the late change have not been built for the present RTL, and `make
-  signoff` from a clean checkout has not been run at this commit. A trial of
-  the engine through global route on run s14's slice views (run t15,
-  `runs/engine_trial_t15.rst`) read setup -32.5 ps into a slice pin and hold
-  -14.8 ps at `res_ready`, before any ECO round.
+  (run s15, `runs/slice_rebuild.rst`), and again on the outline of RTL
+  freeze with the core's M5 straps 2.7 um apart (run s16).  Run s16's whole
+  sign-off passes the static drop (0.50% on VDD and 0.46% on VSS, against
+  1.36% and 1.02% on run s15), the die goal (23,929 um2), setup (+4.7 ps),
+  DRC, LVS, the gate-level runs and power (116.76 mW), and misses hold by
+  9.1 ps at 37 registers behind the synchronous reset's gate on the spine's
+  control inputs, which the ECO's list of port registers left out.  The
+  slice's ECO now takes every endpoint below 5 ps of hold; run s16b repeats
+  it on the same routed database (setup +2.5 ps in the flow's final report,
+  picture `runs/yt_slice_layout8.png`), and its whole sign-off had not
+  ended at this commit.  The engine's new layout (run e16,
+  `runs/engine_rebuild.rst`, on run s16's slice views through global route
+  and run s16b's after it) ends global route without overflow at setup
+  -91.2 ps (the spine's term broadcast into `u_slice4`, which the first
+  ECO round's early clock is for), hold -6.8 ps and slew misses at slice
+  inputs; its detailed route, its ECO rounds (which find every cell by what
+  they serve and have not run on a new layout), its sign-off and the late
+  change had not run at this commit, and `make signoff` from a clean
+  checkout has not been run for the present RTL.
 - The engine after six ECO rounds (run p12d, `runs/engine_pass11.rst`)
   is open in its whole sign-off run on the static drop alone (below).  Its
   margins are thin: setup +2.5 ps at the slow corner (`qry_valid` into
