@@ -8,8 +8,8 @@ stage as ``make -f flow/Makefile yt_engine-final`` runs them
 and the finish stage), with a copy of the routed database kept after each.
 It started at 00:50 on the slice views of run s16 (``runs/slice_rebuild.rst``),
 beside that slice's whole sign-off on four threads.  The slice views of run
-s16b were renamed into place at about 03:00, while the engine's detailed
-route ran: synthesis, placement, the clock tree and global route with its
+s16b were renamed into place at 02:54, five minutes into the engine's
+detailed route stage: synthesis, placement, the clock tree and global route with its
 repair read run s16's views, and the ECO rounds read run s16b's.  The two
 differ at the slice pins where run s16b's ECO added hold cells.
 

@@ -96,7 +96,7 @@ the final layouts of runs s16 and s16b, against 44 to 48% (its pending row
 stands).  The
 slice's views were written again from this database; the engine's flow
 (run e16) had started at 00:50 on run s16's views, and the stages that
-began after 03:00 read run s16b's.
+began after 02:54 read run s16b's.
 
 
 Run s15: commit 10170c2
