@@ -98,6 +98,20 @@ slice's views were written again from this database; the engine's flow
 (run e16) had started at 00:50 on run s16's views, and the stages that
 began after 02:54 read run s16b's.
 
+Whole sign-off of run s16b (``signoff run signoff/yt_slice.toml -j 4
+--record`` at commit 9003ee0, from 03:03 beside the engine's detailed
+route), its lines so far::
+
+   PASS  lvs          7 of 7 items passed, 482 s
+   PASS  electrical   13 of 13 items passed, 2049 s
+   PASS  slack        36 of 36 items passed, 2061 s
+   PASS  macros       11 of 11 items passed, 2311 s
+   PASS  crossings    4 of 4 items passed, 2390 s
+
+Setup slack is +2.5 ps at the slow corner (``u_accum/u_rangemax``) and hold
++3.4 ps at the fast corner (``beat_data[430]`` into ``u_land/data_q``), in
+both modes.
+
 
 Run s15: commit 10170c2
 -----------------------

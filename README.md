@@ -161,8 +161,12 @@ Each miss also stands in `signoff/pending` with its figure.
   control inputs, which the ECO's list of port registers left out.  The
   slice's ECO now takes every endpoint below 5 ps of hold; run s16b repeats
   it on the same routed database (setup +2.5 ps in the flow's final report,
-  picture `runs/yt_slice_layout8.png`), and its whole sign-off had not
-  ended at this commit.  The engine's new layout (run e16,
+  picture `runs/yt_slice_layout8.png`).  Its whole sign-off, running at
+  this commit, has passed slack (setup +2.5 ps at the slow corner, hold
+  +3.4 ps at the fast one, in both modes), LVS, equivalence, electrical,
+  parasitics, corners, macros, crossings, grid, structure and placement so
+  far; DRC, the gate-level runs, power, the static drop, the goals and the
+  rest had not ended.  The engine's new layout (run e16,
   `runs/engine_rebuild.rst`, on run s16's slice views through global route
   and run s16b's after it) ends global route without overflow at setup
   -91.2 ps (the spine's term broadcast into `u_slice4`, which the first
