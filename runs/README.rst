@@ -459,3 +459,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - not run
      - 199,606 with the slices, 65% utilization
      - engine_rebuild.rst
+   * - yt_slice
+     - whole sign-off of run s16b, commit 9003ee0: SIGNOFF PASS, 28 passed
+     - +2.5
+     - 0
+     - +3.4
+     - 0
+     - clean (sign-off)
+     - 8,124.0 standard cells, die 23,929 um2
+     - slice_rebuild.rst

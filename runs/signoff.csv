@@ -34,17 +34,19 @@ yt_engine_eco,synth_cells,35496
 yt_engine_eco,timed_endpoints,43886
 yt_engine_eco,wire_length_um,1.25041e+06
 yt_slice,bench_conflictfree_block_cycles,16
-yt_slice,bench_workload_blocks,3072
-yt_slice,bench_workload_cycles,14685
-yt_slice,cell_area_um2,7885.56
+yt_slice,bench_workload_blocks,3019
+yt_slice,bench_workload_cycles,14109
+yt_slice,bench_workload_single_blocks,3019
+yt_slice,bench_workload_single_cycles,13816
+yt_slice,cell_area_um2,8124.01
 yt_slice,core_area_um2,23253.7
 yt_slice,die_area_um2,23928.7
 yt_slice,excepted_endpoints,0
 yt_slice,exceptions,1
-yt_slice,hold_slack_ns,0.003049
+yt_slice,hold_slack_ns,0.003379
 yt_slice,period_ns,0.8888
-yt_slice,power_mw,116.513
-yt_slice,setup_slack_ns,0.002215
-yt_slice,synth_cells,45541
-yt_slice,timed_endpoints,40306
-yt_slice,wire_length_um,378207
+yt_slice,power_mw,116.86
+yt_slice,setup_slack_ns,0.002453
+yt_slice,synth_cells,46426
+yt_slice,timed_endpoints,52040
+yt_slice,wire_length_um,384982

@@ -99,19 +99,25 @@ slice's views were written again from this database; the engine's flow
 began after 02:54 read run s16b's.
 
 Whole sign-off of run s16b (``signoff run signoff/yt_slice.toml -j 4
---record`` at commit 9003ee0, from 03:03 beside the engine's detailed
-route), its lines so far::
+--record`` at commit 9003ee0, from 03:03 to 04:48 beside the engine's
+detailed route)::
 
    PASS  lvs          7 of 7 items passed, 482 s
    PASS  electrical   13 of 13 items passed, 2049 s
    PASS  slack        36 of 36 items passed, 2061 s
-   PASS  macros       11 of 11 items passed, 2311 s
-   PASS  crossings    4 of 4 items passed, 2390 s
+   PASS  power        3 of 3 items passed, 3054 s
+   PASS  ir           2 of 2 items passed, 3792 s
+   PASS  drc          3 of 3 items passed, 5294 s
+   PASS  gatesim      24 of 24 items passed, 5534 s
+   PASS  mutants      2 of 2 items passed, 5922 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS yt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup slack is +2.5 ps at the slow corner (``u_accum/u_rangemax``) and hold
 +3.4 ps at the fast corner (``beat_data[430]`` into ``u_land/data_q``), in
-both modes.
-
+both modes.  The static drop is 0.50% on VDD and 0.46% on VSS, power 116.86
+mW, cell area 8,124.0 um2, and 52,040 endpoints are timed.  The run wrote
+its 17 figures to ``runs/signoff.csv``.
 
 Run s15: commit 10170c2
 -----------------------

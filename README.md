@@ -35,9 +35,10 @@ its last descriptor beat, the fetch arbiter grants a slice in the middle of a
 block first, a slice's block table lets a block's reads start while its ring
 slot's block still lands, scan enable is timed in shift, and make's ECO
 rounds name no cell by a run's counter numbers.  The sustained workload
-meets its limit on the specified case (4.673 cycles a block).  No layout of
-the present RTL has been signed off: the figures of runs s5e2, p12d and
-rel20 below are those of release 1.0.
+meets its limit on the specified case (4.673 cycles a block).  The slice
+of the present RTL is signed off (run s16b, `SIGNOFF PASS yt_slice: 28
+passed`); no engine layout of the present RTL has been signed off, and the
+engine's figures of runs p12d and rel20 below are those of release 1.0.
 
 ## Targets and results
 
@@ -62,10 +63,10 @@ its late change at b944b67 (`runs/engine_pass11.rst`).
 | Bench runs on RTL | all pass | engine 16 of 16, slice 15 of 15 | `signoff run --only lock,design,bench,coverage,mutants`, commit 10170c2 |
 | Line and branch coverage | 90% | engine 100% lines, 99.8% branches; slice 100% lines, 99.6% branches | same runs |
 | Mutants caught, all / control | 85% / 70% | engine 28 of 30 / 18 of 20; slice 26 of 30 / 16 of 20 | same runs |
-| Slice whole sign-off | SIGNOFF PASS | all checks pass on run s5e2; the run failed only on the five pending rows that it closed (setup +2.2 ps, hold +3.0 ps, slew, clock-pin slew, static drop 0.92%) | `signoff run signoff/yt_slice.toml --record`, run s5e2 |
+| Slice whole sign-off | SIGNOFF PASS | run s16b (present RTL): `SIGNOFF PASS yt_slice: 28 passed`, setup +2.5 ps, hold +3.4 ps, static drop 0.50% VDD and 0.46% VSS, die 23,929 um2, 52,040 timed endpoints; release 1.0's run s5e2 passed with setup +2.2 ps, hold +3.0 ps and 0.92% | `signoff run signoff/yt_slice.toml -j 4 --record`, run s16b at commit 9003ee0; run s5e2 |
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
-| Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | 247.7 ps slow, 193.7 typical, 163.3 fast | run s5e2 views |
-| Slice power, workload | none | 116.5 mW | run s5e2 |
+| Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | run s16b: 249.0 ps slow, 195.2 typical, 164.9 fast (run s5e2: 247.7, 193.7, 163.3) | views of runs s16b and s5e2 |
+| Slice power, workload | none | 116.86 mW (run s5e2: 116.5 mW) | sign-off of runs s16b and s5e2 |
 | Engine setup at 888.8 ps, slow corner | WNS 0 | run p12d: +2.5 ps (`qry_valid` into `u_query/port_left[4]`), pass; run p11e: -16.8 ps over 5 endpoints; run p10 before the rounds: -193.0 ps over 696 | whole `signoff run`, runs p12d (at 7a14f64 and again in run rel20 at 0faea4d, same figures), p11e and p10 |
 | Engine hold | 0 | run p12d: +0.7 ps at the fast corner (`u_query/in_data[29]`), +6.8 ps slow, pass; run p11e: -22.4 ps at the fast corner over 70 endpoints; run p10: -25.7 ps over 59 | same runs |
 | Engine slew and capacitance | 0 | run p12d: 0, pass; run p11e: 12 pins at the slow corner (worst 326.0 ps against 320 ps); run p10: 281 | same runs |
@@ -161,12 +162,11 @@ Each miss also stands in `signoff/pending` with its figure.
   control inputs, which the ECO's list of port registers left out.  The
   slice's ECO now takes every endpoint below 5 ps of hold; run s16b repeats
   it on the same routed database (setup +2.5 ps in the flow's final report,
-  picture `runs/yt_slice_layout8.png`).  Its whole sign-off, running at
-  this commit, has passed slack (setup +2.5 ps at the slow corner, hold
-  +3.4 ps at the fast one, in both modes), LVS, equivalence, electrical,
-  parasitics, corners, macros, crossings, grid, structure and placement so
-  far; DRC, the gate-level runs, power, the static drop, the goals and the
-  rest had not ended.  The engine's new layout (run e16,
+  picture `runs/yt_slice_layout8.png`), and its whole sign-off passes:
+  `SIGNOFF PASS yt_slice: 28 passed` (setup +2.5 ps, hold +3.4 ps, static
+  drop 0.50% and 0.46%, power 116.86 mW), recorded in `runs/signoff.csv`.
+  The slice's figures in the table above that name run s5e2 are release
+  1.0's.  The engine's new layout (run e16,
   `runs/engine_rebuild.rst`, on run s16's slice views through global route
   and run s16b's after it) ends global route without overflow at setup
   -91.2 ps (the spine's term broadcast into `u_slice4`, which the first
