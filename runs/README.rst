@@ -468,3 +468,30 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - clean (sign-off)
      - 8,124.0 standard cells, die 23,929 um2
      - slice_rebuild.rst
+   * - yt_slice
+     - run s17: ``make layout-slice`` from an empty build folder to the slew views, commit 0b66123, twelve threads; every figure read matches runs s16 and s16b
+     - +2.45 (the flow's final report)
+     - 0
+     - not read
+     - 0
+     - 0 after detailed routing
+     - 11,753 with macros, 51% utilization
+     - slice_rebuild.rst
+   * - yt_slice
+     - whole sign-off of run s17, commit 0b66123: SIGNOFF PASS, 28 passed, the 17 recorded figures unchanged from run s16b
+     - +2.5
+     - 0
+     - +3.4
+     - 0
+     - clean (sign-off)
+     - 8,124 standard cells, die 23,929 um2
+     - slice_rebuild.rst
+   * - yt_engine
+     - global route, run e17, commit 0b66123, on run s17's slice views, twelve threads
+     - -129.0
+     - -1,473.5
+     - not read
+     - 0
+     - not run
+     - 199,630 with the slices, 65% utilization
+     - engine_rebuild.rst

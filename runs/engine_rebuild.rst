@@ -1,5 +1,41 @@
-Engine rebuilt by make from an empty build folder (run e16)
-===========================================================
+Engine rebuilt by make from an empty build folder (runs e16 and e17)
+====================================================================
+
+Run e17: commit 0b66123
+-----------------------
+
+Run e17 is ``make -f flow/Makefile yt_engine-grt`` at commit 0b66123 in an
+empty build folder on a new machine, twelve threads, on the slew views of
+slice run s17 (``runs/slice_rebuild.rst``), which matches the signed-off
+slice run s16b.  Unlike run e16, every stage reads the same slice views.
+It ran from 23:59 to 01:35 beside the slice's whole sign-off on four
+threads.  Stage times (s): synthesis 120, floorplan 69, global placement
+689, clock tree 819, global route with repair 2,849.
+
+Global route ends without overflow (15.91% of the routing resource, design
+area 199,630 um2 at 65% utilization).  The stage's report reads::
+
+   tns max -1473.50
+   worst slack max -128.95
+   Startpoint: u_spine/slice_term_suffix[10]$_DFF_P_
+   Endpoint: u_slice4 (rising edge-triggered flip-flop clocked by clk_core)
+   u_slice4/term_max[1]                  150.00  388.59 -238.59 (VIOLATED)
+   u_slice4/term_weight[7]               150.00  368.90 -218.90 (VIOLATED)
+   u_slice3/rst_n                        150.00  313.20 -163.20 (VIOLATED)
+
+The worst path is again the spine's term broadcast into slice 4, with the
+total slack a third of run e16's.  The slew misses are slice inputs over
+the views' 150 ps budget, worst 388.6 ps against run e16's 646.3 ps.  Both
+are what the first ECO round's early clock on ``u_spine/slice_term_*`` and
+its slice input target of 140 ps are for.  Hold was not read at this stage.
+
+The detailed route started at 01:35 and was ended by the session's stop in
+its first iterations.  The global-route database is kept in the build
+cache, so the route can start again from it.  No ECO round, finish stage or
+sign-off has run on run e17.
+
+Run e16: commit f7172e0
+-----------------------
 
 Run e16 builds the engine of commit 10170c2 (RTL) with the flow of commit
 f7172e0 in an empty build folder, on twelve threads, one make target a
@@ -18,7 +54,7 @@ Stage times (s): synthesis 26, floorplan 140, placement 1,341, clock tree
 slice's ECO run s16b on twelve threads from 01:33 to 02:42.
 
 Global route
-------------
+~~~~~~~~~~~~
 
 Global route ends without overflow (15.8% of the routing resource, design
 area 199,606 um2 at 65% utilization).  The flow's repair after global route

@@ -1,5 +1,66 @@
-Slice rebuilt by make from an empty build folder (runs s14 to s16)
+Slice rebuilt by make from an empty build folder (runs s14 to s17)
 ==================================================================
+
+Run s17: commit 0b66123
+-----------------------
+
+Run s17 is ``make layout-slice`` at commit 0b66123 in an empty build folder
+on a new machine, twelve threads, from synthesis to the slice's views on the
+pin's slew (19:55 to 23:59).  It is the first build of the present slice
+from a clean checkout with its ECO in one run of make.  Every figure read
+matches runs s16 and s16b, which reached the same layout in two steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run s17
+     - Runs s16 and s16b
+   * - Floorplan
+     - core 126.468 x 183.870 um at 46.8%
+     - same
+   * - Detailed placement, setup WNS (ideal clocks)
+     - -31.62 ps
+     - -31.6 ps
+   * - Global route, setup WNS after repair
+     - -0.59 ps, 4,804 hold buffers
+     - -0.6 ps, 4,804
+   * - Detailed route
+     - 0 violations after iterations 0 to 5, 57 minutes
+     - 0 violations after 5 iterations, 68 minutes (a route started again
+       after a stop)
+   * - ECO, reading before it
+     - setup -8.97 ps, hold -10.72 ps
+     - -9.0 ps, -10.7 ps
+   * - ECO
+     - 48 cells to SLVT, 851 hold cells, 0 violations after its route
+     - same (run s16b)
+   * - Finish, the flow's final report
+     - setup +2.45 ps, 11,753 um2, 51% utilization
+     - +2.5 ps, 11,753 um2, 51%
+   * - Mean register clock arrival (views)
+     - 249.0 / 195.2 / 164.9 ps
+     - same
+
+Stage times (s): synthesis 201, floorplan 106, global placement 650,
+resizing 202, detailed placement 198, clock tree 2,489, global route with
+repair 1,991, detailed route 3,463, final report 336; the first finish
+stage, the ECO with its route and the second finish ran from 22:39 to
+23:30, and the plain and slew views from 23:30 to 23:59.  The database
+files of runs s16 and s16b were lost with the old machine, so the two were
+compared by these figures, not byte by byte.
+
+The whole sign-off of run s17 (``signoff run signoff/yt_slice.toml -j 4
+--record`` from 00:00, 64 minutes, beside the engine's flow) reads::
+
+   PASS  slack        36 of 36 items passed, 503 s
+   PASS  ir           2 of 2 items passed, 3043 s
+   PASS  drc          3 of 3 items passed, 3588 s
+   SIGNOFF PASS yt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 17 figures written to ``runs/signoff.csv`` equal run s16b's (setup
++2.453 ps, hold +3.379 ps, 116.86 mW, 52,040 endpoints), so the file did not
+change.
 
 Run s16: commit 773d16c
 -----------------------

@@ -36,8 +36,8 @@ block first, a slice's block table lets a block's reads start while its ring
 slot's block still lands, scan enable is timed in shift, and make's ECO
 rounds name no cell by a run's counter numbers.  The sustained workload
 meets its limit on the specified case (4.673 cycles a block).  The slice
-of the present RTL is signed off (run s16b, `SIGNOFF PASS yt_slice: 28
-passed`); no engine layout of the present RTL has been signed off, and the
+of the present RTL is signed off (runs s16b and s17, `SIGNOFF PASS
+yt_slice: 28 passed`, run s17 built from an empty build folder); no engine layout of the present RTL has been signed off, and the
 engine's figures of runs p12d and rel20 below are those of release 1.0.
 
 ## Targets and results
@@ -63,7 +63,7 @@ its late change at b944b67 (`runs/engine_pass11.rst`).
 | Bench runs on RTL | all pass | engine 16 of 16, slice 15 of 15 | `signoff run --only lock,design,bench,coverage,mutants`, commit 10170c2 |
 | Line and branch coverage | 90% | engine 100% lines, 99.8% branches; slice 100% lines, 99.6% branches | same runs |
 | Mutants caught, all / control | 85% / 70% | engine 28 of 30 / 18 of 20; slice 26 of 30 / 16 of 20 | same runs |
-| Slice whole sign-off | SIGNOFF PASS | run s16b (present RTL): `SIGNOFF PASS yt_slice: 28 passed`, setup +2.5 ps, hold +3.4 ps, static drop 0.50% VDD and 0.46% VSS, die 23,929 um2, 52,040 timed endpoints; release 1.0's run s5e2 passed with setup +2.2 ps, hold +3.0 ps and 0.92% | `signoff run signoff/yt_slice.toml -j 4 --record`, run s16b at commit 9003ee0; run s5e2 |
+| Slice whole sign-off | SIGNOFF PASS | run s16b (present RTL): `SIGNOFF PASS yt_slice: 28 passed`, setup +2.5 ps, hold +3.4 ps, static drop 0.50% VDD and 0.46% VSS, die 23,929 um2, 52,040 timed endpoints, and the same figures on run s17 built by make from an empty build folder; release 1.0's run s5e2 passed with setup +2.2 ps, hold +3.0 ps and 0.92% | `signoff run signoff/yt_slice.toml -j 4 --record`, run s16b at commit 9003ee0 and run s17 at 0b66123; run s5e2 |
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | run s16b: 249.0 ps slow, 195.2 typical, 164.9 fast (run s5e2: 247.7, 193.7, 163.3) | views of runs s16b and s5e2 |
 | Slice power, workload | none | 116.86 mW (run s5e2: 116.5 mW) | sign-off of runs s16b and s5e2 |
@@ -152,29 +152,22 @@ Each miss also stands in `signoff/pending` with its figure.
   lateerror case, whose failed flags come from an error on a descriptor
   beat that no list takes, which the scorer does not model; the reference
   model checks that case.
-- The slice of commit 10170c2 was built by make from an empty build folder
-  (run s15, `runs/slice_rebuild.rst`), and again on the outline of RTL
-  freeze with the core's M5 straps 2.7 um apart (run s16).  Run s16's whole
-  sign-off passes the static drop (0.50% on VDD and 0.46% on VSS, against
-  1.36% and 1.02% on run s15), the die goal (23,929 um2), setup (+4.7 ps),
-  DRC, LVS, the gate-level runs and power (116.76 mW), and misses hold by
-  9.1 ps at 37 registers behind the synchronous reset's gate on the spine's
-  control inputs, which the ECO's list of port registers left out.  The
-  slice's ECO now takes every endpoint below 5 ps of hold; run s16b repeats
-  it on the same routed database (setup +2.5 ps in the flow's final report,
-  picture `runs/yt_slice_layout8.png`), and its whole sign-off passes:
-  `SIGNOFF PASS yt_slice: 28 passed` (setup +2.5 ps, hold +3.4 ps, static
-  drop 0.50% and 0.46%, power 116.86 mW), recorded in `runs/signoff.csv`.
-  The slice's figures in the table above that name run s5e2 are release
-  1.0's.  The engine's new layout (run e16,
-  `runs/engine_rebuild.rst`, on run s16's slice views through global route
-  and run s16b's after it) ends global route without overflow at setup
-  -91.2 ps (the spine's term broadcast into `u_slice4`, which the first
-  ECO round's early clock is for), hold -6.8 ps and slew misses at slice
-  inputs; its detailed route, its ECO rounds (which find every cell by what
-  they serve and have not run on a new layout), its sign-off and the late
-  change had not run at this commit, and `make signoff` from a clean
-  checkout has not been run for the present RTL.
+- The slice of commit 10170c2 is built by `make layout-slice` from an
+  empty build folder on a new machine (run s17 at commit 0b66123,
+  `runs/slice_rebuild.rst`), and every figure read matches the signed-off
+  runs s16 and s16b.  Its whole sign-off reads `SIGNOFF PASS yt_slice: 28
+  passed` (setup +2.5 ps, hold +3.4 ps, static drop 0.50% and 0.46%, power
+  116.86 mW), and the figures it recorded in `runs/signoff.csv` equal run
+  s16b's.  The slice's figures in the table above that name run s5e2 are
+  release 1.0's.  The engine's new layout on run s17's views (run e17,
+  `runs/engine_rebuild.rst`) ends global route without overflow at setup
+  -129.0 ps and TNS -1,473.5 ps (the spine's term broadcast into
+  `u_slice4`, which the first ECO round's early clock is for) and slice
+  input slews up to 388.6 ps against the views' 150 ps.  Its detailed
+  route, its ECO rounds (which find every cell by what they serve and have
+  not run on a new layout), its sign-off and the late change have not run,
+  and `make signoff` from a clean checkout has not been run for the
+  present RTL.
 - The engine after six ECO rounds (run p12d, `runs/engine_pass11.rst`)
   is open in its whole sign-off run on the static drop alone (below).  Its
   margins are thin: setup +2.5 ps at the slow corner (`qry_valid` into
