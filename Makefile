@@ -4,10 +4,10 @@ SIGNOFF ?= signoff
 OUT := build/ci
 
 .PHONY: test model-test cases bench-slice bench-engine place-slice views-slice synth-engine \
-        early-slice early-engine floorplan xcheck checks-bad clean
+        early-slice early-engine floorplan xcheck checks-bad eco-fallback clean
 
 # the test command that CI runs
-test: model-test bench-engine bench-slice place-slice synth-engine early-slice early-engine floorplan xcheck checks-bad
+test: model-test bench-engine bench-slice place-slice synth-engine early-slice early-engine floorplan xcheck checks-bad eco-fallback
 
 # reference model
 model-test:
@@ -51,6 +51,10 @@ floorplan: place-slice
 xcheck:
 	$(MAKE) -C checks xcheck
 
+# the engine ECO round's second run without buffer moves, on stand-ins
+eco-fallback:
+	bash tests/flow/eco_fallback.sh
+
 checks-bad: place-slice
 	$(MAKE) -C checks bad-floorplan LEVEL=yt_slice
 	$(MAKE) -C checks bad-xcheck
@@ -59,8 +63,10 @@ clean:
 	rm -rf build/*
 
 # Full build from a clean checkout to GDS, sign-off of both levels and the
-# project's own checks. It takes hours and runs outside CI. A failing step
-# is recorded and the rest still run, so the run ends with every miss known.
+# project's own checks. It takes hours and runs outside CI. A failing
+# sign-off or check is recorded and the rest still run, so the run ends with
+# every miss known. A layout step that fails stops the run, since the steps
+# after it have no layout to judge.
 FAILED := build/signoff/failed
 .PHONY: signoff layout-slice layout-engine signoff-slice signoff-engine checks-final handoff
 

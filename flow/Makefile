@@ -94,13 +94,26 @@ ENGINE_ECO_ROUND_3 = ECO_SETUP_MARGIN=10 ECO_PORT_WINDOW=20 ECO_PORT_NAMES="qry_
 ENGINE_ECO_ROUND_4 = ECO_SETUP_MARGIN=10 ECO_HOLD_UNDO="u_spine/reg_rdata*" ECO_HOLD_POINT=room
 ENGINE_ECO_ROUND_5 = ECO_SETUP_MARGIN=10 ECO_HOLD_POINT=room ECO_HOLD_COUNT=once ECO_SLEW_SPLIT=1
 ENGINE_ECO_ROUNDS = 1 2 3 4 5
-# one round, with the finish stage ahead of it for its extraction
+# One round, with the finish stage ahead of it for its extraction. Where the
+# run ends inside a setup repair with buffer moves (an RSZ-0074 stop or a
+# crash, see flow/common/eco.tcl), it leaves ENGINE_ECO_BUFFER_STOP, and the
+# round runs again from the same routed database with sizing and Vt swaps
+# alone (ECO_SETUP_BUFFERS=0), logged as 5_N_eco_sized.log beside the
+# ended run's 5_N_eco.log. Any other failure ends the round.
+ENGINE_ECO_BUFFER_STOP = $(BUILD)/yt_engine/eco_buffer_stop
+eco_round_log = 5_$(shell echo $$(( $(1) + 3 )))_eco
+eco_round = $(call orfs,yt_engine) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
+    ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) ECO_BUFFER_STOP=$(ENGINE_ECO_BUFFER_STOP) \
+    $(ENGINE_ECO_REPAIRS) $(ENGINE_ECO_ROUND_$(1))
 .PHONY: $(foreach round,$(ENGINE_ECO_ROUNDS),yt_engine-eco-$(round))
 $(foreach round,$(ENGINE_ECO_ROUNDS),yt_engine-eco-$(round)):
 	$(call orfs,yt_engine) finish
-	$(call orfs,yt_engine) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
-	    RUN_LOG_NAME_STEM=5_$(shell echo $$(( $(@:yt_engine-eco-%=%) + 3 )))_eco ECO_PARASITICS=$(ENGINE_ECO_PARASITICS) \
-	    $(ENGINE_ECO_REPAIRS) $(ENGINE_ECO_ROUND_$(@:yt_engine-eco-%=%))
+	rm -f $(ENGINE_ECO_BUFFER_STOP)
+	$(call eco_round,$(@:yt_engine-eco-%=%)) RUN_LOG_NAME_STEM=$(call eco_round_log,$(@:yt_engine-eco-%=%)) || \
+	    { test -f $(ENGINE_ECO_BUFFER_STOP) && rm -f $(ENGINE_ECO_BUFFER_STOP) && \
+	      echo "yt_engine-eco-$(@:yt_engine-eco-%=%): the run ended in its setup repair with buffer moves, the round runs again without them" && \
+	      $(call eco_round,$(@:yt_engine-eco-%=%)) RUN_LOG_NAME_STEM=$(call eco_round_log,$(@:yt_engine-eco-%=%))_sized \
+	          ECO_SETUP_BUFFERS=0; }
 ECO_yt_engine_1 = $(foreach round,$(ENGINE_ECO_ROUNDS),$(MAKE) -f $(PROJECT_ROOT)/flow/Makefile yt_engine-eco-$(round) &&) true
 ECO_yt_engine_0 = true
 ECO_yt_engine = $(ECO_yt_engine_$(ENGINE_ECO))

@@ -495,3 +495,12 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - not run
      - 199,630 with the slices, 65% utilization
      - engine_rebuild.rst
+   * - gcd (the flow's example design)
+     - routed at 65% and 35% utilization, ECO setup repair with and without buffer moves
+     - about -400
+     -
+     -
+     -
+     - 0 after the ECO without buffer moves at 35%
+     -
+     - eco_buffer_moves.rst

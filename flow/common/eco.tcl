@@ -25,6 +25,10 @@
 #                    up to 10 ps of slack (default 0)
 #   ECO_SETUP_BUFFERS 0: the setup repair sizes and swaps cells, and
 #                    neither inserts nor removes buffers (default 1)
+#   ECO_BUFFER_STOP  a file that stands while the setup repair runs with
+#                    buffer moves, so that a run which ends there leaves it
+#                    and the caller can run the round again with
+#                    ECO_SETUP_BUFFERS=0 (default: none written)
 #   ECO_SLEW_TARGET  slew in ps at the slow corner: the buffer or inverter
 #                    driving a net whose pins see more is sized up a step at
 #                    a time in its flavor (default: no sizing)
@@ -984,12 +988,48 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $slvt of $cells cells SLVT"
 
 # What the swaps leave is sized and buffered. Clock nets are not touched.
+# The resizer's buffer moves (rebuffering, load splitting and buffer
+# removal) build each net's tree from its global route, which the global
+# router rebuilds on a routed database from its saved guides. On such a
+# database the moves can stop the run (RSZ-0074, a route that reaches fewer
+# pins than its net has) or end the process (a crash in the buffer removal's
+# slew estimate); sizing and Vt swaps build no tree. With ECO_BUFFER_STOP
+# set, that file stands while the repair runs with buffer moves, so a run
+# that ends there leaves it, and the caller may run the round again from its
+# start with ECO_SETUP_BUFFERS=0.
+set buffer_stop [eco_setting ECO_BUFFER_STOP {}]
+if {$buffer_stop ne {}} {
+    file delete -force $buffer_stop
+}
+# The router rebuilds its routes from the guides only where every net of
+# two or more pins has guides; the count says which case a run is in.
+proc nets_without_guides {block} {
+    set count 0
+    set first {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getTermCount] < 2 || [llength [$net getGuides]] > 0} continue
+        if {$count < 5} {
+            lappend first [$net getName]
+        }
+        incr count
+    }
+    return [list $count $first]
+}
 if {$setup_repair && [sta::worst_slack_cmd max] < $setup_margin} {
     report_state "before setup repair"
-    # On the partial routes of an incremental global route, a buffer move
-    # can stop the run (RSZ-0074, a route that reaches one of six pins).
+    lassign [nets_without_guides $block] unguided first
+    puts "eco: $unguided nets of two or more pins without guides[expr {$unguided ? " (first: $first)" : {}}]"
     set skip [expr {$setup_buffers ? {} : {-skip_buffering -skip_buffer_removal}}]
+    puts "eco: setup repair [expr {$setup_buffers ? {with} : {without}}] buffer moves"
+    if {$setup_buffers && $buffer_stop ne {}} {
+        set mark [open $buffer_stop w]
+        puts $mark "written by flow/common/eco.tcl: setup repair with buffer moves running"
+        close $mark
+    }
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -max_passes 10 {*}$skip
+    if {$buffer_stop ne {}} {
+        file delete -force $buffer_stop
+    }
 }
 
 # hold

@@ -19,7 +19,7 @@ engine run p12d, with the layout steps of both levels left out (`make -j3
 -o layout-slice -o layout-engine signoff JOBS=5`); it built the late
 change anew, ran the whole `signoff run` of all three layouts, the
 project's own checks and the hand-off views.  A rebuild of both levels
-from an empty build folder has not been run.  In that run the slice is
+from an empty build folder has not run to its end.  In that run the slice is
 `SIGNOFF PASS`; the engine (run p12d, six ECO rounds, `runs/engine_pass9.rst`
 to `runs/engine_pass11.rst`) is `SIGNOFF OPEN` with 29 checks passed and
 only the static drop open, under a row that names the tool as the reason
@@ -164,10 +164,24 @@ Each miss also stands in `signoff/pending` with its figure.
   -129.0 ps and TNS -1,473.5 ps (the spine's term broadcast into
   `u_slice4`, which the first ECO round's early clock is for) and slice
   input slews up to 388.6 ps against the views' 150 ps.  Its detailed
-  route, its ECO rounds (which find every cell by what they serve and have
-  not run on a new layout), its sign-off and the late change have not run,
-  and `make signoff` from a clean checkout has not been run for the
-  present RTL.
+  route, its ECO rounds (which find every cell by what they serve), its
+  sign-off and the late change have not run here, and `make signoff` from
+  a clean checkout has not run to its end for the present RTL, so no
+  engine figure of the present RTL stands in `runs/signoff.csv`: its
+  `yt_engine` and `yt_engine_eco` rows are run p12d's (release 1.0).
+- In each engine ECO round the setup repair (`repair_timing`) first runs
+  with buffer moves, whose trees come from global routes that the router
+  rebuilds on the routed database from its saved guides.  Where the run
+  ends inside that repair (an `RSZ-0074` stop, a route that reaches fewer
+  pins than its net has, or a crash), the round runs again from the same
+  routed database with sizing and Vt swaps alone (`flow/Makefile`, log
+  `5_N_eco_sized.log`).  On the flow's example design gcd routed at two
+  utilizations, the repair with buffer moves stopped on `RSZ-0074` at one
+  and crashed at the other; without them the ECO ran through detailed
+  route at 35% and stopped in legalization (`DPL-0036`) at 65%
+  (`tests/flow/eco_gcd_probe.sh`, `runs/eco_buffer_moves.rst`).
+  The second run has not yet run on the engine; a round that runs without
+  buffer moves may leave setup misses that buffering would have repaired.
 - The engine after six ECO rounds (run p12d, `runs/engine_pass11.rst`)
   is open in its whole sign-off run on the static drop alone (below).  Its
   margins are thin: setup +2.5 ps at the slow corner (`qry_valid` into
@@ -188,10 +202,10 @@ Each miss also stands in `signoff/pending` with its figure.
   now covers the 5 cell nets over 60 um, and the route ends clean in its
   first round (runs e14 and rel20).
 - The rounds here each read sign-off's extraction of the round before
-  (a quick run between rounds).  `make` runs the six rounds back to back,
+  (a quick run between rounds).  `make` runs its five rounds back to back,
   each on the finish stage's own extraction, so a rebuild from a clean
-  checkout is not expected to repeat these figures exactly; it has not
-  been run.
+  checkout is not expected to repeat these figures exactly; no such
+  rebuild has run to its end.
 - The engine's static drop in sign-off (2.42% against the top's 2% share)
   comes from its model of a slice as one current source at the slice's
   centre; with each slice's current map the own solve reads 1.40% on VDD and 1.37% on VSS (runs e12, e13, p10, p11e and p12d), and
@@ -211,7 +225,8 @@ Each miss also stands in `signoff/pending` with its figure.
   figure for the top (3.34%) and passes with the own solve's.
 - `make signoff` (release 1.0, run rel20) ran on the routed databases of
   runs s5e2 and p12d with the layout steps of both levels left out; a
-  rebuild of both levels from an empty build folder has not been run.
+  rebuild of both levels from an empty build folder has not run to its
+  end (the slice alone has: run s17).
 - The floorplan check fails on the slice's final layout (49.5% of the core
   against 44 to 48% around the placement target of 46%): the tree, hold
   and repair cells came after placement.  CI runs the check on the placed
@@ -251,7 +266,9 @@ with a count of those that passed and failed.  They run the
 reference model's self-checks, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the slice flow through global placement, the engine's
 synthesis, `signoff run --early` on both levels, the floorplan and scan check
-and the four-state reset check, each with its bad input.
+and the four-state reset check, each with its bad input, and the engine ECO
+round's second run without buffer moves on stand-ins for the flow and for
+`repair_timing` (`tests/flow/eco_fallback.sh`).
 
 Other targets:
 
@@ -280,6 +297,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and test-case generator |
 | `tests/cases/` | generated test inputs |
+| `tests/flow/` | the ECO round's fallback on stand-ins |
 | `flow/` | constraints, ORFS configuration and hook scripts per level |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations and the specification's locked limits |
