@@ -87,7 +87,7 @@ its late change at b944b67 (`runs/engine_pass11.rst`).
 | Late change sign-off | sign-off | `SIGNOFF OPEN yt_engine_eco (not signed off): 30 passed; open: ir`; frozen, electrical (the earlier slew miss gone), slack (the base's +2.5 / +0.7 ps), DRC, LVS and record pass | whole `signoff run`, run rel20 at commit 0faea4d |
 | Make signoff | every step passes | fails on `floorplan:yt_slice` (49.5% against 44 to 48% on the final layout), `flat-timing`, `insertion` and `targets` (IR split); every sign-off run, scan, xcheck, the own IR solve and the late change's checks pass | run rel20 at commit 0faea4d |
 | Slice cells | plan 26,000, ceiling 52,000 | 44,452 | first synthesis, `runs/sizing.rst` |
-| CI | about 20 minutes | 11 of 11 targets pass in 45.7 minutes beside the slice's flow (run s16) on twelve threads; the engine and slice bench targets end `SIGNOFF PARTIAL` with bench, coverage and mutants passing | `bash .ci/run` in a clean clone with an empty HOME, commit 773d16c |
+| CI | about 20 minutes | 12 of 12 targets pass in 44.8 minutes beside the slice's flow (run s18) on twelve threads; the engine and slice bench targets end `SIGNOFF PARTIAL` with bench, coverage and mutants passing | `bash .ci/run` in a clean clone with an empty HOME, commit c37e986 |
 
 ## RTL freeze
 
