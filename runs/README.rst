@@ -486,6 +486,15 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - clean (sign-off)
      - 8,124 standard cells, die 23,929 um2
      - slice_rebuild.rst
+   * - yt_slice
+     - run s18: ``make layout-slice`` from an empty build folder to the slew views, started at commit 704639b, twelve threads; every figure read equals run s17's
+     - +2.45 (the flow's final report)
+     - 0
+     - not read
+     - 0
+     - 0 after detailed routing
+     - 11,753 with macros, 51% utilization
+     - slice_rebuild.rst
    * - yt_engine
      - global route, run e17, commit 0b66123, on run s17's slice views, twelve threads
      - -129.0

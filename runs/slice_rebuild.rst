@@ -1,5 +1,23 @@
-Slice rebuilt by make from an empty build folder (runs s14 to s17)
+Slice rebuilt by make from an empty build folder (runs s14 to s18)
 ==================================================================
+
+Run s18: commit 704639b
+-----------------------
+
+Run s18 is ``make layout-slice`` started at commit 704639b in an empty
+build folder on another new machine, twelve threads (20:08 to 00:21).  The
+slice's files at 704639b equal those of 0b66123; its ECO (23:10 to 23:46) read
+``flow/common/eco.tcl`` of commit c37e986, whose changes act only where the
+ECO runs a setup repair, which the slice's does not.  CI ran beside it from
+21:12 to 21:57.  Every figure read equals run s17's: core 126.468 x 183.870
+um at 46.8%; detailed placement -31.62 ps; global route -0.59 ps with
+4,804 hold buffers; detailed route 0 violations after iterations 0 to 5;
+the ECO's reading -8.97 ps and -10.72 ps, 48 cells to SLVT and 851 hold
+cells; final setup +2.45 ps at 11,753 um2 and 51%; mean register clock
+arrival 249.0 / 195.2 / 164.9 ps.  Stage times (s): synthesis 150,
+floorplan 89, global placement 744, resizing 189, detailed placement 238,
+clock tree 2,565, global route with repair 2,158, detailed route 3,691,
+final report 369.  Its sign-off has not run.
 
 Run s17: commit 0b66123
 -----------------------
