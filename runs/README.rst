@@ -495,6 +495,15 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - 0 after detailed routing
      - 11,753 with macros, 51% utilization
      - slice_rebuild.rst
+   * - yt_slice
+     - whole sign-off of run s18, commit eaf1c6d: SIGNOFF PASS, 29 passed, ``record`` 19 of 19 against run s17's row
+     - +2.5
+     - 0
+     - +3.4
+     - 0
+     - clean (sign-off)
+     - 8,124 standard cells, die 23,929 um2
+     - slice_rebuild.rst
    * - yt_engine
      - global route, run e17, commit 0b66123, on run s17's slice views, twelve threads
      - -129.0

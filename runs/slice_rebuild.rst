@@ -17,7 +17,16 @@ cells; final setup +2.45 ps at 11,753 um2 and 51%; mean register clock
 arrival 249.0 / 195.2 / 164.9 ps.  Stage times (s): synthesis 150,
 floorplan 89, global placement 744, resizing 189, detailed placement 238,
 clock tree 2,565, global route with repair 2,158, detailed route 3,691,
-final report 369.  Its sign-off has not run.
+final report 369.
+
+Its whole sign-off, ``signoff run signoff/yt_slice.toml -j 2`` at commit
+eaf1c6d beside the engine's global route and detailed route (01:25 to
+03:36, 7,930 s), ends ``SIGNOFF PASS yt_slice: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, with ``record`` passing 19 of
+19 items against run s17's row.  Its figures equal run s17's: setup +2.453
+ps (slow corner), hold +3.379 ps (fast corner), static drop 0.497%, power
+116.86 mW, 52,040 timed endpoints, 54,747 placed cells at 50.54%, 0 DRC
+violations, and in shift mode setup +4,231.5 ps at the slow corner.
 
 Run s17: commit 0b66123
 -----------------------

@@ -37,7 +37,8 @@ slot's block still lands, scan enable is timed in shift, and make's ECO
 rounds name no cell by a run's counter numbers.  The sustained workload
 meets its limit on the specified case (4.673 cycles a block).  The slice
 of the present RTL is signed off (runs s16b and s17, `SIGNOFF PASS
-yt_slice: 28 passed`, run s17 built from an empty build folder); no engine layout of the present RTL has been signed off, and the
+yt_slice: 28 passed`, and run s18, `29 passed` with `record`; runs s17 and
+s18 built from an empty build folder); no engine layout of the present RTL has been signed off, and the
 engine's figures of runs p12d and rel20 below are those of release 1.0.
 
 ## Targets and results
@@ -63,7 +64,7 @@ its late change at b944b67 (`runs/engine_pass11.rst`).
 | Bench runs on RTL | all pass | engine 16 of 16, slice 15 of 15 | `signoff run --only lock,design,bench,coverage,mutants`, commit 10170c2 |
 | Line and branch coverage | 90% | engine 100% lines, 99.8% branches; slice 100% lines, 99.6% branches | same runs |
 | Mutants caught, all / control | 85% / 70% | engine 28 of 30 / 18 of 20; slice 26 of 30 / 16 of 20 | same runs |
-| Slice whole sign-off | SIGNOFF PASS | run s16b (present RTL): `SIGNOFF PASS yt_slice: 28 passed`, setup +2.5 ps, hold +3.4 ps, static drop 0.50% VDD and 0.46% VSS, die 23,929 um2, 52,040 timed endpoints, and the same figures on run s17 built by make from an empty build folder; release 1.0's run s5e2 passed with setup +2.2 ps, hold +3.0 ps and 0.92% | `signoff run signoff/yt_slice.toml -j 4 --record`, run s16b at commit 9003ee0 and run s17 at 0b66123; run s5e2 |
+| Slice whole sign-off | SIGNOFF PASS | run s16b (present RTL): `SIGNOFF PASS yt_slice: 28 passed`, setup +2.5 ps, hold +3.4 ps, static drop 0.50% VDD and 0.46% VSS, die 23,929 um2, 52,040 timed endpoints, and the same figures on runs s17 and s18 built by make from an empty build folder (run s18 without `--record`: 29 passed, `record` among them); release 1.0's run s5e2 passed with setup +2.2 ps, hold +3.0 ps and 0.92% | `signoff run signoff/yt_slice.toml -j 4 --record`, run s16b at commit 9003ee0 and run s17 at 0b66123; run s18 at eaf1c6d with `-j 2` and no `--record`; run s5e2 |
 | Slice scan shift | every chain shifts | 2 chains, 9,210 scan flops, 9,274 shift cycles, pass | `make -C checks scan-shift LEVEL=yt_slice`, run s5e2 |
 | Slice clock insertion, routed (views, no driving cell) | about 200 ps (specification's plan) | run s16b: 249.0 ps slow, 195.2 typical, 164.9 fast (run s5e2: 247.7, 193.7, 163.3) | views of runs s16b and s5e2 |
 | Slice power, workload | none | 116.86 mW (run s5e2: 116.5 mW) | sign-off of runs s16b and s5e2 |
