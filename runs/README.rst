@@ -513,6 +513,33 @@ exists.  Overflow is global routing's; DRC is the router's count.
      - not run
      - 199,630 with the slices, 65% utilization
      - engine_rebuild.rst
+   * - yt_engine
+     - global route, run e19, commit eaf1c6d, on run s18's slice views, twelve threads; every figure read equals run e17's
+     - -129.0
+     - -1,473.5
+     - not read
+     - 0
+     - not run
+     - 199,630 with the slices, 65% utilization
+     - engine_rebuild.rst
+   * - yt_engine
+     - detailed route, run e19
+     - not read
+     -
+     - not read
+     -
+     - 0 violations after iterations 0 to 7
+     -
+     - engine_rebuild.rst
+   * - yt_engine
+     - run e19 after ECO round 1, as the finish stage ahead of round 2 extracts it; the flow's own report; round 2 reads 63 slew violations
+     - -148.1
+     - -719.5
+     - -14.1 (round 2's reading)
+     -
+     - 0 violations after the round's route
+     - not read
+     - engine_rebuild.rst
    * - gcd (the flow's example design)
      - routed at 65% and 35% utilization, ECO setup repair with and without buffer moves
      - about -400

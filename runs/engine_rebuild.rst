@@ -1,5 +1,93 @@
-Engine rebuilt by make from an empty build folder (runs e16 and e17)
-====================================================================
+Engine rebuilt by make from an empty build folder (runs e16, e17 and e19)
+==========================================================================
+
+Run e19: commit eaf1c6d
+-----------------------
+
+Run e19 is the engine of the present RTL built by make one target at a
+time, as ``make -f flow/Makefile yt_engine-final`` runs them, on the slew
+views of slice run s18 (``runs/slice_rebuild.rst``), twelve threads:
+``yt_engine-grt``, ``yt_engine-route``, then ``yt_engine-eco-1`` to ``-5``,
+with a copy of the routed database kept after each.  Its synthesis and
+floorplan are those of run e18, which started at 00:21 in an empty build
+folder with the flow files of commit c37e986 (equal to eaf1c6d's) and was
+stopped in global placement; with their inputs unchanged, make kept them
+and redid the floorplan's SDC copy and every stage from global placement
+on.  The slice's whole sign-off ran beside it on two threads from
+01:25 to 03:36.
+
+Stage times: global placement 9.4 minutes, resizing 2.8, detailed
+placement 3.5, clock tree 12.9, global route with repair 44.9 (01:23 to
+02:45 in all), detailed route 94.2 (02:45 to 04:21), round 1 99 minutes
+(04:21 to 06:00: the finish stage for its extraction about 17, the ECO
+the rest).
+
+Global route
+~~~~~~~~~~~~
+
+Every figure equals run e17's: no overflow, design area 199,630 um2 at 65%
+utilization, 117 buffers and 769 hold buffers from the flow's repair, and::
+
+   tns max -1473.50
+   worst slack max -128.95
+
+Detailed route
+~~~~~~~~~~~~~~
+
+Detailed routing ends with 0 violations after iterations 0 to 7
+(1,261,024 um of wire, 659,718 vias, 21.4 GB at its peak), and the router's
+antenna check finds 0 nets.
+
+ECO round 1
+~~~~~~~~~~~
+
+The round reads the finish stage's extraction of the routed database (no
+sign-off run is newer) against the engine's SDC, and its log reads::
+
+   eco: before
+   worst slack max -187.65
+   worst slack min -19.42
+   tns max -9546.41
+   eco: 265 slew and 0 capacitance violations
+   eco: 148 drivers of slow slews to SLVT
+   eco: 206 nets over 300 ps of slew (slice inputs: 140 ps), 52 size steps, 0 nets split
+   eco: setup round 0, 513 endpoints below 5 ps, 693 cells to SLVT
+   eco: 7469 of 48729 cells SLVT
+   eco: before setup repair
+   worst slack max -29.66
+   worst slack min -105.30
+   eco: 156 nets of two or more pins without guides (first: net36492 ...)
+   eco: setup repair with buffer moves
+   eco: 21 pins still below 10.0 ps of hold slack
+   eco: 683 cells added or resized (3 clock drivers), 769 swapped to SLVT, 480 hold cells
+   eco: after the edits, on the parasitics read
+   worst slack max -9.30
+   worst slack min -10.75
+   eco: 1115 nets to route again
+   eco: 1409 more nets touch an M2 pin away from its access point, routed again
+
+The early clocks gave 54 leaf buffers (``eco_early_*``).  The setup repair
+with buffer moves ended without an error, so the round needed no second
+run, and detailed routing ended with 0 violations after iterations 0 to 7
+(21,734 violations after the first).  The finish stage that round 2 runs
+first extracts the result, and the flow's report then reads::
+
+   tns max -719.51
+   worst slack max -148.13
+   Startpoint: u_spine/slice_term_suffix[10]$_DFF_P_
+   Endpoint: u_slice4 (rising edge-triggered flip-flop clocked by clk_core)
+   u_slice2/term_suffix[10]              150.00  337.99 -187.99 (VIOLATED)
+
+The estimate after the edits (-9.3 ps) read the old extraction for nets
+the route then changed.  The term broadcast into slice 4 is again the
+worst path, into ``u_slice4/term_suffix[10]``: after round 1 it passes a
+``BUFx2_ASAP7_75t_L`` wire buffer (``wire36550``, 244 ps of slew on 50 fF),
+and its launch register's clock arrives at 655.8 ps.  Round 2 read the same -148.13
+ps, 14.11 ps of hold, 63 slew violations, and -39.91 ps before its own
+setup repair, after its slew fixes and swaps.
+
+Round 2 started at 06:00.  This record ends there; rounds 2 to 5, the
+finish stage and the engine's sign-off have not run to an end on run e19.
 
 Run e17: commit 0b66123
 -----------------------
