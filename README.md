@@ -154,22 +154,25 @@ Each miss also stands in `signoff/pending` with its figure.
   beat that no list takes, which the scorer does not model; the reference
   model checks that case.
 - The slice of commit 10170c2 is built by `make layout-slice` from an
-  empty build folder on a new machine (run s17 at commit 0b66123,
-  `runs/slice_rebuild.rst`), and every figure read matches the signed-off
-  runs s16 and s16b.  Its whole sign-off reads `SIGNOFF PASS yt_slice: 28
-  passed` (setup +2.5 ps, hold +3.4 ps, static drop 0.50% and 0.46%, power
-  116.86 mW), and the figures it recorded in `runs/signoff.csv` equal run
-  s16b's.  The slice's figures in the table above that name run s5e2 are
-  release 1.0's.  The engine's new layout on run s17's views (run e17,
-  `runs/engine_rebuild.rst`) ends global route without overflow at setup
-  -129.0 ps and TNS -1,473.5 ps (the spine's term broadcast into
-  `u_slice4`, which the first ECO round's early clock is for) and slice
-  input slews up to 388.6 ps against the views' 150 ps.  Its detailed
-  route, its ECO rounds (which find every cell by what they serve), its
-  sign-off and the late change have not run here, and `make signoff` from
-  a clean checkout has not run to its end for the present RTL, so no
-  engine figure of the present RTL stands in `runs/signoff.csv`: its
-  `yt_engine` and `yt_engine_eco` rows are run p12d's (release 1.0).
+  empty build folder on a new machine (run s17 at commit 0b66123 and run
+  s18 at 704639b, `runs/slice_rebuild.rst`), and every figure read matches
+  the signed-off runs s16 and s16b.  Its whole sign-off reads `SIGNOFF
+  PASS yt_slice` (setup +2.5 ps, hold +3.4 ps, static drop 0.50% and
+  0.46%, power 116.86 mW) on both, and the figures run s17 recorded in
+  `runs/signoff.csv` equal run s16b's.  The slice's figures in the table
+  above that name run s5e2 are release 1.0's.  The engine's new layout on
+  run s18's views (run e19, `runs/engine_rebuild.rst`; run e17 on run s17's
+  views gave the same global route) ends global route without overflow at
+  setup -129.0 ps and TNS -1,473.5 ps (the spine's term broadcast into
+  `u_slice4`, which the first ECO round's early clock is for), and detailed
+  route with 0 violations.  Its first ECO round ran to its end with buffer
+  moves, and the finish stage after it reads setup -148.1 ps, again on the
+  term broadcast into `u_slice4`, and 63 slew violations.  Rounds 2 to 5,
+  the engine's sign-off and the late change have not run to an end on it,
+  and `make signoff` from a clean checkout has not run to its end for the
+  present RTL, so no engine figure of the present RTL stands in
+  `runs/signoff.csv`: its `yt_engine` and `yt_engine_eco` rows are run
+  p12d's (release 1.0).
 - In each engine ECO round the setup repair (`repair_timing`) first runs
   with buffer moves, whose trees come from global routes that the router
   rebuilds on the routed database from its saved guides.  Where the run
